@@ -1,0 +1,44 @@
+SIGNOFF_CONFIG := signoff/bcp.toml
+PYTHON ?= python3
+THREADS ?= 8
+
+.PHONY: ci cases check-cases model-test fft-check bench mutants place early floorplan-check signoff clean
+
+# CI ENTRY
+ci:
+	bash scripts/ci.sh
+
+# MODEL AND CASES
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+check-cases:
+	rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r tests/cases build/cases
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+fft-check:
+	$(PYTHON) model/check_fft.py
+
+# SIGN-OFF GROUPS
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+# PHYSICAL FLOW
+place:
+	$(MAKE) -C flow place THREADS=$(THREADS)
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.odb --out build/signoff/early
+
+floorplan-check:
+	$(PYTHON) scripts/check_floorplan.py
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,156 @@
+Amravati-BCP design review
+==========================
+
+The plan was reviewed against the requirements by reading and calculation
+before design work started, and again for the cases listed under the second
+review. Each row gives the failing case, its severity, the fix or the reason
+for none, and the test or run that covers it. Bench runs are named by their
+plusargs (``test=NAME``), flow runs by their record in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The lane multiplies before it adds, which is decimation in time, but
+       the plan called the FFT decimation in frequency. With N = 64 and only
+       x[33] = 0.5 the data path gave X[0] = 0.498 - 0.049j.
+     - High
+     - Decimation in time with natural-order input and bit-reversed output,
+       spans N/2 down to 1, twiddle ``bitrev(g) x S``.
+     - ``model/check_fft.py`` against a floating-point DFT, N = 64 to 2,048
+       both directions; ``test_model.py::test_dr1_single_sample``;
+       bench ``test=fft_small`` and ``test=workload``
+   * - DR-2
+     - 32-bit host writes rewrote whole twiddle and descriptor rows, since
+       those macros have no write mask.
+     - High
+     - The target stages a whole row and writes it with the last word, in
+       ascending order only. Narrower accesses get ERROR.
+     - bench ``test=ahb_errors`` (word-by-word programming, read-back, byte
+       and halfword ERROR); every case run programs word by word
+   * - DR-3
+     - Full-scale values wrapped in the lane: ``(-1 - j)^2`` in the MAC, the
+       butterfly ``a = -1``, ``b = -1 - j`` at W^256, and W^511 negated in the
+       inverse FFT.
+     - High
+     - Two guard bits in CP and BF, saturation only in RS and the
+       accumulator, twiddle entries within plus and minus 32,767.
+     - bench ``test=fullscale`` bit-exact against the model;
+       ``test_model.py`` full-scale tests
+   * - DR-4
+     - Ports accepted transfers while their logic was in reset.
+     - High
+     - ERROR responder without reset state on ``hclk``; ``s_in_ready`` and
+       ``r_out_valid`` gated by the raw core reset.
+     - bench ``test=core_reset`` and ``test=hclk_reset``
+   * - DR-5
+     - Static IR drop over the SRAM row came to about 4% with one source
+       point per bump.
+     - High
+     - Bumps modelled as points on the M9 straps under a 16 um pad, M8 and
+       M9 widest over the north band, IR run at placement.
+     - IR estimate at placement (``runs/``); sign-off ``ir`` in the full pass
+   * - DR-6
+     - A reset of one side during a crossing returned zero with OKAY or wrote
+       zeros to descriptor 0.
+     - Medium
+     - Hold registers without reset, read data captured on the ``hclk``
+       side, reset state passed across, restart only when request and
+       acknowledge are low.
+     - bench ``test=crossing_reset``
+   * - DR-7
+     - Clock gates closed during reset kept gated units in a random state.
+     - Medium
+     - Gates open while their domain's reset is asserted.
+     - sign-off ``gatesim`` (random starts); four-state reset simulation;
+       bench ``test=core_reset`` (kernel started in the first cycle after
+       reset)
+   * - DR-8
+     - The sizing rule could choose LANES = 3.
+     - Medium
+     - LANES is 2 or 4; LANES = 2 has an 8-cycle trellis step and gathers
+       half words.
+     - ``tb/run_bench.sh --lanes 2`` outside the sign-off bench, recorded in
+       ``runs/``
+   * - DR-9
+     - The modulo compare was bounded on the metric spread, not on the
+       candidate difference.
+     - Medium
+     - Branch metrics at most 168, so candidates differ by at most 1,176
+       (2,032 from a known start).
+     - model assertion on every candidate pair; bench ``test=fullscale``
+   * - DR-10
+     - The configuration memory's pin edge and height did not fit the south
+       band.
+     - Medium
+     - South-west corner in MY, 20 um blockage along its pin edge, lane 0's
+       slots folded around it.
+     - ``scripts/check_floorplan.py`` in CI; ``scripts/check_slots.py``
+   * - DR-11
+     - SRAM hold buffers were missing from the cell budget.
+     - Medium
+     - SRAM clock pins share a leaf with their input registers; 2,500 hold
+       buffers budgeted.
+     - Hold at FF and the cell count after the tree, in the full pass
+   * - DR-12
+     - The add-compare-select loop missed 1 ns in an all-LVT estimate.
+     - Medium
+     - Compare on ``(pm_a - pm_b) + (bm_x - bm_y)`` beside the adds, SLVT
+       allowed in the loop.
+     - Placed timing at SS, worst add-compare-select path in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - The AHB side sampled the core's asynchronously asserted reset state
+       as data in several flops, so a read could end OKAY with invalid data
+       or hang. The core side had the same fault with ``hresetn``.
+     - High
+     - Each side's reset state is a flag set by its pin and cleared four
+       cycles after release, passed through two flops for assertion and
+       release.
+     - bench ``test=core_reset``, ``test=hclk_reset``,
+       ``test=crossing_reset``; sign-off ``crossings``
+   * - DR-14
+     - A host write to the configuration memory and a descriptor fetch could
+       meet in one cycle on the single port; twiddle reads by an FFT the
+       same.
+     - High
+     - Fetch first, host access in the next free cycle, acknowledge after the
+       access. Twiddle window answers ERROR while a kernel runs.
+     - bench ``test=config_collision``; ``test=ahb_errors`` (twiddle while
+       busy)
+   * - DR-15
+     - With 12-bit metrics and a branch-metric range of 292, a known start
+       biased by 6 x 292 overflowed the compare (2,190).
+     - High
+     - Branch metrics limited to 168 by clipping soft values, other states
+       start at 1,024.
+     - model assertion; bench ``test=fullscale`` (known start, full-strength
+       zeros)
+   * - DR-16
+     - A single-word host write to a descriptor or twiddle row corrupted the
+       row from stale staging, or was lost with OKAY.
+     - High
+     - Words of a row accepted only in ascending order from word 0; any other
+       write gets ERROR and discards the staged words.
+     - bench ``test=ahb_errors``

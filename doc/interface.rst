@@ -1,0 +1,350 @@
+Amravati-BCP interface
+======================
+
+The block is seen from outside through a 64-bit sample input stream, a 64-bit
+result stream, an AHB-Lite target with an interrupt, two clocks with their
+resets, and the scan ports. This note gives what is needed to drive and verify
+it from the ports. The arithmetic of each kernel is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Kernel clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - Core domain reset, active low, asserted asynchronously
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - Host bus clock, 400 MHz, asynchronous to ``core_clk``
+   * - ``hresetn``
+     - in
+     - 1
+     -
+     - Host domain reset, active low, asserted asynchronously
+   * - ``s_in_data``
+     - in
+     - 64
+     - core_clk
+     - Sample input data, two Q1.15 complex samples a beat
+   * - ``s_in_valid``
+     - in
+     - 1
+     - core_clk
+     - Sample input beat valid
+   * - ``s_in_ready``
+     - out
+     - 1
+     - core_clk
+     - Block accepts a beat
+   * - ``r_out_data``
+     - out
+     - 64
+     - core_clk
+     - Result data
+   * - ``r_out_valid``
+     - out
+     - 1
+     - core_clk
+     - Result beat valid
+   * - ``r_out_last``
+     - out
+     - 1
+     - core_clk
+     - Last beat of an unload
+   * - ``r_out_ready``
+     - in
+     - 1
+     - core_clk
+     - Receiver accepts a beat
+   * - ``hsel``, ``haddr[12:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite target inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - hclk
+     - AHB-Lite target outputs
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - Interrupt, level, high while any enabled status bit is set
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - Scan shift enable and test mode, 0 in functional operation
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - in, out
+     - 17
+     -
+     - Scan chains 0 to 15 on core_clk, chain 16 on hclk
+
+Streams
+-------
+
+Both streams transfer a beat on a rising edge of ``core_clk`` at which valid and
+ready are both high. A beat holds two samples: bits 31:0 are the earlier sample
+and bits 63:32 the later one. A sample is complex Q1.15 with the real part in
+bits 15:0 and the imaginary part in bits 31:16. The sender may drop valid
+between beats and the receiver may drop ready at any time. ``s_in_ready`` is
+high only while a load kernel still needs beats, and ``r_out_valid`` only while
+an unload kernel has a beat to give. ``r_out_last`` is high with the final beat
+of every unload. Once ``r_out_valid`` is high, data and last hold until the beat
+is taken.
+
+Both ``s_in_ready`` and ``r_out_valid`` are gated by ``core_rst_n`` directly, so
+they fall in the cycle in which the reset pin falls, before any clock edge.
+A beat that meets a falling reset is not transferred.
+
+Address map
+-----------
+
+The target decodes ``haddr[12:0]`` (8 KB). Only 32-bit accesses
+(``hsize`` = 2) to word-aligned addresses are allowed. Any other size,
+a misaligned address, or an address in the reserved range gets the two-cycle
+ERROR response and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Range
+     - Content
+   * - 0x0000 to 0x07FF
+     - Registers (below); undefined offsets read as zero and ignore writes
+   * - 0x0800 to 0x0FFF
+     - Twiddle window: 256 rows of two words, written to all four tables
+   * - 0x1000 to 0x17FF
+     - Configuration window: 64 descriptors of eight words
+   * - 0x1800 to 0x1FFF
+     - Reserved, ERROR
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x42435001
+   * - 0x004
+     - ``LANES``
+     - RO
+     - Number of lanes (2 or 4)
+   * - 0x008
+     - ``START``
+     - WO
+     - [5:0] descriptor index. A write starts the chain at that descriptor.
+   * - 0x00C
+     - ``STATUS``
+     - RO / W1C
+     - [0] busy (RO), [1] done, [2] start refused; writing 1 to bits 1
+       and 2 clears them
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - [1] done, [2] start refused
+   * - 0x014
+     - ``CYCLES``
+     - RO
+     - ``core_clk`` cycles from the accepted start to the done of the last
+       finished chain
+   * - 0x018
+     - ``LAST_INDEX``
+     - RO
+     - [5:0] index of the last descriptor that finished
+   * - 0x01C
+     - ``BMU_BITS``
+     - RO
+     - [16:0] output bits written by the last bmu kernel
+   * - 0x020
+     - ``CMAC_RE``
+     - RO
+     - Real part of the last cmac result, signed 32 bits
+   * - 0x024
+     - ``CMAC_IM``
+     - RO
+     - Imaginary part of the last cmac result, signed 32 bits
+
+``irq`` is high while ``STATUS & IRQ_ENABLE`` is not zero. A write of ``START``
+while busy sets ``STATUS[2]`` and is otherwise ignored. Done is set when a
+descriptor with its irq flag finishes and when a chain ends.
+
+Memory windows
+--------------
+
+The twiddle tables and the configuration memory have no write mask, so the
+target stages whole rows. A row is two words in the twiddle window and eight in
+the configuration window. The words of a row must be written in ascending
+order starting at word 0. Each accepted word is kept in the staging register,
+and the last word of the row writes the row. A write to any other word of the
+window (a word out of order, a different row, or a word other than 0 with no
+staged words) gets ERROR, discards the staged words and writes nothing. A read
+of either window returns the word from the memory and leaves the staging
+register alone.
+
+The twiddle tables are read by every fft. While a kernel runs (``STATUS[0]``),
+any access to the twiddle window gets ERROR and discards staged words.
+
+The configuration manager fetches a descriptor from the configuration memory
+in one cycle at a start and at every successor. A host access that meets a
+fetch waits for the next free cycle, and its response is given only after the
+memory has been accessed, so no host write is lost and no fetch reads a torn
+row. Writing a descriptor that a running chain will fetch later is allowed, and
+the chain then runs the new contents. The order of such a write and the fetch
+is free.
+
+Descriptor format
+-----------------
+
+A descriptor is 256 bits, words 0 to 7 at ascending addresses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - [3:0]
+     - opcode: 0 load, 1 unload, 2 fft, 3 cmac, 4 bm, 5 acs, 6 bmu
+   * - 0
+     - [4]
+     - irq: set ``STATUS[1]`` when this descriptor finishes
+   * - 0
+     - [5]
+     - chain: start the successor when this descriptor finishes
+   * - 0
+     - [11:6]
+     - successor index
+   * - 0
+     - [12]
+     - source set
+   * - 0
+     - [13]
+     - destination set
+   * - 0
+     - [23:16]
+     - kernel flags (per kernel, below)
+   * - 1
+     - [16:0]
+     - count (per kernel, below)
+   * - 2
+     - [8:0]
+     - source word offset
+   * - 2
+     - [24:16]
+     - destination word offset
+   * - 3 to 7
+     -
+     - kernel parameters (below)
+
+Reserved bits are written as 0 and ignored. An opcode of 7 or more ends the
+chain at once and sets done, and leaves ``LAST_INDEX`` unchanged. Fields that a
+kernel does not list are ignored: fft ignores the destination set and the
+count, cmac both set fields, and a bit-reversed unload the source offset and
+the count. bm, acs and bmu need different source and destination sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kernel
+     - Flags (word 0)
+     - Count (word 1)
+     - Parameters
+   * - load
+     -
+     - words, 1 to 512
+     - writes words from the destination offset of the destination set
+   * - unload
+     - [16] bit-reversed
+     - words, 1 to 512
+     - word 3 [3:0]: log2 N for bit-reversed order
+   * - fft
+     - [16] inverse
+     -
+     - word 3 [3:0]: log2 N, 6 to 11; data at word 0 of the source set
+   * - cmac
+     - [16] conjugate y
+     - words, 1 to 512
+     - x from set 0 at the source offset, y from set 1 at the destination
+       offset; result also written to word 3 [8:0] of the set in word 3 [12]
+   * - bm
+     - [16] rate 1/3
+     - words of soft symbols, 1 to 256
+     - writes two words for each word read
+   * - acs
+     - [16] rate 1/3, [17] known start
+     - trellis steps, a multiple of 32, 64 to 1,024
+     - word 3: generators g0 [6:0], g1 [14:8], g2 [22:16]
+   * - bmu
+     - [17:16] 0 scramble, 1 encode, 2 interleave
+     - input bits, 1 to 65,536
+     - words 3 and 4 (specification, bit-manipulation unit)
+
+A word offset plus the words that a kernel touches wraps modulo 512 within
+its set.
+
+Requests that meet
+------------------
+
+- Host write against a running kernel: registers and the configuration window
+  are written as usual; the twiddle window answers ERROR.
+- Start while busy: refused, ``STATUS[2]`` set, the running chain continues.
+- Host access against a descriptor fetch: the fetch goes first, the host access
+  takes the next cycle.
+- Host write to a descriptor that a chain will fetch: the order is free.
+- Load with ``s_in_valid`` low, unload with ``r_out_ready`` low: the kernel
+  waits; no beat is lost or repeated.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released after
+two edges of its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``core_rst_n`` low
+     - Kernels stop, the chain is dropped, all core registers return to reset
+       values. ``s_in_ready`` and ``r_out_valid`` fall at once. Memories keep
+       their contents. An AHB access in flight to a core resource ends with
+       ERROR. While the core domain is in reset every AHB access except ``ID``
+       gets ERROR.
+   * - ``hresetn`` low
+     - The host side returns to idle. Every AHB transfer gets ERROR until the
+       host reset has been released for two ``hclk`` edges. A core-side
+       access already started completes on the core side, and its result is
+       dropped. The core domain keeps running its kernels.
+   * - Both
+     - Each side behaves as above. The crossing restarts only once both sides
+       are idle.
+
+The first access after a reset ends is served normally.

@@ -1,0 +1,444 @@
+Amravati-BCP specification
+==========================
+
+Amravati-BCP is the baseband coprocessor of the modem. It runs FFTs, complex
+multiply-accumulates, Viterbi branch metrics, add-compare-select with
+traceback, and bit manipulation (scrambling, convolutional encoding with
+puncturing, block interleaving) on data held in four sample banks. A host
+programs it over AHB-Lite on ``hclk``. Samples arrive on a 64-bit stream on the
+west edge and results leave on a 64-bit stream on the east edge, both on
+``core_clk``. The block is one flat level, ``bcp``, in ASAP7, with ``core_clk``
+at 1.0 GHz at SS (0.63 V, 100 C). The ports, registers and descriptor format
+are in the interface note. The arithmetic follows the split adder array and
+branch-metric equations of the reference paper (Jung and Sunwoo, "Novel
+Reconfigurable Coprocessor for Communication Systems", section II.2.1, Fig. 3
+to 6) and its bit-manipulation structure (section II.2.2, Fig. 9), with lanes
+that run a full butterfly every cycle.
+
+Operation
+---------
+
+The host writes kernel descriptors into the configuration memory and the
+twiddle rows into the twiddle window, then writes a descriptor index to
+``START``. The configuration manager reads the descriptor (one cycle at the
+memory, one to register it) and the sequencer runs the kernel. A descriptor
+with its chain flag names a successor, which is fetched and run when the
+kernel finishes, so that a receive chain runs without the host. Completion sets
+``STATUS`` bits and can raise ``irq``.
+
+Every kernel reads one bank set and writes the other, or reads both (cmac).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kernel
+     - Reads
+     - Writes
+     - Rate at LANES = 4
+   * - load
+     - sample stream
+     - destination set
+     - 64 bits a cycle
+   * - unload
+     - source set, natural or bit-reversed order
+     - result stream
+     - 64 bits a cycle
+   * - fft
+     - set R and the twiddle tables
+     - set 1 - R, swapping every stage
+     - 4 butterflies a cycle
+   * - cmac
+     - both sets
+     - accumulators, then one word of a set
+     - 4 complex MACs a cycle
+   * - bm
+     - soft symbols
+     - branch-metric words
+     - 4 trellis steps a cycle
+   * - acs
+     - branch-metric words
+     - decisions to the survivor memory, decoded bits to a set
+     - one trellis step in 4 cycles
+   * - bmu
+     - source set
+     - destination set
+     - 32 input bits a cycle (scramble, encode)
+
+Data formats
+------------
+
+A sample is complex Q1.15: real part in bits 15:0, imaginary part in bits
+31:16, both two's complement. A word is one 128-bit bank row and holds four
+samples, sample ``p`` in bits ``32p+31:32p``. A set holds 512 words (2,048
+samples). Word ``w`` of a set lies in bank ``parity(w)`` of that set, row
+``w >> 1``, where ``parity`` is the XOR of the nine bits of ``w``. Set 0 is
+banks 0 and 1, set 1 is banks 2 and 3. Two words whose indices differ in one
+bit therefore always lie in different banks.
+
+Bit streams (soft symbols aside) are packed from bit 0 of the first word
+upwards: stream bit ``n`` is bit ``n mod 128`` of word ``offset + n / 128``.
+A final partial word is padded with zeros.
+
+Kernels
+-------
+
+load and unload
+~~~~~~~~~~~~~~~
+
+load takes ``2 x count`` beats from the sample stream. Beat ``2m`` is the low
+half and beat ``2m + 1`` the high half of word ``offset + m``. unload sends
+``count`` words as ``2 x count`` beats, low half first. In bit-reversed order
+(flag set, ``L = log2 N``) it sends the N samples of an FFT result held at word
+0 of the source set in natural frequency order: sample ``k`` is read from
+position ``bitrev_L(k)``, and the count field is ignored (N / 2 beats).
+
+fft
+~~~
+
+The FFT is radix 2, decimation in time, natural-order input and bit-reversed
+output. For N = 2^L (L = 6 to 11) held at word 0 of set R, stage ``s`` (s = 0
+to L - 1) has span ``S = N / 2^(s+1)``. Group ``g`` of the stage covers
+positions ``2gS`` to ``2gS + 2S - 1``, and every pair ``(i, i + S)`` in it uses
+twiddle ``W^k`` with ``k = bitrev(g) x S x (2048 / N)``, where ``bitrev`` is
+over ``log2(N / 2S)`` bits, so that ``k`` lies in 0 to 1,023 on the 2,048-point
+scale. Stage s reads set ``R xor (s mod 2)`` and writes the other set at the
+same positions, so the result of an odd L lands in set ``1 - R`` and of an even
+L in set R. Output position ``i`` holds ``X[bitrev_L(i)] / N``.
+
+The butterfly, with a and b the two samples and W the twiddle (conjugated for
+the inverse transform), is computed to the bit as follows:
+
+1. Products (M1, M2): ``pr = Wr x br - Wi x bi`` and ``pi = Wr x bi + Wi x br``,
+   exact, in 34-bit two's complement (Q3.30 with two guard bits).
+2. Butterfly (BF): ``u = (a << 15) + p`` and ``v = (a << 15) - p`` for each of
+   the real and imaginary parts, exact in 34 bits.
+3. Scaling (RS): each of the four values ``t`` is divided by 2^16 with
+   round-half-to-even and saturated to -32,768 to 32,767:
+   ``q = t >> 16`` (arithmetic), ``r = t mod 2^16``, add 1 to q when
+   ``r > 2^15`` or when ``r = 2^15`` and q is odd, then saturate.
+
+The output is ``a' = u``, ``b' = v``. Each stage therefore scales by one half.
+
+Twiddle table
+~~~~~~~~~~~~~
+
+Each lane has its own 256 x 64 table with identical contents. Row ``r`` holds
+``W^(2r)`` in bits 31:0 and ``W^(2r+1)`` in bits 63:32, in the sample format,
+for ``W^k = cos(2 pi k / 2048) - j sin(2 pi k / 2048)``. Each part is
+``round(32767 x value)`` with halves rounded away from zero, so every entry
+lies within plus and minus 32,767 and 1.0 is stored as 32,767. For ``k`` of 512
+to 1,023 the lane reads ``W^(k-512) = c + js`` and uses ``W^k = s - jc``. For
+the inverse transform it uses the conjugate. No swap or negation can overflow.
+The host writes the table through the twiddle window (row r at words 2r and
+2r + 1), and the same row goes to all four tables.
+
+Rounding bound. Each stage rounds each part once, with an error of at most
+half an LSB (2^-16 of full scale) and a variance of 1/12 LSB^2. A later stage
+adds two such errors and halves them, so the variance after many stages tends
+to ``(1/12) / (1 - 1/2) = 1/6`` LSB^2 and the RMS error to 0.41 LSB. The
+twiddle table, which stores 1.0 as 32,767, adds a systematic error of up to
+1.6 LSB on ``W x b`` at full scale, which raises the RMS error a little for
+small N. A worst-case sum of these errors grows with L and says little, so we
+hold the model to the statistics instead. On random inputs of up to half scale
+(2^17 output parts for each N and direction) the error in each part against
+``DFT(x) / N`` must stay below 0.5 LSB RMS and below 3 LSB at most, which is
+about seven standard deviations. ``model/check_fft.py`` applies this for N = 64
+to 2,048, forward and inverse, and fails on a single twiddle entry perturbed by
+1,000 (``--perturb-twiddle 300,1000``).
+
+cmac
+~~~~
+
+cmac forms ``sum x[n] x y'[n]`` over the ``4 x count`` samples, with x from set
+0 starting at the source offset and y from set 1 starting at the destination
+offset, and ``y' = conj(y)`` when the flag is set. The products are exact
+(Q2.30, 34-bit guard). Sample positions are split by ``n mod 4`` into four
+partial sums ``P0`` to ``P3``, each accumulated in order of n with saturation to
+32 bits after every add (separately for the real and imaginary parts). The
+result is ``sat32(sat32(P0 + P1) + sat32(P2 + P3))``. It is written to
+``CMAC_RE`` and ``CMAC_IM`` and as one word, real part in bits 31:0 and
+imaginary part in bits 63:32 and zeros above, to the word named in parameter
+word 3. The write happens after the last read, so it never meets a read of the
+same bank.
+
+bm
+~~
+
+Soft symbols are signed 8-bit values, larger meaning a received 1. Trellis step
+``t`` takes its soft symbols from the 32-bit slot ``t mod 4`` of word
+``offset + t / 4``: byte 0 for coded bit 0, byte 1 for coded bit 1, byte 2 for
+coded bit 2 (rate 1/3 only), byte 3 ignored. Each soft value is first clipped
+to plus and minus ``C``, with C = 42 at rate 1/2 and C = 28 at rate 1/3. The
+branch metric of codeword ``c`` (coded bit i is bit i of c) is
+
+``bm(c) = sum over i of (C - s_i if c_i = 1 else C + s_i)``,
+
+the distance form of the reference's Fig. 5 equations. It lies in 0 to 168 at
+either rate. Step t's eight metrics form 64 bits, metric c in byte c (bytes 4 to
+7 are zero at rate 1/2), written as half ``t mod 2`` of output word
+``dst_offset + t / 2``.
+
+acs
+~~~
+
+The code has constraint length 7 and 64 states. The encoder state ``s`` holds
+the previous six input bits with ``s[0]`` the most recent. For input bit b the
+window is ``w = (s << 1) | b`` (7 bits, w[0] = b), coded bit i is
+``parity(w & g_i)``, and the next state is ``w & 63``. The generators are
+tap masks in window order. The 802.11 code (133, 171 octal) has
+``g0 = 0x6D`` and ``g1 = 0x4F``; the LTE third generator (165 octal) is
+``g2 = 0x57``.
+
+Path metrics are 12-bit modulo numbers. New state ``n = 2j + b`` has the
+predecessors ``j`` and ``j + 32``. With candidates
+``c0 = pm[j] + bm(code(j, b))`` and ``c1 = pm[j + 32] + bm(code(j + 32, b))``,
+the decision is 1 when ``(c0 - c1) mod 4096`` read as a signed 12-bit number is
+positive, and the new metric is ``c1`` when the decision is 1 and ``c0``
+otherwise (ties keep j). The compare takes the sign of
+``(pm_a - pm_b) + (bm_x - bm_y)``, computed beside the two adds.
+
+At the start every metric is 0, or with the known-start flag state 0 is 0 and
+the others 1,024. The compare is right while the true difference of two
+candidates stays below 2,048. The branch metric is at most 168, so in steady
+state the spread of the metrics is at most ``6 x 168`` and two candidates
+differ by at most ``7 x 168 = 1,176``. From a known start the largest
+difference is ``1,024 + 6 x 168 = 2,032``. Both stay below 2,048. The model
+checks the true candidate difference at every step of every case.
+
+Each lane runs two butterflies a cycle, so 16 states are updated a cycle and a
+step takes 4 cycles at LANES = 4 (8 at LANES = 2). In cycle ``c`` of a step,
+lane ``l``, butterfly ``b`` reads old states ``j = 8c + 2l + b`` and ``j + 32``
+and writes new states ``2j`` and ``2j + 1`` (at LANES = 2,
+``j = 4c + 2l + b`` over 8 cycles). The decisions of a step form one 64-bit
+word, bit n for new state n, written with the write mask to survivor address
+``t mod 128``.
+
+The traceback decodes the steps in blocks of 32. Block ``B`` (steps ``32B`` to
+``32B + 31``) is decoded by a traceback that starts in state 0 at step
+``e = min(32B + 95, T - 1)`` and reads the decision words from step e down to
+step 32B. At each step t the decoded bit is ``state[0]`` and the previous state
+is ``(state >> 1) | (d_t[state] << 5)``. Only the bits of block B are kept.
+The decoded bits are written as a bit stream from the destination offset.
+
+bmu
+~~~
+
+The bit-manipulation unit reads a bit stream of ``count`` bits from the source
+set and writes the result stream to the destination set. ``BMU_BITS`` gives
+the number of output bits.
+
+- Scramble. Parameter word 3 [15:0] is the tap mask T and word 4 [15:0] the
+  seed. The sequence is ``x[n] = parity(T & {x[n-1], ..., x[n-16]})`` with bit
+  i of T the tap at lag ``i + 1``, and seed bit i is ``x[-1-i]``. Output bit n
+  is ``d[n] xor x[n]``. The 802.11 scrambler (``x^7 + x^4 + 1``) has
+  ``T = 0x0048``.
+- Encode. Word 3 holds the generators as for acs and [24] selects rate 1/3.
+  The encoder starts in state 0. Word 4 [11:0] is the keep mask and [15:12] the
+  puncturing period P (1 to 4 input bits). Coded bit i of input bit n has index
+  ``q = (n mod P) x k + i`` (k = 2 or 3) and is sent when bit q of the mask is
+  set. 802.11 rate 3/4 uses P = 3 and mask ``0b100111`` (bits 0, 1, 2, 5).
+- Interleave. Word 3 [4:0] is the number of rows R (1 to 16) and [12:8] the
+  number of columns C (1 to 24). Within each block of ``R x C`` bits, input bit
+  ``rC + c`` becomes output bit ``cR + r``. count must be a multiple of
+  ``R x C``.
+
+Scramble and encode take 32 input bits a cycle. Interleave fills a block and
+then drains it.
+
+Lane pipeline
+-------------
+
+The butterfly pipeline runs nine edges from the edge that loads the read
+address at the macro to the edge at which the macro writes the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - AG
+     - read address registered at the sample banks and twiddle tables
+   * - 1
+     -
+     - SRAM access
+   * - 2
+     - RD
+     - read data registered at the macro
+   * - 3
+     - M1
+     - read crossbar, Booth partial products, compression to two rows
+   * - 4
+     - M2
+     - carry-propagate add, four products
+   * - 5
+     - CP
+     - complex product, two adds
+   * - 6
+     - BF
+     - sum and difference, four adds
+   * - 7
+     - RS
+     - halving with round-half-to-even, saturation
+   * - 8
+     - WR
+     - write crossbar into the write registers at the macro
+   * - 9
+     -
+     - SRAM write
+
+The A operand is delayed alongside M1 to CP. A stage of N = 2,048 issues 256
+read cycles, and the next stage starts once the last write of the previous
+one has reached the macro. At LANES = 2 a stage issues 512 cycles, and the WR
+stage gathers the two half words of each row before it writes (the tenth
+cycle). cmac uses M1 to CP and accumulates in BF. bm uses the BF adders as
+paired 16-bit adds. The add-compare-select loop has its own one-cycle path
+from path-metric register to path-metric register: a 4:1 read select (8:1 at
+LANES = 2), a 12-bit add, the compare and the select.
+
+Throughput
+----------
+
+The FFT of N = 2,048 at LANES = 4 takes 11 stages of 256 read cycles plus a
+drain of 9 cycles each, and the descriptor fetch, start and done add about
+5 cycles, so about 2,920 cycles against the 2,950 that we hold the design to.
+The testbench prints ``FIGURE fft2048_cycles`` from ``CYCLES``. A trellis step
+takes 4 cycles at LANES = 4. The fixed cost of an acs (fetch, pipeline fill,
+final traceback of up to 96 reads) is not part of a step, so the testbench
+measures ``FIGURE trellis_step_cycles`` as the difference in ``CYCLES`` between
+an acs of 512 steps and one of 256 steps, divided by 256. Both figures scale
+as 4 / LANES.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Uncertainty hold / setup
+   * - core_clk
+     - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - 8 / 30 ps
+   * - hclk
+     - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - 8 / 75 ps
+
+The clocks are asynchronous. The modes are ``func`` and ``shift`` (scan shift
+at 100 MHz, ``scan_en`` = 1, ``test_mode`` = 1). Each reset pin is asserted
+asynchronously and released through a two-stage reset synchronizer in its own
+domain. Logic behind the synchronizers uses synchronous reset, so every flop
+but the synchronizers' has a scan equivalent. In ``test_mode`` the synchronizer
+outputs follow the reset pins.
+
+Each domain's reset state reaches the other domain through a two-flop
+synchronizer, for assertion as well as release, before any logic uses it.
+The state sent is a flag that the reset pin sets at once and that clears four
+cycles of its own clock after the domain's reset releases, so it is held for
+longer than a period of the other clock and is always seen there. No logic of
+the receiving domain samples a reset pin or the other domain's synchronizer
+directly.
+
+The AHB side passes each access to ``core_clk`` by a four-phase request and
+acknowledge handshake, with address, write data and the write flag held stable
+in hold registers (qualified crossing). ``hreadyout`` stays low until the
+synchronized acknowledge returns, and the read data and error flag are captured
+on the ``hclk`` side at that point. The hold registers on both sides have no
+reset and change only when a new request starts, so a reset of one side never
+changes data that the other side is about to sample. An access that is open on
+the ``hclk`` side when it sees the core reset ends with ERROR, and the
+handshake restarts only when request and acknowledge are both low.
+
+While the ``hclk`` domain is in reset, and until its synchronizer releases, a
+responder with no reset state, clocked by ``hclk`` and fed by the raw
+``hresetn``, answers every transfer with the two-cycle ERROR response.
+
+``s_in_ready`` and ``r_out_valid`` are gated by the raw ``core_rst_n``, so they
+fall in the cycle in which it falls. The reset-state flags of the crossing are
+the only other users of a reset pin.
+
+Clock gates (``bcp_clock_gate``, the kit's ICG with its test enable on
+``scan_en``) stop each lane, the path-metric file, the traceback and the BMU
+when their kernel is not running. They are open while their domain's reset is
+asserted (enable = run or reset), so every gated unit sees its synchronous
+reset.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Count
+     - Macro
+     - Size (um)
+     - Access
+   * - Sample banks, sets 0 and 1
+     - 4
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1RW
+   * - Twiddle tables, one a lane
+     - 4
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1RW, host writes all four at once
+   * - Survivor decisions
+     - 1
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 1R1W with write mask
+   * - Configuration words
+     - 1
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1RW, host writes through the crossing
+
+Each macro sits behind a wrapper (``bcp_sram_*``) that registers its inputs and
+registers its read data in the first cycle. Every bank write is a whole row.
+A unit that produces less (decoded bits, LANES = 2 results, the host's 32-bit
+writes) gathers a row first. The macros have a typical view only, so timing
+carries 10% derate on them, and figures that rest on their models are
+estimates.
+
+Sizes and margins
+-----------------
+
+- Cells. The plan counts about 51,000 cells, 26,000 of them in four lanes,
+  against the 53,000 of the requirements. LANES is 2 or 4 and is set after the
+  first synthesis to the value nearest 53,000, comparing the synthesis count
+  with about 50,500 because the flow adds about 2,500 SRAM hold buffers.
+- Path metrics. 12 bits hold a candidate difference of up to 2,047; the branch
+  metric of at most 168 keeps the largest difference at 2,032 (acs above).
+- Lane guard bits. The largest product sum is 2^31 (``(-1 - j)^2``) and the
+  largest butterfly value ``2^30 + 2^31 x sqrt(2)`` in magnitude, both within
+  34 bits, so CP and BF carry two guard bits above 32 and saturate only in RS
+  and at the 32-bit accumulator.
+- Pipeline. Nine edges from read address to write, one less than the ten
+  allowed, leave the tenth for gathering at LANES = 2.
+- FFT cycles. ``11 x (256 + 9) + 5 = 2,920`` at LANES = 4, under 2,950.
+
+Floorplan
+---------
+
+The die is a rectangle 1.3 times as wide as it is tall, sized from 56%
+utilization of the synthesized netlist and the 10,264 um2 of macros. The north
+band holds four tiles, one a lane. Tile i is TW i (MY, pins east), a channel of
+about 16 um that holds both macros' read and write registers, and SB i (R0,
+pins west), with both macros flush with the north edge. Set 0 lies on the west
+half near the sample input and set 1 on the east half near the result output.
+Lane i lies under tile i. The configuration memory sits in the south-west
+corner in MY with a 20 um placement blockage along its pin edge, and the
+survivor memory is flush with the south edge under the middle of the lane row.
+The sample stream pins are on the west edge, the result stream pins on the
+east edge below SB3, and the AHB, clock, reset and scan pins on the south edge
+east of the configuration memory's blockage.
