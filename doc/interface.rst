@@ -337,7 +337,7 @@ two edges of its own clock.
        values. ``s_in_ready`` and ``r_out_valid`` fall at once. Memories keep
        their contents. An AHB access in flight to a core resource ends with
        ERROR. While the core domain is in reset every AHB access except ``ID``
-       gets ERROR.
+       and ``LANES`` gets ERROR.
    * - ``hresetn`` low
      - The host side returns to idle. Every AHB transfer gets ERROR until the
        host reset has been released for two ``hclk`` edges. A core-side

@@ -1,3 +1,4 @@
+import argparse
 import dataclasses
 import os
 
@@ -146,8 +147,8 @@ class Case:
         if not condition:
             raise ModelError("%s: %s" % (self.name, what))
 
-    def write(self):
-        folder = os.path.join(CASES, self.name)
+    def write(self, root):
+        folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
         meta = [len(self.phases), self.descriptors, int(self.twiddle)]
         for phase in self.phases:
@@ -506,14 +507,17 @@ phase has at most one unload, and it is the last to produce beats.
 
 
 def main():
-    os.makedirs(CASES, exist_ok=True)
-    with open(os.path.join(CASES, "README.rst"), "w") as readme:
+    parser = argparse.ArgumentParser(description="Generate the bench cases from the reference model.")
+    parser.add_argument("--out", default=CASES, help="folder for the cases (default tests/cases)")
+    root = parser.parse_args().out
+    os.makedirs(root, exist_ok=True)
+    with open(os.path.join(root, "README.rst"), "w") as readme:
         readme.write(README)
 
     print("%-10s %6s %6s %8s %8s %8s" % ("case", "phases", "descr", "in", "out", "cycles"))
     for build in (workload, fft_small, fullscale, bmu, acs_rate3):
         case = build()
-        case.write()
+        case.write(root)
         print(case.summary())
 
 

@@ -1,0 +1,88 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(ROOT)/flow/config.mk
+
+BUILD ?= build/flow
+export FLOW := flow
+export BUILD
+export DESIGN THREADS CLOCK_PERIOD_PS KEEP_MODULES RTL_FILES
+export UTILIZATION ASPECT_RATIO MACRO_AREA CORE_MARGIN LANE_TILES MACRO_HALO CONFIG_BLOCKAGE SAMPLE_PIN_RANGE RESULT_PIN_RANGE
+export TAP_DISTANCE STRAP_M7_PITCH MESH_PITCH MESH_WIDTH MESH_WIDTH_NORTH BUMP_PITCH BUMP_PAD
+export SCAN_CHAINS_CORE SCAN_CHAINS_HCLK PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export SLICE_LANE_PATH SLICE_OPERANDS SLICE_PM_PATH SLICE_PM_REGISTERS SLICE_PM_WIDTH SLOT_ROWS SLOT_TOLERANCE
+export SDC := constraints/func.sdc
+export QT_QPA_PLATFORM := offscreen
+
+B := $(ROOT)/$(BUILD)
+OPENROAD := openroad -no_init -no_splash -exit
+
+# Stage: script, input, output, log name.
+define stage
+cd $(ROOT) && mkdir -p $(BUILD)/logs $(BUILD)/reports && start=$$(date +%s) && \
+  INPUT=$(2) OUTPUT=$(3) $(OPENROAD) $(FLOW)/$(1) 2>&1 | tee $(BUILD)/logs/$(4).log && \
+  echo "$(4): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
+endef
+
+.PHONY: setup synth floorplan pdn scan global bitslice detail repair place report check clean
+.DELETE_ON_ERROR:
+
+setup: $(B)/setup.tcl
+synth: $(B)/synth.v
+floorplan: $(B)/1_floorplan.odb
+pdn: $(B)/2_pdn.odb
+scan: $(B)/3_scan.odb
+global: $(B)/4_1_global.odb
+bitslice: $(B)/4_2_bitslice.odb
+detail: $(B)/4_3_detail.odb
+repair: $(B)/4_4_repair.odb
+place: $(B)/4_4_repair.odb check
+report: $(B)/reports/timing_ss.txt
+
+# SETUP
+$(B)/setup.tcl: $(ROOT)/flow/setup.py $(ROOT)/flow/config.mk
+	cd $(ROOT) && mkdir -p $(BUILD) && python3 $(FLOW)/setup.py --platform $(PLATFORM_DIR) --out $(BUILD) \
+	  --vt $(VT_BASE) $(VT_FAST) --dont-use $(foreach pattern,$(DONT_USE),'$(pattern)')
+
+# SYNTHESIS
+$(B)/synth.v: $(B)/setup.tcl $(ROOT)/flow/synth.tcl $(ROOT)/flow/abc.script $(addprefix $(ROOT)/,$(RTL_FILES))
+	cd $(ROOT) && mkdir -p $(BUILD)/logs $(BUILD)/reports && start=$$(date +%s) && \
+	  yosys -q -l $(BUILD)/logs/synth.log -c $(FLOW)/synth.tcl > /dev/null && \
+	  grep -A3 "=== design hierarchy ===" $(BUILD)/reports/synth_stat.txt > /dev/null && \
+	  echo "synth: $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
+
+# FLOORPLAN, TAPS AND GRID, SCAN
+$(B)/1_floorplan.odb: $(B)/synth.v $(ROOT)/flow/floorplan.tcl $(ROOT)/flow/load.tcl $(ROOT)/$(SDC)
+	$(call stage,floorplan.tcl,$(BUILD)/synth.v,$(BUILD)/1_floorplan.odb,1_floorplan)
+
+$(B)/2_pdn.odb: $(B)/1_floorplan.odb $(ROOT)/flow/pdn.tcl
+	$(call stage,pdn.tcl,$(BUILD)/1_floorplan.odb,$(BUILD)/2_pdn.odb,2_pdn)
+
+$(B)/3_scan.odb: $(B)/2_pdn.odb $(ROOT)/flow/scan.tcl
+	$(call stage,scan.tcl,$(BUILD)/2_pdn.odb,$(BUILD)/3_scan.odb,3_scan)
+
+# PLACEMENT
+$(B)/4_1_global.odb: $(B)/3_scan.odb $(ROOT)/flow/global_place.tcl
+	$(call stage,global_place.tcl,$(BUILD)/3_scan.odb,$(BUILD)/4_1_global.odb,4_1_global)
+
+$(B)/4_2_bitslice.odb: $(B)/4_1_global.odb $(ROOT)/flow/bitslice.tcl
+	$(call stage,bitslice.tcl,$(BUILD)/4_1_global.odb,$(BUILD)/4_2_bitslice.odb,4_2_bitslice)
+
+$(B)/4_3_detail.odb: $(B)/4_2_bitslice.odb $(ROOT)/flow/detail_place.tcl
+	$(call stage,detail_place.tcl,$(BUILD)/4_2_bitslice.odb,$(BUILD)/4_3_detail.odb,4_3_detail)
+
+$(B)/4_4_repair.odb: $(B)/4_3_detail.odb $(ROOT)/flow/repair.tcl
+	$(call stage,repair.tcl,$(BUILD)/4_3_detail.odb,$(BUILD)/4_4_repair.odb,4_4_repair)
+
+check: $(B)/4_4_repair.odb
+	cd $(ROOT) && python3 scripts/check_slots.py --slots $(BUILD)/slots.txt --def $(BUILD)/4_4_repair.def \
+	  --tolerance $(SLOT_TOLERANCE) > $(BUILD)/reports/slots.txt; status=$$?; tail -1 $(BUILD)/reports/slots.txt; exit $$status
+	cd $(ROOT) && python3 scripts/check_floorplan.py --def $(BUILD)/4_4_repair.def --settings flow/config.mk \
+	  --synth $(BUILD)/synth.v | tee $(BUILD)/reports/floorplan.txt
+
+# REPORTS
+$(B)/reports/timing_ss.txt: $(B)/4_4_repair.odb $(ROOT)/flow/report.tcl
+	$(call stage,report.tcl,$(BUILD)/4_4_repair.odb,$(BUILD)/reports/timing_ss.txt,5_report)
+
+clean:
+	rm -rf $(B)

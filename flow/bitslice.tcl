@@ -1,0 +1,211 @@
+source $::env(FLOW)/load.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set tiles $::env(LANE_TILES)
+set tile_width [expr {([$core xMax] - [$core xMin]) / $tiles}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set slot_rows $::env(SLOT_ROWS)
+
+# REGISTERS BY NAME
+# Instance names are matched without their escapes; a lane register is PATH/OPERAND[bit], a path-metric register
+# PATH/REGISTER[entry][bit] or PATH/REGISTER[entry*width+bit], each with the synthesis suffix after the last index.
+# Path-metric entries are numbered through the registers in the order listed, then shared out evenly over the lanes.
+set lane_pattern [string map {. \\. {[*]} {\[([0-9]+)\]}} $::env(SLICE_LANE_PATH)]
+set operand_pattern [join [lmap operand $::env(SLICE_OPERANDS) {string map {[ \\[ ] \\] . \\.} $operand}] |]
+set lane_regexp "^${lane_pattern}/($operand_pattern)\\\[(\[0-9\]+)\\\](\\\$|\$)"
+set pm_regexp "^[string map {. \\.} $::env(SLICE_PM_PATH)]/([join $::env(SLICE_PM_REGISTERS) |])((?:\\\[\[0-9\]+\\\])+)(\\\$|\$)"
+set lane_registers [dict create]
+set pm_found [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp $lane_regexp $name -> lane operand bit]} {
+    set operand_index [lsearch -exact $::env(SLICE_OPERANDS) $operand]
+    dict lappend lane_registers $lane [list $operand_index $bit $inst]
+  } elseif {[regexp $pm_regexp $name -> register indices]} {
+    set indices [regexp -all -inline {[0-9]+} $indices]
+    if {[llength $indices] == 1} {
+      set indices [list [expr {[lindex $indices 0] / $::env(SLICE_PM_WIDTH)}] [expr {[lindex $indices 0] % $::env(SLICE_PM_WIDTH)}]]
+    }
+    dict lappend pm_found [lsearch -exact $::env(SLICE_PM_REGISTERS) $register] [list {*}$indices $inst]
+  }
+}
+set pm_registers {}
+set offset 0
+foreach register [lsort -integer [dict keys $pm_found]] {
+  set entries [dict get $pm_found $register]
+  foreach entry $entries {
+    lappend pm_registers [list [expr {$offset + [lindex $entry 0]}] {*}[lrange $entry 1 end]]
+  }
+  incr offset [expr {[tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 0}]] + 1}]
+}
+if {[dict size $lane_registers] != $tiles} {
+  utl::error FLW 50 "lane registers found for [dict size $lane_registers] lanes, expected $tiles ($lane_regexp)"
+}
+if {![llength $pm_registers]} {
+  utl::error FLW 51 "no path-metric registers match $pm_regexp"
+}
+set states [expr {[tcl::mathfunc::max {*}[lmap entry $pm_registers {lindex $entry 0}]] + 1}]
+set states_per_lane [expr {($states + $tiles - 1) / $tiles}]
+
+# FREE SITES
+# Each row lists the spans that fixed cells, macros, blockages and already slotted registers take.
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] && ![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set y [expr {[$core yMin] + (([$box yMin] - [$core yMin]) / $row_height) * $row_height}]} {$y < [$box yMax]} {incr y $row_height} {
+    dict lappend taken $y [list [$box xMin] [$box xMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  for {set y [expr {[$core yMin] + (([$box yMin] - [$core yMin]) / $row_height) * $row_height}]} {$y < [$box yMax]} {incr y $row_height} {
+    dict lappend taken $y [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Nearest free site to x in row y for a cell of the given width, within the slot tolerance.
+proc free_site {x y width} {
+  upvar #0 rows rows taken taken site_width site_width core core dbu dbu
+  if {![dict exists $rows $y]} {
+    return ""
+  }
+  set reach [expr {int($::env(SLOT_TOLERANCE) * $dbu / $site_width)}]
+  set base [expr {[$core xMin] + (($x - [$core xMin] + $site_width / 2) / $site_width) * $site_width}]
+  for {set step 0} {$step <= 2 * $reach} {incr step} {
+    set candidate [expr {$base + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site_width}]
+    set inside 0
+    foreach span [dict get $rows $y] {
+      if {$candidate >= [lindex $span 0] && $candidate + $width <= [lindex $span 1]} {
+        set inside 1
+        set orient [lindex $span 2]
+      }
+    }
+    if {!$inside} continue
+    set clear 1
+    if {[dict exists $taken $y]} {
+      foreach span [dict get $taken $y] {
+        if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+          set clear 0
+          break
+        }
+      }
+    }
+    if {$clear} {
+      return [list $candidate $orient]
+    }
+  }
+  return ""
+}
+
+# SLOTS
+# Registers fill columns of SLOT_ROWS rows from the top down, columns spread evenly across the lane's tile under the
+# north band: first the lane's pipeline registers, then its share of path-metric registers one block lower. A position
+# that falls on a macro, halo or blockage is skipped, so a column folds around it and the group takes another column.
+set band_bottom [$core yMax]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$box yMax] == [$core yMax]} {
+      set band_bottom [expr {min($band_bottom, [$box yMin])}]
+    }
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set band_bottom [expr {$band_bottom - round($::env(MACRO_HALO) * $dbu)}]
+set first_row [expr {[$core yMin] + (($band_bottom - [$core yMin]) / $row_height - 2) * $row_height}]
+
+proc slot_positions {tile_x top count width} {
+  upvar #0 keepouts keepouts tile_width tile_width row_height row_height slot_rows slot_rows core core
+  set columns [expr {max(1, ($count + $slot_rows - 1) / $slot_rows)}]
+  while 1 {
+    set pitch [expr {$tile_width / double($columns)}]
+    set positions {}
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {round($tile_x + ($column + 0.5) * $pitch - $width / 2.0)}]
+      for {set row 0} {$row < $slot_rows} {incr row} {
+        set y [expr {$top - $row * $row_height}]
+        set clear [expr {$y >= [$core yMin]}]
+        foreach keepout $keepouts {
+          lassign $keepout kx0 ky0 kx1 ky1
+          if {$x < $kx1 && $x + $width > $kx0 && $y < $ky1 && $y + $row_height > $ky0} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          lappend positions [list $x $y]
+        }
+      }
+    }
+    if {[llength $positions] >= $count || $pitch < 2 * $width} {
+      return $positions
+    }
+    incr columns
+  }
+}
+
+set slot_file [open $::env(BUILD)/slots.txt w]
+set missed {}
+set placed 0
+for {set lane 0} {$lane < $tiles} {incr lane} {
+  set tile_x [expr {[$core xMin] + $lane * $tile_width}]
+  set lane_list [lsort -integer -index 1 [dict get $lane_registers $lane]]
+  set lane_list [lsort -integer -index 0 $lane_list]
+  set pm_list {}
+  foreach entry $pm_registers {
+    if {[lindex $entry 0] / $states_per_lane == $lane} {
+      lappend pm_list $entry
+    }
+  }
+  set pm_list [lsort -integer -index 0 [lsort -integer -index 1 $pm_list]]
+  set top $first_row
+  foreach group [list $lane_list $pm_list] {
+    set widest [tcl::mathfunc::max 0 {*}[lmap entry $group {[[lindex $entry 2] getMaster] getWidth}]]
+    set positions [slot_positions $tile_x $top [llength $group] $widest]
+    foreach entry $group position $positions {
+      if {$entry eq ""} break
+      set inst [lindex $entry 2]
+      set width [[$inst getMaster] getWidth]
+      if {$position eq ""} {
+        lappend missed [$inst getName]
+        continue
+      }
+      lassign $position x y
+      set site [free_site $x $y $width]
+      if {$site eq ""} {
+        lappend missed [$inst getName]
+      } else {
+        lassign $site legal_x orient
+        $inst setOrient $orient
+        $inst setLocation $legal_x $y
+        $inst setPlacementStatus PLACED
+        dict lappend taken $y [list $legal_x [expr {$legal_x + $width}]]
+        incr placed
+      }
+      puts $slot_file [format "%s %.3f %.3f" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    set top [expr {$top - ($slot_rows + 4) * $row_height}]
+  }
+}
+close $slot_file
+if {[llength $missed]} {
+  utl::error FLW 52 "[llength $missed] registers found no free site within $::env(SLOT_TOLERANCE) um of their slot, as [lrange $missed 0 3]"
+}
+utl::report "bit-slice placement: $placed registers in [dict size $lane_registers] lanes, $states path-metric entries"
+
+write_db $::env(OUTPUT)

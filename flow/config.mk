@@ -1,0 +1,56 @@
+# PLATFORM
+PLATFORM_DIR     := $(FLOW_HOME)/platforms/asap7
+VT_BASE          := L
+VT_FAST          := SL
+THREADS          := 8
+
+# SYNTHESIS
+DESIGN           := bcp
+RTL_FILES        ?= $(sort $(wildcard rtl/*.sv))
+KEEP_MODULES     := bcp_lane bcp_pm_file bcp_agu bcp_ahb bcp_bmu bcp_cfg bcp_stream_in bcp_stream_out bcp_traceback \
+                    bcp_xbar_rd bcp_xbar_wr bcp_sync bcp_reset_sync bcp_clock_gate \
+                    bcp_sram_sample bcp_sram_twiddle bcp_sram_survivor bcp_sram_config
+# Flops must map to DFFHQNx*, whose scan twins are SDFHx*.
+DONT_USE         := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+CLOCK_PERIOD_PS  := 1000
+
+# FLOORPLAN
+UTILIZATION      := 56
+ASPECT_RATIO     := 1.3
+MACRO_AREA       := 10264
+CORE_MARGIN      := 2.16
+LANE_TILES       := 4
+MACRO_HALO       := 2
+CONFIG_BLOCKAGE  := 20
+SAMPLE_PIN_RANGE := 55 105
+RESULT_PIN_RANGE := 20 65
+
+# POWER
+TAP_DISTANCE     := 25
+STRAP_M7_PITCH   := 21.6
+MESH_PITCH       := 10.8
+MESH_WIDTH       := 1.6
+MESH_WIDTH_NORTH := 2.0
+BUMP_PITCH       := 50
+BUMP_PAD         := 16
+
+# SCAN
+SCAN_CHAINS_CORE := 16
+SCAN_CHAINS_HCLK := 1
+
+# PLACEMENT
+PLACE_DENSITY    := 0.60
+
+# BIT-SLICE PLACEMENT
+# Lane pipeline registers, in crossbar order (lane, operand, bit), and path-metric registers (state, bit).
+SLICE_LANE_PATH   := gen_lane[*].u_lane
+SLICE_OPERANDS    := m1_a m1_sum[0] m1_carry[0] m1_sum[1] m1_carry[1] m1_sum[2] m1_carry[2] m1_sum[3] m1_carry[3]
+SLICE_PM_PATH     := u_pm_file
+SLICE_PM_REGISTERS := pm_low_q pm_high_q
+SLICE_PM_WIDTH    := 16
+SLOT_ROWS         := 16
+SLOT_TOLERANCE    := 1.0
+
+# ROUTING
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7

@@ -1,0 +1,84 @@
+source $::env(BUILD)/setup.tcl
+set_thread_count $::env(THREADS)
+
+# DESIGN AND LIBRARIES
+if {[file extension $::env(INPUT)] eq ".odb"} {
+  read_db $::env(INPUT)
+} else {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+}
+define_corners ss ff
+foreach lib [concat $libs_ss $macro_libs] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat $libs_ff $macro_libs] {
+  read_liberty -corner ff $lib
+}
+if {[file extension $::env(INPUT)] ne ".odb"} {
+  read_verilog $::env(INPUT)
+  link_design $::env(DESIGN)
+}
+set_dont_use [get_lib_cells $dont_use]
+
+# CONSTRAINTS
+# read_sdc only warns about a name that matches nothing, so any warning it prints stops the stage.
+utl::teeStringBegin
+read_sdc $::env(SDC)
+set sdc_messages [regexp -all -inline {\[WARNING STA-[0-9]+\][^\n]*} [utl::teeStringEnd]]
+if {[llength $sdc_messages]} {
+  utl::error FLW 1 "$::env(SDC) does not read cleanly: [join $sdc_messages {; }]"
+}
+source $platform_dir/setRC.tcl
+# The kit gives M8 and M9 no resistance, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+
+# CHECKS
+proc check_supply_pins {} {
+  set floating {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $floating]} {
+    utl::error FLW 2 "[llength $floating] supply pins are unconnected, as [lrange $floating 0 4]"
+  }
+}
+
+# Each macro lies inside the core, on the manufacturing grid, at R0 or MY, and overlaps no other macro.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [expr {max(1, round([[ord::get_db_tech] getManufacturingGrid]))}]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      utl::error FLW 3 "$name is not placed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      utl::error FLW 4 "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      utl::error FLW 5 "$name is off the manufacturing grid"
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+      utl::error FLW 6 "$name has orientation [$inst getOrient]"
+    }
+    foreach other $placed {
+      lassign $other other_name ox0 oy0 ox1 oy1
+      if {[$box xMin] < $ox1 && [$box xMax] > $ox0 && [$box yMin] < $oy1 && [$box yMax] > $oy0} {
+        utl::error FLW 7 "$name overlaps $other_name"
+      }
+    }
+    lappend placed [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}

@@ -1,0 +1,59 @@
+// Result output port: an eight-entry FIFO in front of a registered stream beat.
+module bcp_stream_out (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_rst_n_raw,
+  input  logic        push,
+  input  logic [63:0] push_data,
+  input  logic        push_last,
+  output logic [3:0]  free_slots,
+  output logic [63:0] r_out_data,
+  output logic        r_out_valid,
+  output logic        r_out_last,
+  input  logic        r_out_ready
+);
+
+  logic [64:0] entry [8];
+  logic [2:0]  write_ptr;
+  logic [2:0]  read_ptr;
+  logic [3:0]  free_q;
+  logic        out_valid_q;
+  logic        load_out;
+
+  assign load_out = (free_q != 4'd8) & (~out_valid_q | r_out_ready);
+
+  // POINTERS AND COUNT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr   <= 3'd0;
+      read_ptr    <= 3'd0;
+      free_q      <= 4'd8;
+      out_valid_q <= 1'b0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 3'd1;
+      end
+      if (load_out) begin
+        read_ptr <= read_ptr + 3'd1;
+      end
+      free_q      <= free_q - {3'd0, push} + {3'd0, load_out};
+      out_valid_q <= load_out | (out_valid_q & ~r_out_ready);
+    end
+  end
+
+  // STORAGE
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_ptr] <= {push_last, push_data};
+    end
+    if (load_out) begin
+      {r_out_last, r_out_data} <= entry[read_ptr];
+    end
+  end
+
+  assign free_slots = free_q;
+
+  // The pin gates valid so that it falls before the first edge of a reset.
+  assign r_out_valid = out_valid_q & core_rst_n_raw;
+
+endmodule

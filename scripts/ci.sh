@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL"
+  fi
+}
+
+verdict() {
+  local log=$1
+  shift
+  "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && grep -q "^SIGNOFF \(PARTIAL\|OPEN\|PASS\)" "$log"
+}
+
+mkdir -p build/ci
+
+# MODEL
+step model-test python3 -m pytest -q -p no:cacheprovider model
+step fft-bound python3 model/check_fft.py
+step cases-current make -s check-cases
+
+# FUNCTION
+step signoff-function verdict build/ci/function.log \
+  signoff run signoff/bcp.toml --only lock,design,bench --out build/signoff/ci-function
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step flow-place make -s -C flow ci-place
+step signoff-early verdict build/ci/early.log \
+  signoff run signoff/bcp.toml --early build/flow/4_1_global.odb --out build/signoff/ci-early
+step floorplan-check python3 scripts/check_floorplan.py --def build/flow/4_1_global.def --settings flow/config.mk --pins build/flow/pin_ranges.txt
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+  exit 1
+fi
