@@ -154,3 +154,28 @@ Second review
      - Words of a row accepted only in ascending order from word 0; any other
        write gets ERROR and discards the staged words.
      - bench ``test=ahb_errors``
+
+Changes after the plan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - The 2 x 64 ping-pong path-metric file put a 4:1 select (8:1 at
+       LANES = 2) in the one-cycle add-compare-select loop and cost about
+       3,600 cells more than the lanes' reads need.
+     - Medium
+     - Shift chains that bring each metric to a fixed chain head in the cycle
+       of its butterfly; a warm-up step loads the start metrics. Reviewed
+       against the trellis schedule of the specification for both lane
+       counts.
+     - bench ``test=workload``, ``test=fullscale`` and ``test=bmu`` (acs at
+       rates 1/2 and 1/3, known and unknown start) at LANES = 4 and 2;
+       placed timing of the loop in ``runs/``

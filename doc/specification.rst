@@ -292,10 +292,24 @@ The A operand is delayed alongside M1 to CP. A stage of N = 2,048 issues 256
 read cycles, and the next stage starts once the last write of the previous
 one has reached the macro. At LANES = 2 a stage issues 512 cycles, and the WR
 stage gathers the two half words of each row before it writes (the tenth
-cycle). cmac uses M1 to CP and accumulates in BF. bm uses the BF adders as
-paired 16-bit adds. The add-compare-select loop has its own one-cycle path
-from path-metric register to path-metric register: a 4:1 read select (8:1 at
-LANES = 2), a 12-bit add, the compare and the select.
+cycle). cmac uses M1 to CP and accumulates in BF. bm clips the soft values in
+M1 and forms the eight metrics with paired 16-bit adds in M2, and its words
+are written five edges after the address. At LANES = 4 with an odd
+destination offset the two output words of a cycle would share a bank, so bm
+then runs two steps a cycle instead of four.
+
+The add-compare-select loop has its own one-cycle path from path-metric
+register to path-metric register. The plan held the metrics in a 2 x 64
+ping-pong file with a 4:1 read select (8:1 at LANES = 2). We hold them instead
+in two shift chains, one for the states below 32 (``pm_low_q``) and one for
+the states from 32 (``pm_high_q``), six and four entries of 2 x LANES metrics
+at LANES = 4 (twelve and eight at LANES = 2). Each new metric is written at
+the chain place that reaches the head in the cycle in which a butterfly reads
+it, so the lanes read the chain heads with no select. The loop is then the
+chain head, a 12-bit add, the compare and the select, and the file needs
+about 3,600 fewer cells. Each acs starts with one warm-up step that writes the
+start metrics into the chains, and the chains shift in every cycle of an acs,
+so its steps run back to back.
 
 Throughput
 ----------
@@ -305,7 +319,8 @@ drain of 9 cycles each, and the descriptor fetch, start and done add about
 5 cycles, so about 2,920 cycles against the 2,950 that we hold the design to.
 The testbench prints ``FIGURE fft2048_cycles`` from ``CYCLES``. A trellis step
 takes 4 cycles at LANES = 4. The fixed cost of an acs (fetch, pipeline fill,
-final traceback of up to 96 reads) is not part of a step, so the testbench
+final tracebacks of up to 192 reads, one for each remaining block) is not
+part of a step, so the testbench
 measures ``FIGURE trellis_step_cycles`` as the difference in ``CYCLES`` between
 an acs of 512 steps and one of 256 steps, divided by 256. Both figures scale
 as 4 / LANES.
@@ -336,7 +351,8 @@ The clocks are asynchronous. The modes are ``func`` and ``shift`` (scan shift
 at 100 MHz, ``scan_en`` = 1, ``test_mode`` = 1). Each reset pin is asserted
 asynchronously and released through a two-stage reset synchronizer in its own
 domain. Logic behind the synchronizers uses synchronous reset, so every flop
-but the synchronizers' has a scan equivalent. In ``test_mode`` the synchronizer
+but those of the reset synchronizers and of the reset-state flags below has a
+scan equivalent, and only those stay outside the scan chains. In ``test_mode`` the synchronizer
 outputs follow the reset pins.
 
 Each domain's reset state reaches the other domain through a two-flop

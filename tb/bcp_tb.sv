@@ -67,7 +67,7 @@ module bcp_tb;
     .scan_out    (scan_out)
   );
 
-  // The run script's LANES = 2 build defines this; the sign-off build leaves the design's own value.
+  // Only the run script's LANES = 2 build defines this. The sign-off bench keeps the design's own value.
 `ifdef BCP_TB_LANES
   defparam dut.LANES = `BCP_TB_LANES;
 `endif
@@ -410,7 +410,7 @@ module bcp_tb;
         ahb_address_time = $realtime;
         -> ahb_address_accepted;
 
-        // Data phase; the idle address lines are noise that the target must ignore
+        // Data phase with noise on the idle address lines
         @(negedge hclk);
         hsel = chance(50);
         htrans = HTRANS_IDLE;
@@ -1016,7 +1016,7 @@ module bcp_tb;
       ahb_write(REG_IRQ_ENABLE, 32'h0);
       ahb_read_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE", IRQ_BITS);
 
-      // Read-only registers keep their values; STATUS clears only where 1 is written
+      // Writes to read-only registers and zeros written to STATUS change nothing
       set_stream_pace(100, 0, 100, 0);
       write_descriptor(5, load_descriptor(0, 0, 4, 1'b0, 1'b1, 6));
       write_descriptor(6, make_descriptor(OP_CMAC, 1'b1, 1'b0, 0, 1'b0, 1'b0, 0, 2, 0, 0, 32'h0000_1000 | 32'd40));
@@ -1197,8 +1197,6 @@ module bcp_tb;
 
     // CORE RESET IN MID-TRAFFIC
     task automatic check_core_reset_responses(input string what);
-      logic [31:0] data;
-      bit          error;
       ahb_read_expect(REG_ID, ID_VALUE, $sformatf("ID during core reset (%s)", what));
       ahb_read_expect(REG_LANES, 32'(lanes), $sformatf("LANES during core reset (%s)", what));
       ahb_expect_error(REG_STATUS, 1'b0, HSIZE_WORD, "STATUS during core reset");
@@ -1252,6 +1250,7 @@ module bcp_tb;
       join
       if (!error) report_error($sformatf("read of STATUS in flight at core reset: OKAY with %h, expected ERROR", data));
       beats_at_reset = sent_beats;
+      $display("core reset during a load, %0d beats taken", beats_at_reset);
       hclk_cycles(10);
       if (irq !== 1'b0) report_error($sformatf("irq is %b during core reset", irq));
       check_core_reset_responses("during a load");
@@ -1291,6 +1290,7 @@ module bcp_tb;
       join
       if (!error) report_error("write of IRQ_ENABLE in flight at core reset: OKAY, expected ERROR");
       beats_at_reset = received_beats;
+      $display("core reset during an unload, %0d beats given in all", beats_at_reset);
       expect_queue.delete();
       core_cycles(40);
       check_core_reset_responses("during an unload");
@@ -1342,7 +1342,7 @@ module bcp_tb;
       ahb_read_expect(REG_STATUS, STATUS_BUSY, "STATUS with the chain running", STATUS_BITS);
       hclk_cycles(100);
 
-      // First reset falls during a read of the configuration; the first transfer after release gets ERROR
+      // First reset during a configuration read, then a transfer at the first edge after release
       fork
         ahb_try_read(config_address(9, 2), data, error);
         begin
@@ -1375,7 +1375,7 @@ module bcp_tb;
       hclk_cycles(20);
       ahb_read_expect(REG_STATUS, STATUS_BUSY, "STATUS after host reset", STATUS_BUSY | STATUS_REFUSED);
 
-      // Second reset; the transfer at the third edge after release is served
+      // Second reset, then a transfer at the third edge after release
       hclk_cycles(50);
       @(negedge hclk);
       #(0.9);
@@ -1581,7 +1581,7 @@ module bcp_tb;
         return;
       end
 
-      // Versions that the fetch may see: the one committed before its window opened and any committed during it
+      // The fetch may see the version committed before its window opened or any version committed during it
       base = 0;
       allowed = 0;
       foreach (ring_writes[i]) begin

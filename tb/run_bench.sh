@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-lanes=4
+lanes=default
 selected=()
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -45,7 +45,7 @@ EOF
 
 # BUILD
 defines=()
-if [ "$lanes" != 4 ]; then
+if [ "$lanes" != default ]; then
   defines=(+define+BCP_TB_LANES="$lanes")
 fi
 rm -rf "$folder/obj"

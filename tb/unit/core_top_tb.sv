@@ -56,8 +56,8 @@ module core_top_tb #(
 
   logic [63:0]  twiddle [256];
   logic [255:0] descriptors [64];
-  logic [63:0]  in_beats [4096];
-  logic [63:0]  out_beats [4096];
+  logic [63:0]  in_beats [16384];
+  logic [63:0]  out_beats [16384];
   logic [95:0]  results [64];
   int           kernels;
   int           in_count;
