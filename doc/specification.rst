@@ -122,7 +122,11 @@ The output is ``a' = u``, ``b' = v``. Each stage therefore scales by one half.
 Twiddle table
 ~~~~~~~~~~~~~
 
-Each lane has its own 256 x 64 table with identical contents. Row ``r`` holds
+The four 256 x 64 tables hold identical contents. At LANES = 4 lane ``l``
+reads table ``l``. At LANES = 2 lane ``l`` reads table ``2l`` in the first of
+the two cycles of a word pair and table ``2l + 1`` in the second, so that each
+lane draws on the two tables of its own half of the die and every FFT reads all
+four tables. Row ``r`` holds
 ``W^(2r)`` in bits 31:0 and ``W^(2r+1)`` in bits 63:32, in the sample format,
 for ``W^k = cos(2 pi k / 2048) - j sin(2 pi k / 2048)``. Each part is
 ``round(32767 x value)`` with halves rounded away from zero, so every entry
@@ -403,7 +407,7 @@ Memories
      - ``fakeram_256x128``
      - 16.72 x 84.0
      - 1RW
-   * - Twiddle tables, one a lane
+   * - Twiddle tables, one a lane (two a lane at LANES = 2)
      - 4
      - ``fakeram_256x64``
      - 16.72 x 42.0

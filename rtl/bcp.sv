@@ -1,6 +1,6 @@
 // Amravati-BCP baseband coprocessor top level.
 module bcp #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -233,7 +233,7 @@ module bcp #(
   logic [63:0]        cmac_word;
   logic [3:0]         rd_ce;
   logic [31:0]        rd_row;
-  logic               tw_ce;
+  logic [3:0]         tw_ce;
   logic [LANES*8-1:0] tw_row;
   logic               m1_fft;
   logic               m1_cmac;
@@ -379,11 +379,23 @@ module bcp #(
   logic [3:0]  tw_ce_table;
   logic [31:0] tw_addr_table;
   logic [63:0] tw_rdata_table [4];
+  logic [63:0] lane_twiddle [LANES];
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      tw_ce_table[t]         = tw_host_req | ((t < LANES) ? tw_ce : 1'b0);
-      tw_addr_table[8*t +: 8] = (tw_host_req || t >= LANES) ? tw_host_row : tw_row[8*(t % LANES) +: 8];
+      tw_ce_table[t]          = tw_host_req | tw_ce[t];
+      tw_addr_table[8*t +: 8] = tw_host_req ? tw_host_row : tw_row[8*((LANES == 4) ? t : t / 2) +: 8];
+    end
+  end
+
+  // The tables hold the same rows. At two lanes lane l reads tables 2l and 2l + 1 in alternate cycles,
+  // so each lane draws on the two tables of its own half of the die, and each table holds its read
+  // register for two cycles, so lane l needs only a 2:1 select on the half in M1.
+  always_comb begin
+    int v;
+    for (int l = 0; l < LANES; l++) begin
+      v = (LANES == 4) ? l : 2 * l + int'(m1_half);
+      lane_twiddle[l] = tw_rdata_table[v];
     end
   end
 
@@ -507,7 +519,7 @@ module bcp #(
         .acc_clear    (acc_clear),
         .opnd_a       (opnd_a[32*i +: 32]),
         .opnd_b       (opnd_b[32*i +: 32]),
-        .tw_rdata     (tw_rdata_table[i]),
+        .tw_rdata     (lane_twiddle[i]),
         .acs_metrics  (acs_metrics),
         .pm_low       (pm_low[24*i +: 24]),
         .pm_high      (pm_high[24*i +: 24]),

@@ -38,7 +38,7 @@ module bcp_agu #(
   output logic [63:0]         cmac_word,
   output logic [3:0]          rd_ce,
   output logic [31:0]         rd_row,
-  output logic                tw_ce,
+  output logic [3:0]          tw_ce,
   output logic [LANES*8-1:0]  tw_row,
   output logic                m1_fft,
   output logic                m1_cmac,
@@ -529,12 +529,15 @@ module bcp_agu #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_ce <= '0;
-      tw_ce <= 1'b0;
+      tw_ce <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         rd_ce[k] <= pre_valid && ((pre_read_a && bank_a == 2'(k)) || (pre_read_b && bank_b == 2'(k)));
       end
-      tw_ce <= pre_valid && is_fft;
+      // at two lanes table 2l + h serves lane l in half h of a word pair
+      for (int t = 0; t < 4; t++) begin
+        tw_ce[t] <= pre_valid && is_fft && (LANES == 4 || pre_half == 1'(t % 2));
+      end
     end
   end
 

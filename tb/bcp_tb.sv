@@ -67,7 +67,7 @@ module bcp_tb;
     .scan_out    (scan_out)
   );
 
-  // Only the run script's LANES = 2 build defines this. The sign-off bench keeps the design's own value.
+  // Only the run script's --lanes build defines this. The sign-off bench keeps the design's own value.
 `ifdef BCP_TB_LANES
   defparam dut.LANES = `BCP_TB_LANES;
 `endif
