@@ -313,8 +313,12 @@ def convolutional_encode(bits, generators):
 
 # ADD-COMPARE-SELECT AND TRACEBACK
 
-def acs(metrics, generators, known_start, stats=None):
-    """Decoded bits and decision words; generators holds two or three tap masks."""
+def acs(metrics, generators, known_start, stats=None, stored_branch1=None):
+    """Decoded bits and decision words; generators holds two or three tap masks.
+
+    stored_branch1, for fault searches, maps (old states j, input bit, branch metrics of j + 32) to the metrics
+    that go into the stored second candidate, while the decision keeps the true ones.
+    """
     steps = len(metrics)
     if steps % TRACEBACK_BLOCK or not 64 <= steps <= 1024:
         raise ModelError("acs steps must be a multiple of 32 from 64 to 1,024")
@@ -351,6 +355,9 @@ def acs(metrics, generators, known_start, stats=None):
             if np.any(difference >= CANDIDATE_LIMIT):
                 raise AssertionError("acs step %d: candidate difference %d breaks DR-9"
                                      % (step, int(difference.max())))
+
+            if stored_branch1 is not None:
+                candidate1 = (metric[old + 32] + stored_branch1(old, bit, branch1)) % METRIC_MODULUS
 
             state = 2 * old + bit
             new_metric[state] = np.where(decision, candidate1, candidate0)

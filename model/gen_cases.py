@@ -5,8 +5,8 @@ import os
 import numpy as np
 
 from bcp_model import (
-    ACS, BM, BMU, CMAC, DESCRIPTORS, ENCODE, FFT, G0_80211, G1_80211, G2_LTE, INTERLEAVE, LOAD,
-    SCRAMBLE, SCRAMBLER_80211, UNLOAD, Bcp, Descriptor, ModelError, convolutional_encode, fft_stages,
+    ACS, BM, BMU, BYTE_SHIFTS, CMAC, DESCRIPTORS, ENCODE, FFT, G0_80211, G1_80211, G2_LTE, INTERLEAVE, LOAD,
+    SCRAMBLE, SCRAMBLER_80211, UNLOAD, Bcp, Descriptor, ModelError, acs, convolutional_encode, fft_stages,
     pack_bits, pack_samples, scramble, twiddle_entries, twiddle_rows, words_to_beats,
 )
 
@@ -370,12 +370,12 @@ def bmu():
     base = 500
     results = 508
 
-    def phase(jobs, first=(), beats_in=()):
+    def phase(jobs, first=(), beats_in=(), gap=0):
         descriptors = list(first)
         destination = results
         for operation, count, source, word3, word4 in jobs:
             descriptors.append(bmu_job(operation, count, 0, base + source, destination, word3, word4))
-            destination += -(-len(bmu_alone(data, operation, count, source, word3, word4)) // 128)
+            destination += -(-len(bmu_alone(data, operation, count, source, word3, word4)) // 128) + gap
         descriptors.append(unload_job(destination - results, 1, results))
         case.phase(descriptors, beats_in, checks=CHECK_BMU)
 
@@ -420,6 +420,83 @@ def bmu():
         (INTERLEAVE, 70, 9, interleave_word(5, 7), 0),
         (INTERLEAVE, 32, 10, interleave_word(16, 1), 0),
     ])
+
+    # Random taps with lags 1 and 16, drawn until every lag of 1 to 31 has a one in some impulse response
+    masks = []
+    reached = np.zeros(31, dtype=bool)
+    draws = 0
+    while not reached.all() and draws < 100:
+        draws += 1
+        taps = int(rng.integers(0, 1 << 16)) | 0x8001
+        response = scramble(np.zeros(31, dtype=np.int64), taps, 1).astype(bool)
+        if np.any(response & ~reached):
+            masks.append(taps)
+            reached |= response
+    case.require(reached.all() and len(masks) <= 12, "tap masks do not reach every lag")
+    phase([(SCRAMBLE, int(rng.integers(320, 640)), index % 8, taps, int(rng.integers(1, 1 << 16)))
+           for index, taps in enumerate(masks)])
+
+    # Outputs of whole words, each followed by a filled word that must keep its contents
+    jobs = [
+        (SCRAMBLE, 256, 1, SCRAMBLER_80211, 0x2B),
+        (ENCODE, 64, 2, code, puncture_word(1, 0b11)),
+        (ENCODE, 96, 3, code, puncture_word(3, 0b100111)),
+        (INTERLEAVE, 384, 4, interleave_word(16, 24), 0),
+        (INTERLEAVE, 128, 6, interleave_word(1, 4), 0),
+    ]
+    filled = sum(-(-len(bmu_alone(data, *job)) // 128) + 1 for job in jobs)
+    case.require(all(len(bmu_alone(data, *job)) % 128 == 0 for job in jobs), "output not whole words")
+    pattern = rng.integers(0, 1 << 32, (filled, 4), dtype=np.uint64)
+    phase(jobs, first=[load_job(filled, 1, results)], beats_in=words_to_beats(pattern), gap=1)
+    return case
+
+
+def metric_words(metrics):
+    """Pack steps of eight branch metrics as the bm kernel writes them, two steps a word."""
+    halves = np.bitwise_or.reduce(np.asarray(metrics, dtype=np.uint64) << BYTE_SHIFTS, axis=1)
+    samples = np.stack([halves & 0xFFFFFFFF, halves >> np.uint64(32)], axis=1)
+    return samples.reshape(-1, 4)
+
+
+def second_metric_without_bit1(states):
+    """Fault for the search: bit 1 of the second candidate's branch metric is lost at the given old states."""
+    def stored(old, bit, branch):
+        return np.where(np.isin(old, states), branch & ~2, branch)
+    return stored
+
+
+def acs_ties():
+    case = Case("acs_ties", 6)
+    rng = case.rng
+
+    # Hand-made metrics of 0 to 3 leave near-ties all over the trellis. A block is kept when clearing bit 1 of
+    # the second candidate's stored metric, at one old state or at the states of one lane at two or four lanes,
+    # changes decoded bits where no kept block did.
+    targets = [[state] for state in range(32)]
+    for lanes in (2, 4):
+        targets += [[state for state in range(32) if (state >> 1) % lanes == lane] for lane in range(lanes)]
+    remaining = list(range(len(targets)))
+    blocks = []
+    draws = 0
+    while remaining and draws < 40:
+        generators = (CODE_80211, CODE_LTE)[draws % 2]
+        draws += 1
+        metrics = np.zeros((64, 8), dtype=np.int64)
+        metrics[:, :1 << len(generators)] = rng.integers(0, 4, (64, 1 << len(generators)))
+        decoded, _ = acs(metrics, generators, False)
+        shown = [target for target in remaining if not np.array_equal(
+            acs(metrics, generators, False, stored_branch1=second_metric_without_bit1(targets[target]))[0], decoded)]
+        if shown:
+            blocks.append((metrics, generators))
+            remaining = [target for target in remaining if target not in shown]
+    case.require(not remaining and len(blocks) <= 4, "near-tie search kept %d blocks" % len(blocks))
+
+    # Metrics loaded straight into set 0, 32 words a block, decoded bits to consecutive words of set 1
+    descriptors = [load_job(32 * len(blocks), 0, 200)]
+    for index, (metrics, generators) in enumerate(blocks):
+        descriptors.append(acs_job(64, 0, 200 + 32 * index, 40 + index, generators))
+    descriptors.append(unload_job(len(blocks), 1, 40))
+    case.phase(descriptors, words_to_beats(np.concatenate([metric_words(metrics) for metrics, _ in blocks])))
     return case
 
 
@@ -500,9 +577,15 @@ phase has at most one unload, and it is the last to produce beats.
        noise and on full-strength zeros from a known start
    * - ``bmu``
      - scramble, encode with puncturing at rates 1/2, 2/3, 3/4 and 1/3, and
-       interleave, with 802.11 parameters, single bits and wrapping offsets
+       interleave, with 802.11 parameters, single bits and wrapping offsets,
+       random 16-bit tap masks whose impulse responses reach every lag of 1 to
+       31, and outputs of whole words that must leave the next word alone
    * - ``acs_rate3``
      - rate 1/3 bm and acs with 133/171/165 over 64 and 1,024 steps
+   * - ``acs_ties``
+     - acs of 64 steps at rates 1/2 and 1/3 on hand-made metrics of 0 to 3,
+       loaded without a bm kernel, chosen so that a stored metric off by 2 at
+       any old state changes the decoded bits
 """
 
 
@@ -515,7 +598,7 @@ def main():
         readme.write(README)
 
     print("%-10s %6s %6s %8s %8s %8s" % ("case", "phases", "descr", "in", "out", "cycles"))
-    for build in (workload, fft_small, fullscale, bmu, acs_rate3):
+    for build in (workload, fft_small, fullscale, bmu, acs_rate3, acs_ties):
         case = build()
         case.write(root)
         print(case.summary())

@@ -213,6 +213,16 @@ def test_acs_metrics_wrap():
     assert stats["acs_metric"] > 4096
 
 
+def test_acs_stored_candidate_fault():
+    metrics = np.zeros((64, 8), dtype=np.int64)
+    metrics[:, :4] = np.random.default_rng(9).integers(0, 4, (64, 4))
+    decoded, decisions = acs(metrics, CODE_80211, False)
+    kept, kept_decisions = acs(metrics, CODE_80211, False, stored_branch1=lambda old, bit, branch: branch)
+    assert np.array_equal(kept, decoded) and kept_decisions == decisions
+    _, flawed_decisions = acs(metrics, CODE_80211, False, stored_branch1=lambda old, bit, branch: branch & ~2)
+    assert flawed_decisions[0] == decisions[0] and flawed_decisions != decisions
+
+
 # DESCRIPTORS AND SETS
 
 def test_descriptor_round_trip():

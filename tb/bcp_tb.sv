@@ -1829,7 +1829,7 @@ module bcp_tb;
       "workload":       procedures.run_workload();
       "fft_small":      procedures.run_case("fft_small");
       "fullscale":      procedures.run_case("fullscale");
-      "bmu":            begin procedures.run_case("bmu"); procedures.run_case("acs_rate3"); end
+      "bmu":            begin procedures.run_case("bmu"); procedures.run_case("acs_rate3"); procedures.run_case("acs_ties"); end
       "stream":         procedures.test_stream();
       "ahb_errors":     procedures.test_ahb_errors();
       "core_reset":     begin procedures.test_core_reset(); procedures.test_first_cycle(); end
