@@ -8,7 +8,7 @@ set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # TEST PINS
-# Functional mode holds the test pins low; scan shifting is timed in shift.sdc.
+# Functional mode holds the test pins low, and scan shifting is timed in shift.sdc.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # DRIVERS AND LOADS
@@ -68,11 +68,11 @@ set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[16]}]
 # Both resets are asserted asynchronously and released through bcp_reset_sync, so their pins get a bound instead of a clock.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
-# The synchronizers take care of release; no hold relation exists to an outside edge.
+# The synchronizers take care of release, so no hold relation exists to an outside edge.
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 
 # CLOCK CROSSINGS
-# core_clk and hclk are asynchronous and every crossing lands in a bcp_sync; bound each path to one core_clk period.
+# core_clk and hclk are asynchronous and every crossing lands in a bcp_sync, so each path is bound to one core_clk period.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # Hold has no meaning between the two asynchronous clocks.

@@ -65,13 +65,13 @@ set_output_delay {*}$bus_outside -max 4000 [get_ports {scan_out[16]}]
 set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[16]}]
 
 # RESETS
-# With test_mode high the reset pins drive the reset trees directly; bound them at half the shift period instead of a clock.
+# With test_mode high the reset pins drive the reset trees directly, so they are bound at half the shift period.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
-# The synchronizers take care of release; no hold relation exists to an outside edge.
+# The synchronizers take care of release, so no hold relation exists to an outside edge.
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 
 # CLOCK CROSSINGS
-# core_clk and hclk are asynchronous and every crossing lands in a bcp_sync; bound each path to one core_clk period.
+# core_clk and hclk are asynchronous and every crossing lands in a bcp_sync, so each path is bound to one core_clk period.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # Hold has no meaning between the two asynchronous clocks.

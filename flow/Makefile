@@ -24,7 +24,7 @@ cd $(ROOT) && mkdir -p $(BUILD)/logs $(BUILD)/reports && start=$$(date +%s) && \
   echo "$(4): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
 endef
 
-.PHONY: setup synth floorplan pdn scan global bitslice detail repair place report check clean
+.PHONY: setup synth floorplan pdn scan global bitslice detail repair place report check bumps clean
 .DELETE_ON_ERROR:
 
 setup: $(B)/setup.tcl
@@ -32,8 +32,8 @@ synth: $(B)/synth.v
 floorplan: $(B)/1_floorplan.odb
 pdn: $(B)/2_pdn.odb
 scan: $(B)/3_scan.odb
-global: $(B)/4_1_global.odb
-bitslice: $(B)/4_2_bitslice.odb
+bitslice: $(B)/4_1_bitslice.odb
+global: $(B)/4_2_global.odb
 detail: $(B)/4_3_detail.odb
 repair: $(B)/4_4_repair.odb
 place: $(B)/4_4_repair.odb check
@@ -47,12 +47,13 @@ $(B)/setup.tcl: $(ROOT)/flow/setup.py $(ROOT)/flow/config.mk
 # SYNTHESIS
 $(B)/synth.v: $(B)/setup.tcl $(ROOT)/flow/synth.tcl $(ROOT)/flow/abc.script $(addprefix $(ROOT)/,$(RTL_FILES))
 	cd $(ROOT) && mkdir -p $(BUILD)/logs $(BUILD)/reports && start=$$(date +%s) && \
-	  yosys -q -l $(BUILD)/logs/synth.log -c $(FLOW)/synth.tcl > /dev/null && \
-	  grep -A3 "=== design hierarchy ===" $(BUILD)/reports/synth_stat.txt > /dev/null && \
+	  yosys -q -l $(BUILD)/logs/synth.log -c $(FLOW)/synth.tcl > /dev/null && test -s $(BUILD)/reports/synth_stat.txt && \
 	  echo "synth: $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
+	cd $(ROOT) && awk '$$1 ~ /_ASAP7_75t_/ {total++; if ($$1 ~ /^(BUF|INV|HB|TIE)/) buffers++} END {printf "synthesized cells %d, of which buffers, inverters and ties %d, logic %d\n", total, buffers, total - buffers}' \
+	  $(BUILD)/synth.v | tee $(BUILD)/reports/synth_cells.txt
 
 # FLOORPLAN, TAPS AND GRID, SCAN
-$(B)/1_floorplan.odb: $(B)/synth.v $(ROOT)/flow/floorplan.tcl $(ROOT)/flow/load.tcl $(ROOT)/$(SDC)
+$(B)/1_floorplan.odb: $(B)/synth.v $(ROOT)/flow/floorplan.tcl
 	$(call stage,floorplan.tcl,$(BUILD)/synth.v,$(BUILD)/1_floorplan.odb,1_floorplan)
 
 $(B)/2_pdn.odb: $(B)/1_floorplan.odb $(ROOT)/flow/pdn.tcl
@@ -62,14 +63,16 @@ $(B)/3_scan.odb: $(B)/2_pdn.odb $(ROOT)/flow/scan.tcl
 	$(call stage,scan.tcl,$(BUILD)/2_pdn.odb,$(BUILD)/3_scan.odb,3_scan)
 
 # PLACEMENT
-$(B)/4_1_global.odb: $(B)/3_scan.odb $(ROOT)/flow/global_place.tcl
-	$(call stage,global_place.tcl,$(BUILD)/3_scan.odb,$(BUILD)/4_1_global.odb,4_1_global)
+# The bit-slice registers are slotted and locked before global placement, so that the placer arranges their logic
+# around them. Slotted after it, they left their logic behind (WNS -743 ps against -31 ps on the full design).
+$(B)/4_1_bitslice.odb: $(B)/3_scan.odb $(ROOT)/flow/bitslice.tcl
+	$(call stage,bitslice.tcl,$(BUILD)/3_scan.odb,$(BUILD)/4_1_bitslice.odb,4_1_bitslice)
 
-$(B)/4_2_bitslice.odb: $(B)/4_1_global.odb $(ROOT)/flow/bitslice.tcl
-	$(call stage,bitslice.tcl,$(BUILD)/4_1_global.odb,$(BUILD)/4_2_bitslice.odb,4_2_bitslice)
+$(B)/4_2_global.odb: $(B)/4_1_bitslice.odb $(ROOT)/flow/global_place.tcl
+	$(call stage,global_place.tcl,$(BUILD)/4_1_bitslice.odb,$(BUILD)/4_2_global.odb,4_2_global)
 
-$(B)/4_3_detail.odb: $(B)/4_2_bitslice.odb $(ROOT)/flow/detail_place.tcl
-	$(call stage,detail_place.tcl,$(BUILD)/4_2_bitslice.odb,$(BUILD)/4_3_detail.odb,4_3_detail)
+$(B)/4_3_detail.odb: $(B)/4_2_global.odb $(ROOT)/flow/detail_place.tcl
+	$(call stage,detail_place.tcl,$(BUILD)/4_2_global.odb,$(BUILD)/4_3_detail.odb,4_3_detail)
 
 $(B)/4_4_repair.odb: $(B)/4_3_detail.odb $(ROOT)/flow/repair.tcl
 	$(call stage,repair.tcl,$(BUILD)/4_3_detail.odb,$(BUILD)/4_4_repair.odb,4_4_repair)
@@ -83,6 +86,12 @@ check: $(B)/4_4_repair.odb
 # REPORTS
 $(B)/reports/timing_ss.txt: $(B)/4_4_repair.odb $(ROOT)/flow/report.tcl
 	$(call stage,report.tcl,$(BUILD)/4_4_repair.odb,$(BUILD)/reports/timing_ss.txt,5_report)
+	cd $(ROOT) && grep -E "All shapes on net|Supply voltage|Worstcase IR drop|Average IR drop|Percentage drop" \
+	  $(BUILD)/logs/5_report.log > $(BUILD)/reports/ir.txt
+
+# BUMP SOURCES FOR SIGNOFF
+bumps: $(B)/4_4_repair.odb
+	cd $(ROOT) && python3 $(FLOW)/bump_sources.py --def $(BUILD)/4_4_repair.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD)
 
 clean:
 	rm -rf $(B)

@@ -4,15 +4,14 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set tiles $::env(LANE_TILES)
-set tile_width [expr {([$core xMax] - [$core xMin]) / $tiles}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set slot_rows $::env(SLOT_ROWS)
 
 # REGISTERS BY NAME
-# Instance names are matched without their escapes; a lane register is PATH/OPERAND[bit], a path-metric register
+# Instance names are matched without their escapes. A lane register is PATH/OPERAND[bit] and a path-metric register
 # PATH/REGISTER[entry][bit] or PATH/REGISTER[entry*width+bit], each with the synthesis suffix after the last index.
-# Path-metric entries are numbered through the registers in the order listed, then shared out evenly over the lanes.
+# Path-metric entries are numbered through the registers in the order listed, then divided evenly among the lanes.
 set lane_pattern [string map {. \\. {[*]} {\[([0-9]+)\]}} $::env(SLICE_LANE_PATH)]
 set operand_pattern [join [lmap operand $::env(SLICE_OPERANDS) {string map {[ \\[ ] \\] . \\.} $operand}] |]
 set lane_regexp "^${lane_pattern}/($operand_pattern)\\\[(\[0-9\]+)\\\](\\\$|\$)"
@@ -42,14 +41,23 @@ foreach register [lsort -integer [dict keys $pm_found]] {
   }
   incr offset [expr {[tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 0}]] + 1}]
 }
-if {[dict size $lane_registers] != $tiles} {
-  utl::error FLW 50 "lane registers found for [dict size $lane_registers] lanes, expected $tiles ($lane_regexp)"
+
+# With fewer lanes than tiles (LANES = 2), each lane takes an equal share of the width.
+set lanes [dict size $lane_registers]
+if {$lanes == 0 || $lanes > $tiles} {
+  utl::error FLW 50 "lane registers found for $lanes lanes, expected 1 to $tiles ($lane_regexp)"
 }
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  if {![dict exists $lane_registers $lane]} {
+    utl::error FLW 53 "no registers of lane $lane match $lane_regexp"
+  }
+}
+set tile_width [expr {([$core xMax] - [$core xMin]) / $lanes}]
 if {![llength $pm_registers]} {
   utl::error FLW 51 "no path-metric registers match $pm_regexp"
 }
 set states [expr {[tcl::mathfunc::max {*}[lmap entry $pm_registers {lindex $entry 0}]] + 1}]
-set states_per_lane [expr {($states + $tiles - 1) / $tiles}]
+set states_per_lane [expr {($states + $lanes - 1) / $lanes}]
 
 # FREE SITES
 # Each row lists the spans that fixed cells, macros, blockages and already slotted registers take.
@@ -111,6 +119,7 @@ proc free_site {x y width} {
 # Registers fill columns of SLOT_ROWS rows from the top down, columns spread evenly across the lane's tile under the
 # north band: first the lane's pipeline registers, then its share of path-metric registers one block lower. A position
 # that falls on a macro, halo or blockage is skipped, so a column folds around it and the group takes another column.
+# Slotted registers are locked, so that global placement keeps them and arranges their logic around them.
 set band_bottom [$core yMax]
 set keepouts {}
 foreach inst [$block getInsts] {
@@ -162,7 +171,7 @@ proc slot_positions {tile_x top count width} {
 set slot_file [open $::env(BUILD)/slots.txt w]
 set missed {}
 set placed 0
-for {set lane 0} {$lane < $tiles} {incr lane} {
+for {set lane 0} {$lane < $lanes} {incr lane} {
   set tile_x [expr {[$core xMin] + $lane * $tile_width}]
   set lane_list [lsort -integer -index 1 [dict get $lane_registers $lane]]
   set lane_list [lsort -integer -index 0 $lane_list]
@@ -193,7 +202,7 @@ for {set lane 0} {$lane < $tiles} {incr lane} {
         lassign $site legal_x orient
         $inst setOrient $orient
         $inst setLocation $legal_x $y
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus LOCKED
         dict lappend taken $y [list $legal_x [expr {$legal_x + $width}]]
         incr placed
       }

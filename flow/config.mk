@@ -6,7 +6,7 @@ THREADS          := 8
 
 # SYNTHESIS
 DESIGN           := bcp
-RTL_FILES        ?= $(sort $(wildcard rtl/*.sv))
+RTL_FILES        ?= $(patsubst $(ROOT)/%,%,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 KEEP_MODULES     := bcp_lane bcp_pm_file bcp_agu bcp_ahb bcp_bmu bcp_cfg bcp_stream_in bcp_stream_out bcp_traceback \
                     bcp_xbar_rd bcp_xbar_wr bcp_sync bcp_reset_sync bcp_clock_gate \
                     bcp_sram_sample bcp_sram_twiddle bcp_sram_survivor bcp_sram_config
@@ -42,14 +42,14 @@ SCAN_CHAINS_HCLK := 1
 PLACE_DENSITY    := 0.60
 
 # BIT-SLICE PLACEMENT
-# Lane pipeline registers, in crossbar order (lane, operand, bit), and path-metric registers (state, bit).
-SLICE_LANE_PATH   := gen_lane[*].u_lane
-SLICE_OPERANDS    := m1_a m1_sum[0] m1_carry[0] m1_sum[1] m1_carry[1] m1_sum[2] m1_carry[2] m1_sum[3] m1_carry[3]
-SLICE_PM_PATH     := u_pm_file
+# Lane pipeline registers, in crossbar order (lane, operand, bit), and path-metric registers (entry, bit).
+SLICE_LANE_PATH    := gen_lane[*].u_lane
+SLICE_OPERANDS     := m1_a m1_sum[0] m1_carry[0] m1_sum[1] m1_carry[1] m1_sum[2] m1_carry[2] m1_sum[3] m1_carry[3]
+SLICE_PM_PATH      := u_pm_file
 SLICE_PM_REGISTERS := pm_low_q pm_high_q
-SLICE_PM_WIDTH    := 16
-SLOT_ROWS         := 16
-SLOT_TOLERANCE    := 1.0
+SLICE_PM_WIDTH     := 16
+SLOT_ROWS          := 16
+SLOT_TOLERANCE     := 1.0
 
 # ROUTING
 MIN_ROUTING_LAYER := M2

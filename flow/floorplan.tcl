@@ -4,8 +4,8 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # CORE SIZE
-# The core follows the synthesized cell area; its height steps by 2.16 um so that rows (0.27) and the M4 pin grid of the
-# north-flush macros (0.048) both line up, and its width by four sites a tile.
+# The core follows the synthesized cell area. Its height steps by 2.16 um so that rows (0.27) and the M4 pin grid of the
+# north-flush macros (0.048) both line up, and its width steps by four sites a tile.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -59,7 +59,7 @@ set config [dict get $memories fakeram7_64x256]
 
 # MACRO PLACEMENT
 # Each entry: instance, orientation, lower-left corner of its outline, and halo widths (west south east north).
-# The halos are hard placement blockages with rows cut under them; an odb halo box would lose its asymmetry.
+# The halos are hard placement blockages with rows cut under them, since an odb halo box would lose its asymmetry.
 set placements {}
 set halo $::env(MACRO_HALO)
 for {set lane 0} {$lane < $::env(LANE_TILES)} {incr lane} {
@@ -105,7 +105,7 @@ foreach placement $placements {
 check_macros
 
 # PLACEMENT BLOCKAGE
-# The configuration memory's pins face east; a band of 20 um there stays free of cells for its pin escape. Rows stop
+# A band of 20 um along the configuration memory's east pin edge stays free of cells for its pin escape. Rows stop
 # at it like at a halo, since a tap or end cap under a hard blockage fails the placement check.
 set config_box [$config_inst getBBox]
 set blockage [odb::dbBlockage_create $block [$config_box xMax] [$config_box yMin] \
@@ -115,7 +115,7 @@ set blockage_box [$blockage getBBox]
 lappend keepouts [list [$blockage_box xMin] [$blockage_box yMin] [$blockage_box xMax] [$blockage_box yMax]]
 
 # ROWS AROUND MACROS
-# Rows stop at each macro's halo; stubs shorter than two tap cells are dropped.
+# Rows stop at each macro's halo, and stubs shorter than two tap cells are dropped.
 set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
 set core_x0 [expr {round($x0 * $dbu)}]
 set core_x1 [expr {round($x1 * $dbu)}]

@@ -10,12 +10,14 @@ if {[file extension $::env(INPUT)] eq ".odb"} {
     read_lef $lef
   }
 }
-define_corners ss ff
-foreach lib [concat $libs_ss $macro_libs] {
-  read_liberty -corner ss $lib
+if {![info exists corners]} {
+  set corners {ss ff}
 }
-foreach lib [concat $libs_ff $macro_libs] {
-  read_liberty -corner ff $lib
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat [set libs_$corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
 }
 if {[file extension $::env(INPUT)] ne ".odb"} {
   read_verilog $::env(INPUT)
@@ -31,6 +33,13 @@ set sdc_messages [regexp -all -inline {\[WARNING STA-[0-9]+\][^\n]*} [utl::teeSt
 if {[llength $sdc_messages]} {
   utl::error FLW 1 "$::env(SDC) does not read cleanly: [join $sdc_messages {; }]"
 }
+# The flow frees scan_en, which the SDC holds low, because repair leaves a constant net unbuffered. Its paths get
+# ten cycles, the shift period, rather than the functional one. test_mode stays low, since freed it would time the
+# reset pins through the synchronizer bypass.
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock core_clk 0 [get_ports scan_en]
+set_multicycle_path 10 -setup -from [get_ports scan_en]
+set_multicycle_path 9 -hold -from [get_ports scan_en]
 source $platform_dir/setRC.tcl
 # The kit gives M8 and M9 no resistance, which stops the drop analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1

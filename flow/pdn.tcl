@@ -16,7 +16,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M8 and M9 carry only supply; the M8 pairs over the north band are wider because the macros draw most of the current there.
+# M8 and M9 carry only supply. The M8 pairs over the north band are wider because the macros draw most of the current there.
 set pitch $::env(MESH_PITCH)
 set north_start [expr {ceil(($core_height - 86.0) / $pitch) * $pitch}]
 set south_count [expr {int($north_start / $pitch)}]
@@ -35,14 +35,16 @@ add_pdn_stripe -grid core -layer M9 -width $::env(MESH_WIDTH) -spacing [expr {$p
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Default V6 arrays stand 34 nm apart where the deck wants 45; V8 arrays need a wider pitch for the same reason.
+# Default V6 arrays stand 34 nm apart where the deck wants 45, and V8 arrays need a wider pitch for the same reason.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
-# The macros' supply pins are M4 rails; the core M5 straps cross them and take vias here.
-define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY} -halo {2 2 2 2} -default
+# The core M5 straps cross the macros' M4 supply rails and take vias here. The grid keeps no halo of its own, since
+# the rows already stop at the planned halos. A pdngen halo of 2 um removed the rail vias beside the configuration
+# memory, and the drop estimate rose from 2.4% to 8.4%.
+define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY} -halo {0 0 0 0} -default
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen

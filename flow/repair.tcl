@@ -26,7 +26,7 @@ global_connect
 check_supply_pins
 
 # DETAILED PLACEMENT
-# Repair may have resized a bit-slice register. One that still fits its slot is locked again; one that now overlaps
+# Repair may have resized a bit-slice register. One that still fits its slot is locked again. One that now overlaps
 # a fixed cell or another slotted register is legalized with the rest, and check_slots judges how far it went.
 set fixed_spans [dict create]
 foreach inst [$block getInsts] {

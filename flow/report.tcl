@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
     set kind logic
   }
   dict incr counts $kind
-  dict set areas $kind [expr {[dict exists $areas $kind] ? [dict get $areas $kind] : 0.0} + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu]
+  dict set areas $kind [expr {([dict exists $areas $kind] ? [dict get $areas $kind] : 0.0) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[string match *_ASAP7_75t_SL $name]} {
     dict incr counts slvt
   }
@@ -71,7 +71,7 @@ report_design_area
 # CONGESTION
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 utl::teeStringBegin
-global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
 set route_log [utl::teeStringEnd]
 set congestion [open $reports/congestion.txt w]
 puts $congestion $route_log
@@ -83,15 +83,11 @@ puts $summary [format "after global route: ss setup worst slack %.1f ps, total n
 close $summary
 
 # IR ESTIMATE
-# Bumps at the plan's pitch and pad size feed the M9 straps; activity is the default, so this is only a first look.
+# Bumps at the plan's pitch and pad size feed the M9 straps. Activity is the default, so this is only a first look.
 set_pdnsim_source_settings -bump_dx $::env(BUMP_PITCH) -bump_dy $::env(BUMP_PITCH) -bump_size $::env(BUMP_PAD)
-set ir [open $reports/ir.txt w]
 foreach net {VDD VSS} {
-  utl::teeStringBegin
   analyze_power_grid -net $net -corner ss -source_type BUMPS
-  puts $ir [utl::teeStringEnd]
 }
-close $ir
 
 # LAYOUT PICTURE
 save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/placed.png

@@ -30,7 +30,7 @@ def need(path):
 
 
 # LIBERTY COPIES
-# The kit ships most Liberty gzipped; the tools read a plain copy from the build folder.
+# The kit ships most Liberty gzipped, and the tools read a plain copy from the build folder.
 def liberty(vt, group, corner):
     name = f"asap7sc7p5t_{group}_{vt}VT_{corner}_nldm_{GROUPS[group]}.lib"
     source = need(os.path.join(lib_dir, name + (".gz" if os.path.exists(os.path.join(lib_dir, name + ".gz")) else "")))

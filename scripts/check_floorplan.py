@@ -154,7 +154,7 @@ if survivor[5] != "N" or not near(survivor[2], core[1]) or abs((survivor[1] + su
     miss("survivor memory is not R0, flush south and centered")
 
 # KEEP-OUTS
-# Pins of every macro face west at R0 and east at MY; the halo is the pin side and the south side off the core edge.
+# Pins of every macro face west at R0 and east at MY. The halo covers the pin side and a south side off the core edge.
 
 
 def covered(x0, y0, x1, y1):

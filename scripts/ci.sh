@@ -37,7 +37,7 @@ step cases-current make -s check-cases
 
 # FUNCTION
 step signoff-function verdict build/ci/function.log \
-  signoff run signoff/bcp.toml --only lock,design,bench --out build/signoff/ci-function
+  signoff run signoff/bcp.toml --only lock,design,bench,coverage,mutants,goals -j 8 --out build/signoff/ci-function
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow-place make -s -C flow ci-place
