@@ -72,7 +72,8 @@ set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 
 # CLOCK CROSSINGS
-# core_clk and hclk are asynchronous and every crossing lands in a bcp_sync, so each path is bound to one core_clk period.
+# core_clk and hclk are asynchronous. Every crossing lands in a bcp_sync or in hold registers that a synchronized
+# request or acknowledge qualifies two edges later, so each path is bound to one core_clk period.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # Hold has no meaning between the two asynchronous clocks.

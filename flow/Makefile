@@ -17,6 +17,15 @@ export QT_QPA_PLATFORM := offscreen
 B := $(ROOT)/$(BUILD)
 OPENROAD := openroad -no_init -no_splash -exit
 
+# Stages depend on the content of their scripts, settings and sources, not on their dates: each input has a
+# hash file under hash/ that is rewritten only when the input's content changes.
+hash = $(addprefix $(B)/hash/,$(addsuffix .sha,$(1)))
+
+$(B)/hash/%.sha: $(ROOT)/% FORCE
+	@mkdir -p $(dir $@) && sha256sum < $< | cmp -s - $@ || sha256sum < $< > $@
+
+FORCE:
+
 # Stage: script, input, output, log name.
 define stage
 cd $(ROOT) && mkdir -p $(BUILD)/logs $(BUILD)/reports && start=$$(date +%s) && \
@@ -24,7 +33,7 @@ cd $(ROOT) && mkdir -p $(BUILD)/logs $(BUILD)/reports && start=$$(date +%s) && \
   echo "$(4): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
 endef
 
-.PHONY: setup synth floorplan pdn scan global bitslice detail repair place report check bumps clean
+.PHONY: setup synth floorplan pdn scan global bitslice detail repair place ci report check ci-check bumps clean FORCE
 .DELETE_ON_ERROR:
 
 setup: $(B)/setup.tcl
@@ -37,15 +46,16 @@ global: $(B)/4_2_global.odb
 detail: $(B)/4_3_detail.odb
 repair: $(B)/4_4_repair.odb
 place: $(B)/4_4_repair.odb check
+ci: $(B)/4_2_global.odb ci-check
 report: $(B)/reports/timing_ss.txt
 
 # SETUP
-$(B)/setup.tcl: $(ROOT)/flow/setup.py $(ROOT)/flow/config.mk
+$(B)/setup.tcl: $(call hash,flow/setup.py flow/config.mk)
 	cd $(ROOT) && mkdir -p $(BUILD) && python3 $(FLOW)/setup.py --platform $(PLATFORM_DIR) --out $(BUILD) \
 	  --vt $(VT_BASE) $(VT_FAST) --dont-use $(foreach pattern,$(DONT_USE),'$(pattern)')
 
 # SYNTHESIS
-$(B)/synth.v: $(B)/setup.tcl $(ROOT)/flow/synth.tcl $(ROOT)/flow/abc.script $(addprefix $(ROOT)/,$(RTL_FILES))
+$(B)/synth.v: $(B)/setup.tcl $(call hash,flow/synth.tcl flow/abc.script $(RTL_FILES))
 	cd $(ROOT) && mkdir -p $(BUILD)/logs $(BUILD)/reports && start=$$(date +%s) && \
 	  yosys -q -l $(BUILD)/logs/synth.log -c $(FLOW)/synth.tcl > /dev/null && test -s $(BUILD)/reports/synth_stat.txt && \
 	  echo "synth: $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
@@ -53,28 +63,28 @@ $(B)/synth.v: $(B)/setup.tcl $(ROOT)/flow/synth.tcl $(ROOT)/flow/abc.script $(ad
 	  $(BUILD)/synth.v | tee $(BUILD)/reports/synth_cells.txt
 
 # FLOORPLAN, TAPS AND GRID, SCAN
-$(B)/1_floorplan.odb: $(B)/synth.v $(ROOT)/flow/floorplan.tcl
+$(B)/1_floorplan.odb: $(B)/synth.v $(call hash,flow/floorplan.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,floorplan.tcl,$(BUILD)/synth.v,$(BUILD)/1_floorplan.odb,1_floorplan)
 
-$(B)/2_pdn.odb: $(B)/1_floorplan.odb $(ROOT)/flow/pdn.tcl
+$(B)/2_pdn.odb: $(B)/1_floorplan.odb $(call hash,flow/pdn.tcl flow/load.tcl flow/config.mk)
 	$(call stage,pdn.tcl,$(BUILD)/1_floorplan.odb,$(BUILD)/2_pdn.odb,2_pdn)
 
-$(B)/3_scan.odb: $(B)/2_pdn.odb $(ROOT)/flow/scan.tcl
+$(B)/3_scan.odb: $(B)/2_pdn.odb $(call hash,flow/scan.tcl flow/load.tcl flow/config.mk)
 	$(call stage,scan.tcl,$(BUILD)/2_pdn.odb,$(BUILD)/3_scan.odb,3_scan)
 
 # PLACEMENT
 # The bit-slice registers are slotted and locked before global placement, so that the placer arranges their logic
 # around them. Slotted after it, they left their logic behind (WNS -743 ps against -31 ps on the full design).
-$(B)/4_1_bitslice.odb: $(B)/3_scan.odb $(ROOT)/flow/bitslice.tcl
+$(B)/4_1_bitslice.odb: $(B)/3_scan.odb $(call hash,flow/bitslice.tcl flow/load.tcl flow/config.mk)
 	$(call stage,bitslice.tcl,$(BUILD)/3_scan.odb,$(BUILD)/4_1_bitslice.odb,4_1_bitslice)
 
-$(B)/4_2_global.odb: $(B)/4_1_bitslice.odb $(ROOT)/flow/global_place.tcl
+$(B)/4_2_global.odb: $(B)/4_1_bitslice.odb $(call hash,flow/global_place.tcl flow/load.tcl flow/config.mk)
 	$(call stage,global_place.tcl,$(BUILD)/4_1_bitslice.odb,$(BUILD)/4_2_global.odb,4_2_global)
 
-$(B)/4_3_detail.odb: $(B)/4_2_global.odb $(ROOT)/flow/detail_place.tcl
+$(B)/4_3_detail.odb: $(B)/4_2_global.odb $(call hash,flow/detail_place.tcl flow/load.tcl flow/config.mk)
 	$(call stage,detail_place.tcl,$(BUILD)/4_2_global.odb,$(BUILD)/4_3_detail.odb,4_3_detail)
 
-$(B)/4_4_repair.odb: $(B)/4_3_detail.odb $(ROOT)/flow/repair.tcl
+$(B)/4_4_repair.odb: $(B)/4_3_detail.odb $(call hash,flow/repair.tcl flow/load.tcl flow/config.mk)
 	$(call stage,repair.tcl,$(BUILD)/4_3_detail.odb,$(BUILD)/4_4_repair.odb,4_4_repair)
 
 check: $(B)/4_4_repair.odb
@@ -83,8 +93,15 @@ check: $(B)/4_4_repair.odb
 	cd $(ROOT) && python3 scripts/check_floorplan.py --def $(BUILD)/4_4_repair.def --settings flow/config.mk \
 	  --synth $(BUILD)/synth.v | tee $(BUILD)/reports/floorplan.txt
 
+# Checks on the globally placed design for CI: the slotted registers are locked before global placement.
+ci-check: $(B)/4_2_global.odb
+	cd $(ROOT) && python3 scripts/check_slots.py --slots $(BUILD)/slots.txt --def $(BUILD)/4_2_global.def \
+	  --tolerance $(SLOT_TOLERANCE) > $(BUILD)/reports/slots_global.txt; status=$$?; tail -1 $(BUILD)/reports/slots_global.txt; exit $$status
+	cd $(ROOT) && python3 scripts/check_floorplan.py --def $(BUILD)/4_2_global.def --settings flow/config.mk \
+	  --synth $(BUILD)/synth.v | tee $(BUILD)/reports/floorplan_global.txt
+
 # REPORTS
-$(B)/reports/timing_ss.txt: $(B)/4_4_repair.odb $(ROOT)/flow/report.tcl
+$(B)/reports/timing_ss.txt: $(B)/4_4_repair.odb $(call hash,flow/report.tcl flow/load.tcl flow/config.mk)
 	$(call stage,report.tcl,$(BUILD)/4_4_repair.odb,$(BUILD)/reports/timing_ss.txt,5_report)
 	cd $(ROOT) && grep -E "All shapes on net|Supply voltage|Worstcase IR drop|Average IR drop|Percentage drop" \
 	  $(BUILD)/logs/5_report.log > $(BUILD)/reports/ir.txt

@@ -90,4 +90,4 @@ foreach net {VDD VSS} {
 }
 
 # LAYOUT PICTURE
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/placed.png
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/placed.png

@@ -40,10 +40,9 @@ step signoff-function verdict build/ci/function.log \
   signoff run signoff/bcp.toml --only lock,design,bench,coverage,mutants,goals -j 8 --out build/signoff/ci-function
 
 # FLOW THROUGH GLOBAL PLACEMENT
-step flow-place make -s -C flow ci-place
+step flow-place make -s -f flow/Makefile ci
 step signoff-early verdict build/ci/early.log \
-  signoff run signoff/bcp.toml --early build/flow/4_1_global.odb --out build/signoff/ci-early
-step floorplan-check python3 scripts/check_floorplan.py --def build/flow/4_1_global.def --settings flow/config.mk --pins build/flow/pin_ranges.txt
+  signoff run signoff/bcp.toml --early build/flow/4_2_global.odb --out build/signoff/ci-early
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
