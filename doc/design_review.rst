@@ -44,8 +44,10 @@ First review
      - High
      - Two guard bits in CP and BF, saturation only in RS and the
        accumulator, twiddle entries within plus and minus 32,767.
-     - bench ``test=fullscale`` bit-exact against the model;
-       ``test_model.py`` full-scale tests
+     - bench ``test=fullscale`` bit-exact against the model (the butterfly at
+       W^256 with operands at plus and minus 32,767, since a = -1 with
+       b = -1 - j cannot reach that twiddle inside a real FFT);
+       ``test_model.py`` full-scale tests on the exact values
    * - DR-4
      - Ports accepted transfers while their logic was in reset.
      - High
@@ -79,8 +81,10 @@ First review
      - Medium
      - LANES is 2 or 4; LANES = 2 has an 8-cycle trellis step and gathers
        half words.
-     - ``tb/run_bench.sh --lanes 2`` outside the sign-off bench, recorded in
-       ``runs/``
+     - ``tb/run_bench.sh --lanes 2`` outside the sign-off bench before LANES
+       was set, recorded in ``runs/r01_first_synthesis.rst``; the sign-off
+       bench now runs at LANES = 2 and ``tb/run_bench.sh --lanes 4`` keeps
+       four lanes tested
    * - DR-9
      - The modulo compare was bounded on the metric spread, not on the
        candidate difference.

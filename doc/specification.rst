@@ -433,10 +433,11 @@ estimates.
 Sizes and margins
 -----------------
 
-- Cells. The plan counts about 51,000 cells, 26,000 of them in four lanes,
-  against the 53,000 of the requirements. LANES is 2 or 4 and is set after the
-  first synthesis to the value nearest 53,000, comparing the synthesis count
-  with about 50,500 because the flow adds about 2,500 SRAM hold buffers.
+- Cells. The plan counted about 51,000 cells against the 53,000 of the
+  requirements. LANES is 2 or 4 and was set after the first synthesis to the
+  value nearest the 50,500 that the plan compares with (the flow adds about
+  2,500 SRAM hold buffers later). That synthesis gave 79,148 cells at
+  LANES = 2 and 107,188 at LANES = 4, so LANES = 2.
 - Path metrics. 12 bits hold a candidate difference of up to 2,047; the branch
   metric of at most 168 keeps the largest difference at 2,032 (acs above).
 - Lane guard bits. The largest product sum is 2^31 (``(-1 - j)^2``) and the
@@ -456,7 +457,14 @@ band holds four tiles, one a lane. Tile i is TW i (MY, pins east), a channel of
 about 16 um that holds both macros' read and write registers, and SB i (R0,
 pins west), with both macros flush with the north edge. Set 0 lies on the west
 half near the sample input and set 1 on the east half near the result output.
-Lane i lies under tile i. The configuration memory sits in the south-west
+Lane i lies under tile i at LANES = 4. At LANES = 2 lane l lies under tiles
+2l and 2l + 1, whose twiddle tables it reads, so lane 0 takes the west half and
+lane 1 the east half. The bit-slice script places each lane's M1 operand
+registers (``m1_a`` and the two compressed rows of each product, in crossbar
+order) and every path-metric register in bit-ordered columns across the middle
+band, and locks them before global placement, so that the placer arranges
+their logic around them. Each of these registers must lie within 1 um of its
+slot. The configuration memory sits in the south-west
 corner in MY with a 20 um placement blockage along its pin edge, and the
 survivor memory is flush with the south edge under the middle of the lane row.
 The sample stream pins are on the west edge, the result stream pins on the

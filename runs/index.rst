@@ -1,0 +1,55 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01 first synthesis, LANES = 4
+     - ``e0ce776``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 22,639 with macros
+   * - r01 first synthesis, LANES = 2
+     - ``e0ce776``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 17,995 with macros
+   * - r02 bit-slice after global placement
+     - before ``ffa4f40``
+     - placement
+     - -743
+     - -202,000
+     -
+     -
+     -
+     -
+   * - r02 bit-slice before global placement
+     - ``ffa4f40``
+     - placement and repair
+     - -2.0 (SS); -138 at global route
+     - -6.1 (SS)
+     - -14.6 (FF), +14.5 (SS)
+     - 0
+     - not routed
+     - 20,821 placed cells and macros in a core of 35,033
+
+Hold figures are before any hold repair and with ideal clocks. Records of the
+runs that decided something: ``r01_first_synthesis.rst``,
+``r02_placement.rst``.
