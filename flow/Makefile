@@ -112,3 +112,26 @@ bumps: $(B)/4_4_repair.odb
 
 clean:
 	rm -rf $(B)
+
+# IR DROP WITH THE WORKLOAD
+# The bench runs the workload with tracing and dumps the FFT phase, which starts near 14.7 us.
+IR := $(BUILD)/ir
+IR_DUMP_START_NS ?= 15000
+IR_DUMP_NS ?= 5000
+.PHONY: ir
+ir: $(B)/4_4_repair.odb
+	cd $(ROOT) && mkdir -p $(IR)/tb && sed -n '/^module ICGx2/,/^endmodule/p' tb/run_bench.sh > $(IR)/tb/kit_cells.sv
+	cd $(ROOT) && verilator --cc --main --exe --timing --timescale 1ns/1ps --trace \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  --top-module ir_dump -o bench --x-initial unique --x-assign unique \
+	  --output-groups 4 --output-split-cfuncs 1000 --Mdir $(IR)/tb/obj -Itb \
+	  rtl/*.sv tb/models/*.v $(IR)/tb/kit_cells.sv tb/bcp_tb_pkg.sv tb/bcp_tb.sv tb/ir_dump.sv > $(IR)/tb/build.log 2>&1
+	cd $(ROOT) && make -s -C $(IR)/tb/obj -f Vir_dump.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(IR)/tb/build.log 2>&1
+	cd $(ROOT) && $(IR)/tb/obj/bench +verilator+seed+1 +test=workload +seed=1 +period_ns=1.0 \
+	  +dump_start_ns=$(IR_DUMP_START_NS) +dump_length_ns=$(IR_DUMP_NS) +dump_file=$(IR)/workload.vcd > $(IR)/bench.log 2>&1; \
+	  grep -q "^DUMP STOP" $(IR)/bench.log && ! grep -q -e MISMATCH -e "%Error" $(IR)/bench.log
+	cd $(ROOT) && python3 $(FLOW)/vsrc.py --settings signoff/bcp.toml --out $(IR) --voltage VDD=0.7
+	cd $(ROOT) && mkdir -p $(BUILD)/logs && INPUT=$(BUILD)/4_4_repair.odb OUTPUT=$(IR) VCD=$(IR)/workload.vcd VCD_SCOPE=ir_dump/tb/dut \
+	  $(OPENROAD) $(FLOW)/ir_placed.tcl 2>&1 | tee $(BUILD)/logs/ir.log
+	cd $(ROOT) && grep -E "^(vcd|user|unannotated) |Supply voltage|Worstcase IR drop|Average IR drop|Percentage drop" \
+	  $(BUILD)/logs/ir.log > $(IR)/ir.txt

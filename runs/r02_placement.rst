@@ -84,6 +84,18 @@ path-metric register, 1,456 in all::
 
     check_slots: 1456 registers, worst 0.577 um, 0 over 1.0 um or missing
 
+The check was seen to fail on a copy of the slot file with one slot moved by
+2 um (exit 1)::
+
+    gen_lane\[0\].u_lane/m1_a\[1\]$_DFF_P_ 1.979 over
+    check_slots: 1456 registers, worst 1.979 um, 1 over 1.0 um or missing
+
+``check_floorplan.py`` was seen to fail on a copy of the DEF with
+``s_in_data[0]`` moved to the east edge (1 miss, exit 1), and on a copy of the
+settings with M8 as the top signal layer. The flow's own gates stopped with a
+non-zero exit on an SDC name that matches nothing, an unconstrained output, a
+floating VDD pin and overlapping macros, each planted in a scratch copy.
+
 Congestion
 ----------
 
