@@ -60,7 +60,8 @@ First review
      - High
      - Bumps modelled as points on the M9 straps under a 16 um pad, M8 and
        M9 widest over the north band, IR run at placement.
-     - IR estimate at placement (``runs/``); sign-off ``ir`` in the full pass
+     - IR estimate at placement (``runs/r03_ir_placement.rst``, still
+       12.5% with default activity, open); sign-off ``ir`` in the full pass
    * - DR-6
      - A reset of one side during a crossing returned zero with OKAY or wrote
        zeros to descriptor 0.

@@ -38,7 +38,7 @@ commit `ffa4f40` (flow) and of the bench at this commit.
 | Bit-slice slots | within 1 um | 1,456 registers, worst 0.577 um | r02 |
 | SLVT share | at most 35% of cells | 0.8% (623 of 80,407) | r02 |
 | Signal layers | M2 to M7, M8 and M9 for power | set in the flow; not routed yet | r02 |
-| Static IR drop | 3% a rail at TT | no workload estimate yet (open) | - |
+| Static IR drop | 3% a rail at TT | 12.5% VDD, 15.8% VSS at placement with default activity; the workload figure is not credible yet (open) | r03 |
 | FFT of 2,048 points at 4 lanes | at most 2,950 cycles | 2,863.5 (5,727 at LANES = 2) | bench, `signoff` goals |
 | Trellis step at 4 lanes | at most 4.05 cycles | 4.0 (8.0 at LANES = 2) | bench, `signoff` goals |
 | Cells | about 53,000 | 79,148 at synthesis, 80,407 placed | r01, r02 |
@@ -65,9 +65,12 @@ Open:
 - Scan stitching, clock trees, hold repair, routing, GDS and the whole
   sign-off run. The global-route estimate reads -138 ps, so placement needs
   more margin before detailed routing.
-- IR drop with the workload's activity. The flow's own estimate with default
-  activity reads 12.8% on VDD, which rests on an activity about 3.5 times the
-  plan's power density and is not a result.
+- IR drop. At placement, with the plan's bump points and default activity,
+  the drop is 12.5% on VDD and 15.8% on VSS against 3% (runs/r03). The block
+  draws about 7.7 W/mm2, four times the density the bump plan was sized for,
+  so the grid needs work. The workload estimate (76%) rests on activity that
+  OpenSTA propagates without a bound and needs a gate-level workload
+  simulation.
 - The cell count is 49% over the 53,000 of the requirements. The lanes (about
   15,400 cells each against 6,500 planned) and the bit-manipulation unit
   (14,900 against 3,500) are the large items; runs/r01 gives the reasons.
