@@ -13,7 +13,18 @@ set slot_rows $::env(SLOT_ROWS)
 # PATH/REGISTER[entry][bit] or PATH/REGISTER[entry*width+bit], each with the synthesis suffix after the last index.
 # Path-metric entries are numbered through the registers in the order listed, then divided evenly among the lanes.
 set lane_pattern [string map {. \\. {[*]} {\[([0-9]+)\]}} $::env(SLICE_LANE_PATH)]
-set operand_pattern [join [lmap operand $::env(SLICE_OPERANDS) {string map {[ \\[ ] \\] . \\.} $operand}] |]
+set operands [lsearch -all -inline -not -exact $::env(SLICE_OPERANDS) |]
+set band_of [dict create]
+set band 0
+foreach word $::env(SLICE_OPERANDS) {
+  if {$word eq "|"} {
+    incr band
+  } else {
+    dict set band_of $word $band
+  }
+}
+set bands [expr {$band + 1}]
+set operand_pattern [join [lmap operand $operands {string map {[ \\[ ] \\] . \\.} $operand}] |]
 set lane_regexp "^${lane_pattern}/($operand_pattern)\\\[(\[0-9\]+)\\\](\\\$|\$)"
 set pm_regexp "^[string map {. \\.} $::env(SLICE_PM_PATH)]/([join $::env(SLICE_PM_REGISTERS) |])((?:\\\[\[0-9\]+\\\])+)(\\\$|\$)"
 set lane_registers [dict create]
@@ -22,8 +33,8 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp $lane_regexp $name -> lane operand bit]} {
-    set operand_index [lsearch -exact $::env(SLICE_OPERANDS) $operand]
-    dict lappend lane_registers $lane [list $operand_index $bit $inst]
+    set operand_index [lsearch -exact $operands $operand]
+    dict lappend lane_registers $lane [list $operand_index $bit $inst [dict get $band_of $operand]]
   } elseif {[regexp $pm_regexp $name -> register indices]} {
     set indices [regexp -all -inline {[0-9]+} $indices]
     if {[llength $indices] == 1} {
@@ -117,7 +128,7 @@ proc free_site {x y width} {
 
 # SLOTS
 # Registers fill columns of SLOT_ROWS rows from the top down, columns spread evenly across the lane's tile under the
-# north band: first the lane's pipeline registers, then its share of path-metric registers one block lower. A position
+# north band: one band for each group of the lane's pipeline stages, then its share of path-metric registers. A position
 # that falls on a macro, halo or blockage is skipped, so a column folds around it and the group takes another column.
 # Slotted registers are locked, so that global placement keeps them and arranges their logic around them.
 set band_bottom [$core yMax]
@@ -182,8 +193,13 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     }
   }
   set pm_list [lsort -integer -index 0 [lsort -integer -index 1 $pm_list]]
+  set groups {}
+  for {set band 0} {$band < $bands} {incr band} {
+    lappend groups [lsearch -all -inline -index 3 -exact $lane_list $band]
+  }
+  lappend groups $pm_list
   set top $first_row
-  foreach group [list $lane_list $pm_list] {
+  foreach group $groups {
     set widest [tcl::mathfunc::max 0 {*}[lmap entry $group {[[lindex $entry 2] getMaster] getWidth}]]
     set positions [slot_positions $tile_x $top [llength $group] $widest]
     foreach entry $group position $positions {

@@ -42,9 +42,12 @@ SCAN_CHAINS_HCLK := 1
 PLACE_DENSITY    := 0.60
 
 # BIT-SLICE PLACEMENT
-# Lane pipeline registers, in crossbar order (lane, operand, bit), and path-metric registers (entry, bit).
+# Lane pipeline registers, in crossbar order (lane, operand, bit), one band of columns a group of stages, bands
+# separated by |, and path-metric registers (entry, bit) in the band below them.
 SLICE_LANE_PATH    := gen_lane[*].u_lane
-SLICE_OPERANDS     := m1_a m1_sum[0] m1_carry[0] m1_sum[1] m1_carry[1] m1_sum[2] m1_carry[2] m1_sum[3] m1_carry[3]
+SLICE_OPERANDS     := m1_a m1_sum[0] m1_carry[0] m1_sum[1] m1_carry[1] m1_sum[2] m1_carry[2] m1_sum[3] m1_carry[3] | \
+                      m2_a m2_prod[0] m2_prod[1] m2_prod[2] m2_prod[3] | \
+                      cp_a cp_re cp_im bf_ur bf_ui bf_vr bf_vi rs_result
 SLICE_PM_PATH      := u_pm_file
 SLICE_PM_REGISTERS := pm_low_q pm_high_q
 SLICE_PM_WIDTH     := 16
