@@ -49,7 +49,26 @@ Runs
      - 0
      - not routed
      - 20,821 placed cells and macros in a core of 35,033
+   * - r03 IR estimate at placement (12.5% VDD, 15.8% VSS, default activity)
+     - ``ffa4f40``
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r04 bit-slice slots for every pipeline stage
+     - ``62e0728``
+     - placement and repair
+     - +0.2 (SS); -220 at global route
+     - 0 (SS)
+     - -14.6 (FF), +15.4 (SS)
+     - 0
+     - not routed
+     - 20,825 placed cells and macros in a core of 35,033
 
 Hold figures are before any hold repair and with ideal clocks. Records of the
 runs that decided something: ``r01_first_synthesis.rst``,
-``r02_placement.rst``.
+``r02_placement.rst``, ``r03_ir_placement.rst``,
+``r04_bitslice_all_stages.rst``.

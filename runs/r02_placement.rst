@@ -37,9 +37,23 @@ The worst add-compare-select path (design review DR-12) runs from a chain
 head of the path-metric file through lane 0's add and compare and back, 897 ps
 of arrival against 936 ps required, all LVT. Its full report is in
 ``runs/reports/r02_timing_acs.txt``. FF hold misses by 14.6 ps on 12.9 ns of
-total, which the hold repair after the clock tree has to take up. With
-global-route parasitics the worst setup path reads -138 ps, so the next run
-must gain that margin before detailed routing.
+total, which the hold repair after the clock tree has to take up.
+
+With global-route parasitics the worst setup path reads -138 ps, so the next
+run must gain that margin before detailed routing. The three worst paths all
+end in a lane's M1 carry row and start at an address-generator token that
+selects the crossbar half::
+
+    u_agu/tok_half[0][3]$_DFF_P_/QN   59.7
+    place7274/Y (BUFx5, fanout 38)   389.2
+    _419_/Y (NAND2, read crossbar)   510.1
+    gen_lane[1].u_lane/.../_26706_/Y 1008.4
+    gen_lane[1].u_lane/m1_carry[0][16]$_DFF_P_/D 1075.4   slack -138.2
+
+A single token flop drives the select of the whole 256-bit read crossbar
+through a five-deep buffer tree (330 ps) before the Booth products start. The
+fix belongs in the RTL: copies of the select token, one for each lane and
+operand, kept apart in synthesis so that each drives tens of loads.
 
 Two earlier attempts decided the order of the placement steps:
 

@@ -14,7 +14,7 @@ run are still to come.
 
 ![Placed design](doc/images/placed.png)
 
-The placed design of run r02 (commit `ffa4f40`): twiddle tables and sample
+The placed design of run r04 (commit `62e0728`): twiddle tables and sample
 banks along the north edge with the register channels between them, the
 configuration memory in the south-west corner with its blockage, the
 survivor memory on the south edge, and the bit-slice columns across the
@@ -23,25 +23,27 @@ middle.
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/index.rst` holds
-the table of runs and a record of each. The README's figures are those of
-commit `ffa4f40` (flow) and of the bench at this commit.
+the table of runs and a record of each. The README's placement figures are
+those of commit `62e0728` (run r04), the IR figure that of `ffa4f40` (run
+r03), and the bench figures those of commit `bbbbe79`, whose RTL and
+bench are unchanged since.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| core_clk setup at SS, OCV 5%, 30 ps uncertainty | 1.0 ns | WNS -2.0 ps placed, -138 ps at global route; not routed | r02 |
-| hclk | 2.5 ns, 75 ps uncertainty | worst hclk path +812 ps at SS, placed | r02 |
-| Hold at FF and SS | 0 ps, 8 ps uncertainty | FF -14.6 ps, SS +14.5 ps, before the tree and hold repair | r02 |
-| Placed WNS before routing | at most 50 ps negative | -2.0 ps | r02 |
-| Worst add-compare-select path (DR-12) | 1.0 ns loop | +38.6 ps, all LVT | r02 |
-| Port budgets | 400 / 450 / 1,250 ps from the mean clock arrival | sdc and constrained pass in `signoff run --early` | r02, CI |
-| Outline | 1.3:1, 56% utilization | die 217.73 x 168.48 um, core 213.41 x 164.16 um, 56.2% planned, 59.0% placed | r02 |
-| Bit-slice slots | within 1 um | 1,456 registers, worst 0.577 um | r02 |
-| SLVT share | at most 35% of cells | 0.8% (623 of 80,407) | r02 |
-| Signal layers | M2 to M7, M8 and M9 for power | set in the flow; not routed yet | r02 |
+| core_clk setup at SS, OCV 5%, 30 ps uncertainty | 1.0 ns | WNS +0.2 ps placed, -220 ps at global route; not routed | r04 |
+| hclk | 2.5 ns, 75 ps uncertainty | worst hclk path +780 ps at SS, global-route parasitics | r04 |
+| Hold at FF and SS | 0 ps, 8 ps uncertainty | FF -14.6 ps, SS +15.4 ps, before the tree and hold repair | r04 |
+| Placed WNS before routing | at most 50 ps negative | +0.2 ps | r04 |
+| Worst add-compare-select path (DR-12) | 1.0 ns loop | +103.8 ps | r04 |
+| Port budgets | 400 / 450 / 1,250 ps from the mean clock arrival | sdc and constrained pass in `signoff run --early` | CI |
+| Outline | 1.3:1, 56% utilization | die 217.73 x 168.48 um, core 213.41 x 164.16 um, 56.2% planned, 59.1% placed | r04 |
+| Bit-slice slots | within 1 um | 2,252 registers (every lane pipeline stage and path metric), worst 0.625 um | r04 |
+| SLVT share | at most 35% of cells | 0.7% (568 of 80,562) | r04 |
+| Signal layers | M2 to M7, M8 and M9 for power | set in the flow; not routed yet | r04 |
 | Static IR drop | 3% a rail at TT | 12.5% VDD, 15.8% VSS at placement with default activity; the workload figure is not credible yet (open) | r03 |
 | FFT of 2,048 points at 4 lanes | at most 2,950 cycles | 2,863.5 (5,727 at LANES = 2) | bench, `signoff` goals |
 | Trellis step at 4 lanes | at most 4.05 cycles | 4.0 (8.0 at LANES = 2) | bench, `signoff` goals |
-| Cells | about 53,000 | 79,148 at synthesis, 80,407 placed | r01, r02 |
+| Cells | about 53,000 | 79,148 at synthesis, 80,562 placed | r01, r04 |
 | Bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, coverage passes, 28 of 30 and 19 of 20 | `signoff --only` |
 
 ## What is closed and what is open
@@ -58,13 +60,15 @@ Closed:
   `signoff run signoff/bcp.toml --only lock,design,bench,coverage,mutants,goals`
   ends SIGNOFF PARTIAL with nothing failing.
 - Constraints for both modes (`constraints/`) and the flow through placement
-  (`flow/`), with placed timing at SS within 5% of the period.
+  (`flow/`), with placed timing at SS met and every lane pipeline register
+  and path-metric register within 1 um of its bit-slice slot.
 
 Open:
 
 - Scan stitching, clock trees, hold repair, routing, GDS and the whole
-  sign-off run. The global-route estimate reads -138 ps, so placement needs
-  more margin before detailed routing.
+  sign-off run. The global-route estimate reads -220 ps. Its worst paths run
+  from one address-generator token that selects the whole read crossbar into
+  the M1 registers (runs/r04); the fix is copies of that token in the RTL.
 - IR drop. At placement, with the plan's bump points and default activity,
   the drop is 12.5% on VDD and 15.8% on VSS against 3% (runs/r03). The block
   draws about 7.7 W/mm2, four times the density the bump plan was sized for,
@@ -76,8 +80,9 @@ Open:
   (14,900 against 3,500) are the large items; runs/r01 gives the reasons.
 - The path-metric file is held in shift chains, not the ping-pong file with a
   4:1 select that the requirements describe (review finding DR-17).
-- The bit-slice script slots each lane's M1 operand registers and the
-  path-metric registers; the later lane pipeline stages are left to the placer.
+- The bit-slice script slots the butterfly pipeline (M1 to RS) and the
+  path-metric registers. The lanes' accumulators and the registers that
+  prepare the add-compare-select a cycle ahead are left to the placer.
 - Three mutants survive. Each changes only an idle read of a macro whose data
   no user takes, so no port shows it.
 - The locked limits give a planned size of 106,000 cells, twice the
