@@ -31,6 +31,11 @@ foreach module [tee -q -s result.string select -list-mod =*] {
 puts "kept modules: $kept"
 scratchpad -set flatten.separator /
 
+# REGISTER COPIES
+# A register whose output wire carries keep is a copy made for fanout. Its cell gets keep too, or opt_merge folds
+# the copies back into one.
+setattr -set keep 1 w:* a:keep %i %ci1:+\$dff\[Q\] t:\$dff %i
+
 # COARSE AND FINE SYNTHESIS
 synth -top $::env(DESIGN) -flatten -run :fine -extra-map +/choices/kogge-stone.v
 synth -top $::env(DESIGN) -run fine:check -noabc -extra-map +/choices/kogge-stone.v

@@ -245,9 +245,10 @@ module bcp #(
   logic [2:0]         rd_acs_cycle;
   logic [2:0]         m1_acs_cycle;
   logic               m1_acs_warm;
-  logic [1:0]         m1_bank_a;
-  logic [1:0]         m1_bank_b;
-  logic [1:0]         m1_mode;
+  logic [1:0]         rd_bank_a;
+  logic [1:0]         rd_bank_b;
+  logic [1:0]         rd_mode;
+  logic               rd_half;
   logic               m1_word_half;
   logic               m1_bitrev;
   logic [1:0]         m1_position;
@@ -311,9 +312,10 @@ module bcp #(
     .rd_acs_cycle   (rd_acs_cycle),
     .m1_acs_cycle   (m1_acs_cycle),
     .m1_acs_warm    (m1_acs_warm),
-    .m1_bank_a      (m1_bank_a),
-    .m1_bank_b      (m1_bank_b),
-    .m1_mode        (m1_mode),
+    .rd_bank_a      (rd_bank_a),
+    .rd_bank_b      (rd_bank_b),
+    .rd_mode        (rd_mode),
+    .rd_half        (rd_half),
     .m1_word_half   (m1_word_half),
     .m1_bitrev      (m1_bitrev),
     .m1_position    (m1_position),
@@ -452,10 +454,10 @@ module bcp #(
   ) u_xbar_rd (
     .clk          (core_clk),
     .bank_rdata   (bank_rdata),
-    .m1_bank_a    (m1_bank_a),
-    .m1_bank_b    (m1_bank_b),
-    .m1_mode      (m1_mode),
-    .m1_half      (m1_half),
+    .rd_bank_a    (rd_bank_a),
+    .rd_bank_b    (rd_bank_b),
+    .rd_mode      (rd_mode),
+    .rd_half      (rd_half),
     .m1_word_half (m1_word_half),
     .m1_bitrev    (m1_bitrev),
     .m1_position  (m1_position),

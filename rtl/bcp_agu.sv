@@ -50,9 +50,10 @@ module bcp_agu #(
   output logic [2:0]          rd_acs_cycle,
   output logic [2:0]          m1_acs_cycle,
   output logic                m1_acs_warm,
-  output logic [1:0]          m1_bank_a,
-  output logic [1:0]          m1_bank_b,
-  output logic [1:0]          m1_mode,
+  output logic [1:0]          rd_bank_a,
+  output logic [1:0]          rd_bank_b,
+  output logic [1:0]          rd_mode,
+  output logic                rd_half,
   output logic                m1_word_half,
   output logic                m1_bitrev,
   output logic [1:0]          m1_position,
@@ -646,9 +647,10 @@ module bcp_agu #(
   assign rd_acs_cycle = tok_cycle[M1-1];
   assign m1_acs_cycle = tok_cycle[M1];
   assign m1_acs_warm  = tok_warm[M1];
-  assign m1_bank_a    = tok_bank_a[M1];
-  assign m1_bank_b    = tok_bank_b[M1];
-  assign m1_mode      = tok_mode[M1];
+  assign rd_bank_a    = tok_bank_a[M1-1];
+  assign rd_bank_b    = tok_bank_b[M1-1];
+  assign rd_mode      = tok_mode[M1-1];
+  assign rd_half      = tok_half[M1-1];
   assign m1_word_half = tok_word_half[M1];
   assign m1_bitrev    = is_unload && flag0;
   assign m1_position  = tok_position[M1];

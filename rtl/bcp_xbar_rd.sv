@@ -4,10 +4,10 @@ module bcp_xbar_rd #(
 ) (
   input  logic                  clk,
   input  logic [511:0]          bank_rdata,
-  input  logic [1:0]            m1_bank_a,
-  input  logic [1:0]            m1_bank_b,
-  input  logic [1:0]            m1_mode,
-  input  logic                  m1_half,
+  input  logic [1:0]            rd_bank_a,
+  input  logic [1:0]            rd_bank_b,
+  input  logic [1:0]            rd_mode,
+  input  logic                  rd_half,
   input  logic                  m1_word_half,
   input  logic                  m1_bitrev,
   input  logic [1:0]            m1_position,
@@ -20,6 +20,40 @@ module bcp_xbar_rd #(
   localparam logic [1:0] MODE_WIDE  = 2'd0;
   localparam logic [1:0] MODE_SPAN2 = 2'd1;
 
+  // SELECT COPIES
+  // Each 32-bit slice of the selected words and each lane has its own copy of the select registers, kept apart in
+  // synthesis. One shared copy fanned out over the whole 512-bit crossbar and missed timing by 220 ps at global route.
+  logic [3:0] slice_sel_a [4];
+  logic [3:0] slice_sel_b [4];
+  logic [1:0] lane_mode [LANES];
+  logic       lane_half [LANES];
+
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    (* keep *) logic [3:0] sel_a;
+    (* keep *) logic [3:0] sel_b;
+
+    always_ff @(posedge clk) begin
+      sel_a <= 4'b0001 << rd_bank_a;
+      sel_b <= 4'b0001 << rd_bank_b;
+    end
+
+    assign slice_sel_a[s] = sel_a;
+    assign slice_sel_b[s] = sel_b;
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    (* keep *) logic [1:0] mode;
+    (* keep *) logic       half;
+
+    always_ff @(posedge clk) begin
+      mode <= rd_mode;
+      half <= rd_half;
+    end
+
+    assign lane_mode[l] = mode;
+    assign lane_half[l] = half;
+  end
+
   // WORD SELECT
   logic [127:0] word_a;
   logic [127:0] word_b;
@@ -27,9 +61,11 @@ module bcp_xbar_rd #(
   always_comb begin
     word_a = '0;
     word_b = '0;
-    for (int k = 0; k < 4; k++) begin
-      word_a = word_a | ({128{m1_bank_a == 2'(k)}} & bank_rdata[128*k +: 128]);
-      word_b = word_b | ({128{m1_bank_b == 2'(k)}} & bank_rdata[128*k +: 128]);
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        word_a[32*s +: 32] = word_a[32*s +: 32] | ({32{slice_sel_a[s][k]}} & bank_rdata[128*k+32*s +: 32]);
+        word_b[32*s +: 32] = word_b[32*s +: 32] | ({32{slice_sel_b[s][k]}} & bank_rdata[128*k+32*s +: 32]);
+      end
     end
   end
 
@@ -40,13 +76,13 @@ module bcp_xbar_rd #(
     int           u;
     logic [127:0] pair_word;
     for (int l = 0; l < LANES; l++) begin
-      v = (LANES == 4) ? l : 2 * int'(m1_half) + l;
+      v = (LANES == 4) ? l : 2 * int'(lane_half[l]) + l;
       u = v % 2;
       pair_word = (v < 2) ? word_a : word_b;
-      if (m1_mode == MODE_WIDE) begin
+      if (lane_mode[l] == MODE_WIDE) begin
         opnd_a[32*l +: 32] = word_a[32*v +: 32];
         opnd_b[32*l +: 32] = word_b[32*v +: 32];
-      end else if (m1_mode == MODE_SPAN2) begin
+      end else if (lane_mode[l] == MODE_SPAN2) begin
         opnd_a[32*l +: 32] = pair_word[32*u +: 32];
         opnd_b[32*l +: 32] = pair_word[32*(u+2) +: 32];
       end else begin
