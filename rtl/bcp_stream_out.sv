@@ -18,6 +18,7 @@ module bcp_stream_out (
   logic [2:0]  read_ptr;
   logic [3:0]  free_q;
   logic        out_valid_q;
+  logic        last_q;
   logic        load_out;
 
   assign load_out = (free_q != 4'd8) & (~out_valid_q | r_out_ready);
@@ -29,6 +30,7 @@ module bcp_stream_out (
       read_ptr    <= 3'd0;
       free_q      <= 4'd8;
       out_valid_q <= 1'b0;
+      last_q      <= 1'b0;
     end else begin
       if (push) begin
         write_ptr <= write_ptr + 3'd1;
@@ -38,6 +40,9 @@ module bcp_stream_out (
       end
       free_q      <= free_q - {3'd0, push} + {3'd0, load_out};
       out_valid_q <= load_out | (out_valid_q & ~r_out_ready);
+      if (load_out) begin
+        last_q <= entry[read_ptr][64];
+      end
     end
   end
 
@@ -47,10 +52,12 @@ module bcp_stream_out (
       entry[write_ptr] <= {push_last, push_data};
     end
     if (load_out) begin
-      {r_out_last, r_out_data} <= entry[read_ptr];
+      r_out_data <= entry[read_ptr][63:0];
     end
   end
 
+  // The flag is reset, unlike the data, so that it is known from the first cycle after reset.
+  assign r_out_last = last_q;
   assign free_slots = free_q;
 
   // The pin gates valid so that it falls before the first edge of a reset.
