@@ -30,6 +30,11 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
+# FULL SIGN-OFF
+# Rebuilds every stage to the GDS, then runs the sign-off command and the project's own checks.
+signoff:
+	bash scripts/signoff.sh
+
 # PHYSICAL FLOW
 place:
 	$(MAKE) -C flow place THREADS=$(THREADS)

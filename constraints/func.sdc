@@ -26,18 +26,31 @@ set_timing_derate -late 1.10 -cell_delay $memories
 
 source /opt/signoff/sdc.tcl
 
+# PORT BUDGETS
+# Budgets count from the registers' mean clock arrival. Sign-off gives it as a reference pin. OpenROAD's repair times
+# the whole design again after every move when an input delay has a reference pin, so the flow sets numeric_budgets
+# and gets the mean arrival as a number instead: the slow corner's with -max, the fast corner's with -min.
+proc port_budget {direction clock budget ports} {
+  if {[info exists ::numeric_budgets] && $::numeric_budgets} {
+    set late [mean_clock_arrival $clock ss]
+    set early [mean_clock_arrival $clock ff]
+    set sign [expr {$direction eq "input" ? 1 : -1}]
+    set_${direction}_delay -clock $clock -max [expr {$budget + $sign * $late}] $ports
+    set_${direction}_delay -clock $clock -min [expr {$sign * $early}] $ports
+  } else {
+    set outside [at_mean_arrival $clock]
+    set_${direction}_delay {*}$outside -max $budget $ports
+    set_${direction}_delay {*}$outside -min 0 $ports
+  }
+}
+
 # CORE_CLK: SAMPLE STREAM
-set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 400 [get_ports {s_in_data[*] s_in_valid}]
-set_input_delay {*}$core_outside -min 0 [get_ports {s_in_data[*] s_in_valid}]
-set_output_delay {*}$core_outside -max 400 [get_ports s_in_ready]
-set_output_delay {*}$core_outside -min 0 [get_ports s_in_ready]
+port_budget input core_clk 400 [get_ports {s_in_data[*] s_in_valid}]
+port_budget output core_clk 400 [get_ports s_in_ready]
 
 # CORE_CLK: RESULT STREAM
-set_input_delay {*}$core_outside -max 450 [get_ports r_out_ready]
-set_input_delay {*}$core_outside -min 0 [get_ports r_out_ready]
-set_output_delay {*}$core_outside -max 450 [get_ports {r_out_data[*] r_out_valid r_out_last}]
-set_output_delay {*}$core_outside -min 0 [get_ports {r_out_data[*] r_out_valid r_out_last}]
+port_budget input core_clk 450 [get_ports r_out_ready]
+port_budget output core_clk 450 [get_ports {r_out_data[*] r_out_valid r_out_last}]
 
 # CORE_CLK: SCAN CHAINS 0 TO 15
 set core_scan_in {}
@@ -46,23 +59,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_outside -max 400 [get_ports $core_scan_in]
-set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside -max 400 [get_ports $core_scan_out]
-set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+port_budget input core_clk 400 [get_ports $core_scan_in]
+port_budget output core_clk 400 [get_ports $core_scan_out]
 
 # HCLK: AHB-LITE AND INTERRUPT
-set bus_outside [at_mean_arrival hclk]
-set_input_delay {*}$bus_outside -max 1250 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set_input_delay {*}$bus_outside -min 0 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set_output_delay {*}$bus_outside -max 1250 [get_ports {hrdata[*] hreadyout hresp irq}]
-set_output_delay {*}$bus_outside -min 0 [get_ports {hrdata[*] hreadyout hresp irq}]
+port_budget input hclk 1250 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+port_budget output hclk 1250 [get_ports {hrdata[*] hreadyout hresp irq}]
 
 # HCLK: SCAN CHAIN 16
-set_input_delay {*}$bus_outside -max 1250 [get_ports {scan_in[16]}]
-set_input_delay {*}$bus_outside -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$bus_outside -max 1250 [get_ports {scan_out[16]}]
-set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[16]}]
+port_budget input hclk 1250 [get_ports {scan_in[16]}]
+port_budget output hclk 1250 [get_ports {scan_out[16]}]
 
 # RESETS
 # Both resets are asserted asynchronously and released through bcp_reset_sync, so their pins get a bound instead of a clock.

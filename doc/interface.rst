@@ -109,7 +109,8 @@ between beats and the receiver may drop ready at any time. ``s_in_ready`` is
 high only while a load kernel still needs beats, and ``r_out_valid`` only while
 an unload kernel has a beat to give. ``r_out_last`` is high with the final beat
 of every unload. Once ``r_out_valid`` is high, data and last hold until the beat
-is taken.
+is taken. After reset ``r_out_last`` is 0 until the first beat is loaded, and
+``r_out_data`` is undefined.
 
 Both ``s_in_ready`` and ``r_out_valid`` are gated by ``core_rst_n`` directly, so
 they fall in the cycle in which the reset pin falls, before any clock edge.

@@ -472,3 +472,31 @@ survivor memory is flush with the south edge under the middle of the lane row.
 The sample stream pins are on the west edge, the result stream pins on the
 east edge below SB3, and the AHB, clock, reset and scan pins on the south edge
 east of the configuration memory's blockage.
+
+Clock tree
+----------
+
+The ``core_clk`` tree is built from the south-middle pin with LVT buffers and
+the M5 wire model. The SRAM clock pins are taken off the tree while it is built
+and then joined to the leaf that clocks most of that macro's own address and
+write-data registers, so that each macro shares a leaf with its input
+registers and its inputs need only a few hold buffers at FF. The read
+registers at the ``rd_out`` pins are ordinary sinks. ``hclk`` has a tree of its
+own. Our targets at SS are 350 ps of insertion delay and 50 ps of skew for
+each clock, over every sink, macros included, and ``scripts/clock_tree.tcl``
+measures both at SS and FF.
+
+Scan
+----
+
+Every flop but those of the reset synchronizers and the reset-state flags is
+a scan flop (SDFH, which has only an inverted output, so each stage inverts).
+There are 16 chains on ``core_clk`` and one on ``hclk`` (``scan_in[16]``,
+``scan_out[16]``), none mixing clocks. The chains are stitched by location
+after global placement, in columns of equal length that start and end near
+the scan pins on the south edge, and no chain ends on the first stage of a
+synchronizer. Each ``scan_out`` port is the chain's last output gated by
+``scan_en``, so it is 0 in functional mode as the RTL has it. The clock gates
+take their test enable from ``scan_en``. Shift is timed at 100 MHz in the
+``shift`` mode, and ``scripts/scan_flush.py`` shifts a pattern through every
+chain of the final netlist.

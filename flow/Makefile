@@ -10,6 +10,7 @@ export DESIGN THREADS CLOCK_PERIOD_PS KEEP_MODULES RTL_FILES
 export UTILIZATION ASPECT_RATIO MACRO_AREA CORE_MARGIN LANE_TILES MACRO_HALO CONFIG_BLOCKAGE SAMPLE_PIN_RANGE RESULT_PIN_RANGE
 export TAP_DISTANCE STRAP_M7_PITCH MESH_PITCH MESH_WIDTH MESH_WIDTH_NORTH BUMP_PITCH BUMP_PAD
 export SCAN_CHAINS_CORE SCAN_CHAINS_HCLK PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export HOLD_MARGIN_PS SETUP_MOVES LAYER_ADJUSTMENT LAYER_ADJUSTMENT_M2 ANTENNA_ROUNDS
 export SLICE_LANE_PATH SLICE_OPERANDS SLICE_PM_PATH SLICE_PM_REGISTERS SLICE_PM_WIDTH SLOT_ROWS SLOT_TOLERANCE
 export SDC := constraints/func.sdc
 export QT_QPA_PLATFORM := offscreen
@@ -26,6 +27,10 @@ $(B)/hash/%.sha: $(ROOT)/% FORCE
 
 FORCE:
 
+# setup.tcl names files under the build folder, so a new folder makes it anew.
+$(B)/hash/build_folder.txt: FORCE
+	@mkdir -p $(dir $@) && echo '$(BUILD)' | cmp -s - $@ || echo '$(BUILD)' > $@
+
 # Stage: script, input, output, log name.
 define stage
 cd $(ROOT) && mkdir -p $(BUILD)/logs $(BUILD)/reports && start=$$(date +%s) && \
@@ -33,7 +38,7 @@ cd $(ROOT) && mkdir -p $(BUILD)/logs $(BUILD)/reports && start=$$(date +%s) && \
   echo "$(4): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
 endef
 
-.PHONY: setup synth floorplan pdn scan global bitslice detail repair place ci report check ci-check bumps clean FORCE
+.PHONY: setup synth floorplan pdn scan global bitslice chains detail repair place cts route final gds ci report check ci-check bumps clean FORCE
 .DELETE_ON_ERROR:
 
 setup: $(B)/setup.tcl
@@ -43,14 +48,19 @@ pdn: $(B)/2_pdn.odb
 scan: $(B)/3_scan.odb
 bitslice: $(B)/4_1_bitslice.odb
 global: $(B)/4_2_global.odb
-detail: $(B)/4_3_detail.odb
-repair: $(B)/4_4_repair.odb
-place: $(B)/4_4_repair.odb check
+chains: $(B)/4_3_chains.odb
+detail: $(B)/4_4_detail.odb
+repair: $(B)/4_5_repair.odb
+cts: $(B)/5_2_cts_repair.odb
+route: $(B)/6_2_route.odb
+final: $(B)/final.odb
+gds: $(B)/final.gds
+place: $(B)/4_5_repair.odb check
 ci: $(B)/4_2_global.odb ci-check
 report: $(B)/reports/timing_ss.txt
 
 # SETUP
-$(B)/setup.tcl: $(call hash,flow/setup.py flow/config.mk)
+$(B)/setup.tcl: $(B)/hash/build_folder.txt $(call hash,flow/setup.py flow/config.mk)
 	cd $(ROOT) && mkdir -p $(BUILD) && python3 $(FLOW)/setup.py --platform $(PLATFORM_DIR) --out $(BUILD) \
 	  --vt $(VT_BASE) $(VT_FAST) --dont-use $(foreach pattern,$(DONT_USE),'$(pattern)')
 
@@ -81,16 +91,46 @@ $(B)/4_1_bitslice.odb: $(B)/3_scan.odb $(call hash,flow/bitslice.tcl flow/load.t
 $(B)/4_2_global.odb: $(B)/4_1_bitslice.odb $(call hash,flow/global_place.tcl flow/load.tcl flow/config.mk)
 	$(call stage,global_place.tcl,$(BUILD)/4_1_bitslice.odb,$(BUILD)/4_2_global.odb,4_2_global)
 
-$(B)/4_3_detail.odb: $(B)/4_2_global.odb $(call hash,flow/detail_place.tcl flow/load.tcl flow/config.mk)
-	$(call stage,detail_place.tcl,$(BUILD)/4_2_global.odb,$(BUILD)/4_3_detail.odb,4_3_detail)
+# Scan chains are stitched by location once the cells have their global positions.
+$(B)/4_3_chains.odb: $(B)/4_2_global.odb $(call hash,flow/scan_stitch.tcl flow/load.tcl flow/config.mk)
+	$(call stage,scan_stitch.tcl,$(BUILD)/4_2_global.odb,$(BUILD)/4_3_chains.odb,4_3_chains)
 
-$(B)/4_4_repair.odb: $(B)/4_3_detail.odb $(call hash,flow/repair.tcl flow/load.tcl flow/config.mk)
-	$(call stage,repair.tcl,$(BUILD)/4_3_detail.odb,$(BUILD)/4_4_repair.odb,4_4_repair)
+$(B)/4_4_detail.odb: $(B)/4_3_chains.odb $(call hash,flow/detail_place.tcl flow/load.tcl flow/config.mk)
+	$(call stage,detail_place.tcl,$(BUILD)/4_3_chains.odb,$(BUILD)/4_4_detail.odb,4_4_detail)
 
-check: $(B)/4_4_repair.odb
-	cd $(ROOT) && python3 scripts/check_slots.py --slots $(BUILD)/slots.txt --def $(BUILD)/4_4_repair.def \
+$(B)/4_5_repair.odb: $(B)/4_4_detail.odb $(call hash,flow/repair.tcl flow/load.tcl flow/config.mk)
+	$(call stage,repair.tcl,$(BUILD)/4_4_detail.odb,$(BUILD)/4_5_repair.odb,4_5_repair)
+
+# CLOCK TREES
+$(B)/5_1_cts.odb: $(B)/4_5_repair.odb $(call hash,flow/cts.tcl flow/load.tcl flow/config.mk)
+	$(call stage,cts.tcl,$(BUILD)/4_5_repair.odb,$(BUILD)/5_1_cts.odb,5_1_cts)
+
+# From here on the SDC is read with the tree built.
+$(B)/5_2_cts_repair.odb: $(B)/5_1_cts.odb $(call hash,flow/cts_repair.tcl flow/load.tcl flow/config.mk $(SDC))
+	export CLOCK_TREE_BUILT=placement && $(call stage,cts_repair.tcl,$(BUILD)/5_1_cts.odb,$(BUILD)/5_2_cts_repair.odb,5_2_cts_repair)
+
+# ROUTING
+$(B)/6_1_global_route.odb: $(B)/5_2_cts_repair.odb $(call hash,flow/global_route.tcl flow/load.tcl flow/config.mk $(SDC))
+	export CLOCK_TREE_BUILT=placement && $(call stage,global_route.tcl,$(BUILD)/5_2_cts_repair.odb,$(BUILD)/6_1_global_route.odb,6_1_global_route)
+
+$(B)/6_2_route.odb: $(B)/6_1_global_route.odb $(call hash,flow/detail_route.tcl flow/load.tcl flow/config.mk)
+	$(call stage,detail_route.tcl,$(BUILD)/6_1_global_route.odb,$(BUILD)/6_2_route.odb,6_2_route)
+
+$(B)/6_3_fill.odb: $(B)/6_2_route.odb $(call hash,flow/fill.tcl flow/load.tcl flow/config.mk)
+	$(call stage,fill.tcl,$(BUILD)/6_2_route.odb,$(BUILD)/6_3_fill.odb,6_3_fill)
+
+# FINAL DATABASE, NETLIST, ABSTRACT AND GDS
+# Routing and fill need no timing, so they read the SDC without the tree.
+$(B)/final.odb: $(B)/6_3_fill.odb $(call hash,flow/final.tcl flow/load.tcl flow/config.mk $(SDC))
+	export CLOCK_TREE_BUILT=extraction && $(call stage,final.tcl,$(BUILD)/6_3_fill.odb,$(BUILD)/final.odb,7_final)
+
+$(B)/final.gds: $(B)/final.odb $(call hash,flow/gds.sh)
+	cd $(ROOT) && bash $(FLOW)/gds.sh $(BUILD) 2>&1 | tee $(BUILD)/logs/7_gds.log
+
+check: $(B)/4_5_repair.odb
+	cd $(ROOT) && python3 scripts/check_slots.py --slots $(BUILD)/slots.txt --def $(BUILD)/4_5_repair.def \
 	  --tolerance $(SLOT_TOLERANCE) > $(BUILD)/reports/slots.txt; status=$$?; tail -1 $(BUILD)/reports/slots.txt; exit $$status
-	cd $(ROOT) && python3 scripts/check_floorplan.py --def $(BUILD)/4_4_repair.def --settings flow/config.mk \
+	cd $(ROOT) && python3 scripts/check_floorplan.py --def $(BUILD)/4_5_repair.def --settings flow/config.mk \
 	  --synth $(BUILD)/synth.v | tee $(BUILD)/reports/floorplan.txt
 
 # Checks on the globally placed design for CI: the slotted registers are locked before global placement.
@@ -101,14 +141,14 @@ ci-check: $(B)/4_2_global.odb
 	  --synth $(BUILD)/synth.v | tee $(BUILD)/reports/floorplan_global.txt
 
 # REPORTS
-$(B)/reports/timing_ss.txt: $(B)/4_4_repair.odb $(call hash,flow/report.tcl flow/load.tcl flow/config.mk)
-	$(call stage,report.tcl,$(BUILD)/4_4_repair.odb,$(BUILD)/reports/timing_ss.txt,5_report)
+$(B)/reports/timing_ss.txt: $(B)/4_5_repair.odb $(call hash,flow/report.tcl flow/load.tcl flow/config.mk)
+	$(call stage,report.tcl,$(BUILD)/4_5_repair.odb,$(BUILD)/reports/timing_ss.txt,5_report)
 	cd $(ROOT) && grep -E "All shapes on net|Supply voltage|Worstcase IR drop|Average IR drop|Percentage drop" \
 	  $(BUILD)/logs/5_report.log > $(BUILD)/reports/ir.txt
 
 # BUMP SOURCES FOR SIGNOFF
-bumps: $(B)/4_4_repair.odb
-	cd $(ROOT) && python3 $(FLOW)/bump_sources.py --def $(BUILD)/4_4_repair.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD)
+bumps: $(B)/4_5_repair.odb
+	cd $(ROOT) && python3 $(FLOW)/bump_sources.py --def $(BUILD)/4_5_repair.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD)
 
 clean:
 	rm -rf $(B)
@@ -119,7 +159,7 @@ IR := $(BUILD)/ir
 IR_DUMP_START_NS ?= 15000
 IR_DUMP_NS ?= 5000
 .PHONY: ir
-ir: $(B)/4_4_repair.odb
+ir: $(B)/4_5_repair.odb
 	cd $(ROOT) && mkdir -p $(IR)/tb && sed -n '/^module ICGx2/,/^endmodule/p' tb/run_bench.sh > $(IR)/tb/kit_cells.sv
 	cd $(ROOT) && verilator --cc --main --exe --timing --timescale 1ns/1ps --trace \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
@@ -131,7 +171,7 @@ ir: $(B)/4_4_repair.odb
 	  +dump_start_ns=$(IR_DUMP_START_NS) +dump_length_ns=$(IR_DUMP_NS) +dump_file=$(IR)/workload.vcd > $(IR)/bench.log 2>&1; \
 	  grep -q "^DUMP STOP" $(IR)/bench.log && ! grep -q -e MISMATCH -e "%Error" $(IR)/bench.log
 	cd $(ROOT) && python3 $(FLOW)/vsrc.py --settings signoff/bcp.toml --out $(IR) --voltage VDD=0.7
-	cd $(ROOT) && mkdir -p $(BUILD)/logs && INPUT=$(BUILD)/4_4_repair.odb OUTPUT=$(IR) VCD=$(IR)/workload.vcd VCD_SCOPE=ir_dump/tb/dut \
+	cd $(ROOT) && mkdir -p $(BUILD)/logs && INPUT=$(BUILD)/4_5_repair.odb OUTPUT=$(IR) VCD=$(IR)/workload.vcd VCD_SCOPE=ir_dump/tb/dut \
 	  $(OPENROAD) $(FLOW)/ir_placed.tcl 2>&1 | tee $(BUILD)/logs/ir.log
 	cd $(ROOT) && grep -E "^(vcd|user|unannotated) |Supply voltage|Worstcase IR drop|Average IR drop|Percentage drop" \
 	  $(BUILD)/logs/ir.log > $(IR)/ir.txt

@@ -25,7 +25,25 @@ if {[file extension $::env(INPUT)] ne ".odb"} {
 }
 set_dont_use [get_lib_cells $dont_use]
 
+# PARASITICS
+source $platform_dir/setRC.tcl
+# The kit gives M8 and M9 no resistance, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+set_wire_rc -clock -layer M5
+
 # CONSTRAINTS
+# Once the tree is built the SDC measures the port budgets from the registers' mean clock arrival, which needs
+# parasitics before it is read.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+  if {$::env(CLOCK_TREE_BUILT) eq "extraction"} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  } else {
+    estimate_parasitics -$::env(CLOCK_TREE_BUILT)
+  }
+}
+set ::numeric_budgets 1
 # read_sdc only warns about a name that matches nothing, so any warning it prints stops the stage.
 utl::teeStringBegin
 read_sdc $::env(SDC)
@@ -40,10 +58,6 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay -clock core_clk 0 [get_ports scan_en]
 set_multicycle_path 10 -setup -from [get_ports scan_en]
 set_multicycle_path 9 -hold -from [get_ports scan_en]
-source $platform_dir/setRC.tcl
-# The kit gives M8 and M9 no resistance, which stops the drop analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
 
 # CHECKS
 proc check_supply_pins {} {
@@ -89,5 +103,63 @@ proc check_macros {} {
       }
     }
     lappend placed [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# LEGALIZATION AROUND THE SLOTS
+# Repair may have resized a bit-slice register. One that still fits its slot is locked for detailed placement. One
+# that now overlaps a fixed cell or another slotted register is legalized with the rest, and check_slots judges how
+# far it went.
+proc slotted_registers {} {
+  set block [ord::get_db_block]
+  set slotted {}
+  set slot_file [open $::env(BUILD)/slots.txt]
+  foreach line [split [read $slot_file] \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 3} {
+      lappend slotted [$block findInst [lindex $fields 0]]
+    }
+  }
+  close $slot_file
+  if {"NULL" in $slotted} {
+    utl::error FLW 61 "the slot file names instances that are not in the design"
+  }
+  return $slotted
+}
+
+proc legalize {} {
+  set block [ord::get_db_block]
+  set slotted [slotted_registers]
+  set fixed_spans [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach inst $slotted {
+    set box [$inst getBBox]
+    dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set relocked 0
+  foreach inst $slotted {
+    set box [$inst getBBox]
+    set fits 1
+    foreach span [dict get $fixed_spans [$box yMin]] {
+      lassign $span sx0 sx1 other
+      if {$other ne $inst && [$box xMin] < $sx1 && [$box xMax] > $sx0} {
+        set fits 0
+        break
+      }
+    }
+    if {$fits} {
+      $inst setPlacementStatus LOCKED
+      incr relocked
+    }
+  }
+  utl::report "$relocked of [llength $slotted] bit-slice registers locked for detailed placement"
+  detailed_placement
+  foreach inst $slotted {
+    $inst setPlacementStatus PLACED
   }
 }

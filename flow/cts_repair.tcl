@@ -1,0 +1,27 @@
+source $::env(FLOW)/load.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# TIMING REPAIR
+# The SDC was read with the tree built, so the port budgets count from the registers' mean arrival. Hold is
+# repaired at both corners with a margin for the difference between estimated and extracted wires. Setup is left
+# to the global-route stage: with propagated clocks every setup move here re-timed the whole design, and ten
+# minutes gave less than ten moves.
+estimate_parasitics -placement
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
+global_connect
+check_supply_pins
+
+# DETAILED PLACEMENT
+legalize
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -min
+report_design_area
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,32 @@
+source $::env(FLOW)/load.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(LAYER_ADJUSTMENT_M2)
+
+# GLOBAL ROUTE
+# Overflow is reported, not fatal, so that its map can be read. The route stage refuses a design with overflow.
+pin_access
+global_route -congestion_report_file $::env(BUILD)/reports/congestion.rpt -allow_congestion -verbose
+
+# TIMING REPAIR ON ROUTED ESTIMATES
+estimate_parasitics -global_routing
+repair_design
+# Each setup move re-times the whole design once the clocks are propagated, so the moves are bounded.
+repair_timing -setup -repair_tns 100 -max_iterations $::env(SETUP_MOVES)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair.rpt -allow_congestion
+global_connect
+check_supply_pins
+
+estimate_parasitics -global_routing
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -min
+report_design_area
+
+write_db $::env(OUTPUT)

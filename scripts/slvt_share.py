@@ -1,0 +1,155 @@
+import argparse
+import collections
+import glob
+import os
+import re
+import sys
+import traceback
+
+parser = argparse.ArgumentParser(description="Share of SLVT cells among the standard cells of a DEF or a gate-level netlist.")
+source = parser.add_mutually_exclusive_group(required=True)
+source.add_argument("--def", dest="def_file", help="placed or routed DEF")
+source.add_argument("--netlist", help="gate-level Verilog netlist, flat or hierarchical")
+parser.add_argument("--top", default="bcp", help="top module of the netlist")
+parser.add_argument("--limit", type=float, default=35.0, help="largest SLVT share of the cell count in percent")
+args = parser.parse_args()
+
+
+def cannot(text):
+    print(f"FAIL slvt_share could not run: {text}")
+    sys.exit(2)
+
+
+# A crash counts as a run that could not be made, not as a miss.
+def crash(kind, error, trace):
+    traceback.print_exception(kind, error, trace)
+    print(f"FAIL slvt_share could not run: {kind.__name__}: {error}", flush=True)
+    os._exit(2)
+
+
+sys.excepthook = crash
+
+
+def read(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        cannot(str(error))
+
+
+# KIT VIEWS
+lef_dir = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")
+lef_files = glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")) + glob.glob(os.path.join(lef_dir, "fake*.lef"))
+if not lef_files:
+    cannot(f"no kit LEF under {lef_dir}")
+masters = {}
+for path in lef_files:
+    for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", read(path), re.M | re.S):
+        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+        kind = re.search(r"^\s*CLASS ([A-Z ]+?)\s*;", match.group(2), re.M)
+        if not size or not kind:
+            cannot(f"{path}: no SIZE or CLASS for {match.group(1)}")
+        masters[match.group(1)] = (float(size.group(1)) * float(size.group(2)), kind.group(1))
+
+
+# INSTANCES
+def def_masters(text):
+    components = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not components:
+        cannot(f"{args.def_file} has no COMPONENTS section")
+    found = re.findall(r"^\s*- (\S+) (\S+)", components.group(2), re.M)
+    if len(found) != int(components.group(1)):
+        cannot(f"{args.def_file} declares {components.group(1)} components and {len(found)} were read")
+    return collections.Counter(master for _, master in found)
+
+
+DECLARATIONS = {"input", "output", "inout", "wire", "assign", "supply0", "supply1", "tri", "parameter", "localparam"}
+IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+
+
+def netlist_masters(text, top):
+    text = re.sub(r"/\*.*?\*/|//[^\n]*|\(\*.*?\*\)", " ", text, flags=re.S)
+    modules = {}
+    for match in re.finditer(rf"^\s*module\s+({IDENTIFIER})(.*?)^\s*endmodule\b", text, re.M | re.S):
+        instances = collections.Counter()
+        for statement in match.group(2).split(";")[1:]:
+            statement = statement.strip()
+            if not statement or statement.split(None, 1)[0] in DECLARATIONS:
+                continue
+            instance = re.match(rf"({IDENTIFIER})\s+{IDENTIFIER}\s*(?:\[[^\]]*\]\s*)?\(", statement)
+            if not instance:
+                cannot(f"unparsed statement in module {match.group(1)}: {statement[:80]}")
+            instances[instance.group(1).lstrip("\\")] += 1
+        modules[match.group(1).lstrip("\\")] = instances
+    if top not in modules:
+        cannot(f"{args.netlist} has no module {top}")
+    flat = {}
+
+    def expand(name, depth=0):
+        if depth > 64:
+            cannot(f"module {name} instantiates itself")
+        if name not in flat:
+            leaves = collections.Counter()
+            for child, count in modules[name].items():
+                for leaf, number in (expand(child, depth + 1) if child in modules else {child: 1}).items():
+                    leaves[leaf] += count * number
+            flat[name] = leaves
+        return flat[name]
+
+    return expand(top)
+
+
+if args.def_file:
+    counts = def_masters(read(args.def_file))
+    origin = f"{args.def_file} (DEF)"
+else:
+    counts = netlist_masters(read(args.netlist), args.top)
+    origin = f"{args.netlist} (netlist, top {args.top})"
+if not counts:
+    cannot(f"no instances in {origin}")
+
+# FLAVOURS
+unknown = sorted(master for master in counts if master not in masters)
+if unknown:
+    cannot(f"no kit LEF for {len(unknown)} masters, as {unknown[:5]}")
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+flavour_cells = collections.Counter()
+flavour_area = collections.Counter()
+excluded = collections.Counter()
+for master, count in counts.items():
+    area, kind = masters[master]
+    if kind.startswith("BLOCK"):
+        excluded["macros"] += count
+        continue
+    if master.startswith("TAPCELL") or kind == "CORE WELLTAP":
+        excluded["taps"] += count
+        continue
+    if master.startswith(PHYSICAL) or kind == "CORE SPACER" or kind.startswith("ENDCAP"):
+        excluded["fillers and decaps"] += count
+        continue
+    flavour = re.search(r"_ASAP7_75t_([A-Z]+)$", master)
+    if not flavour:
+        cannot(f"{master} has no threshold suffix")
+    flavour_cells[flavour.group(1)] += count
+    flavour_area[flavour.group(1)] += count * area
+
+cells = sum(flavour_cells.values())
+area = sum(flavour_area.values())
+if cells == 0:
+    cannot(f"no standard cells in {origin}")
+print(f"source: {origin}")
+for flavour in ["L", "SL", "R"] + sorted(set(flavour_cells) - {"L", "SL", "R"}):
+    print(f"{flavour:<5} {flavour_cells[flavour]:>7} cells {100.0 * flavour_cells[flavour] / cells:6.2f}%  "
+          f"{flavour_area[flavour]:10.1f} um2 {100.0 * flavour_area[flavour] / area:6.2f}%")
+for kind in ("macros", "taps", "fillers and decaps"):
+    print(f"excluded {kind}: {excluded[kind]}")
+
+share = 100.0 * flavour_cells["SL"] / cells
+area_share = 100.0 * flavour_area["SL"] / area
+figures = (f"SLVT {share:.2f}% of {cells} standard cells ({flavour_cells['SL']}), limit {args.limit:g}%; "
+           f"{area_share:.2f}% of {area:.1f} um2")
+if share > args.limit:
+    print(f"FAIL slvt_share {figures}")
+    sys.exit(1)
+print(f"PASS slvt_share {figures}")
