@@ -1,5 +1,12 @@
 source $::env(FLOW)/load.tcl
 
+# SCAN ENABLE
+# load.tcl frees scan_en at the ideal clock edge. With the tree built that edge lies a whole insertion delay before
+# the registers, and every SE pin would get hold buffers. The pin is driven from the registers' mean arrival at the
+# slow corner, as a number for both corners, since one number can't be right at both. At FF that leaves SE hold
+# about 120 ps optimistic, which no mode of sign-off times: both hold scan_en constant.
+set_input_delay -clock core_clk [mean_clock_arrival core_clk ss] [get_ports scan_en]
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
 # TIMING REPAIR

@@ -1,5 +1,12 @@
 source $::env(FLOW)/load.tcl
 
+# SCAN ENABLE
+# load.tcl frees scan_en at the ideal clock edge. With the tree built that edge lies a whole insertion delay before
+# the registers, and every SE pin would get hold buffers. The pin is driven from the registers' mean arrival at the
+# slow corner, as a number for both corners, since one number can't be right at both. At FF that leaves SE hold
+# about 120 ps optimistic, which no mode of sign-off times: both hold scan_en constant.
+set_input_delay -clock core_clk [mean_clock_arrival core_clk ss] [get_ports scan_en]
+
 set block [ord::get_db_block]
 
 # EXTRACTION
@@ -19,6 +26,48 @@ foreach corner $corners {
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
+
+# CELLS AND HOLD BUFFERS
+# Repair names its hold buffers hold*. One that drives an SRAM input, directly or through other hold buffers,
+# counts for that macro.
+proc drives_macro {net seen} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return 1
+    }
+    if {[string match hold* [$inst getName]] && [$inst getName] ni $seen} {
+      set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+      if {[drives_macro [$output getNet] [concat $seen [$inst getName]]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set counts [dict create cells 0 physical 0 clock 0 hold 0 hold_sram 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    dict incr counts physical
+    continue
+  }
+  dict incr counts cells
+  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    dict incr counts clock
+  }
+  if {[string match hold* [$inst getName]]} {
+    dict incr counts hold
+    set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+    if {[drives_macro [$output getNet] [list [$inst getName]]]} {
+      dict incr counts hold_sram
+    }
+  }
+}
+puts $summary [format "cells %d (taps, fillers and decaps %d apart), clock tree buffers %d, hold buffers %d, of which on SRAM inputs %d" \
+  [dict get $counts cells] [dict get $counts physical] [dict get $counts clock] [dict get $counts hold] [dict get $counts hold_sram]]
 close $summary
 report_design_area
 
