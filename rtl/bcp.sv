@@ -165,10 +165,9 @@ module bcp #(
     .r_out_data     (r_out_data),
     .r_out_valid    (r_out_valid),
     .r_out_last     (r_out_last),
-    .r_out_ready    (r_out_ready)
+    .r_out_ready    (r_out_ready),
+    .taken_last     (out_taken_last)
   );
-
-  assign out_taken_last = r_out_valid & r_out_ready & r_out_last;
 
   // CLOCK GATES
   // every gate is open while the core reset is asserted so that the gated units see it

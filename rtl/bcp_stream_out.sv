@@ -10,7 +10,8 @@ module bcp_stream_out (
   output logic [63:0] r_out_data,
   output logic        r_out_valid,
   output logic        r_out_last,
-  input  logic        r_out_ready
+  input  logic        r_out_ready,
+  output logic        taken_last
 );
 
   logic [64:0] entry [8];
@@ -60,7 +61,9 @@ module bcp_stream_out (
   assign r_out_last = last_q;
   assign free_slots = free_q;
 
-  // The pin gates valid so that it falls before the first edge of a reset.
+  // The pin gates valid so that it falls before the first edge of a reset. Inside the block the raw reset reaches
+  // nothing else, so the last beat's handshake is taken from the register.
   assign r_out_valid = out_valid_q & core_rst_n_raw;
+  assign taken_last  = out_valid_q & r_out_ready & last_q;
 
 endmodule
