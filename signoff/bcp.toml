@@ -39,6 +39,68 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the target serves NONSEQ and SEQ alike"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.cross_req"]
+to = ["u_ahb.u_req_sync.stage1"]
+reason = "the request is a level from an hclk register, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.cross_ack"]
+to = ["u_ahb.u_ack_sync.stage1"]
+reason = "the acknowledge is a level from a core_clk register, held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.core_irq"]
+to = ["u_ahb.u_irq_sync.stage1"]
+reason = "the interrupt is a level from a core_clk register and is only passed on to the irq port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.host_reset_chain[5]", "u_ahb.core_reset_chain[5]"]
+to = ["u_ahb.u_host_reset_sync.stage1", "u_ahb.u_core_reset_sync.stage1"]
+reason = "each reset-state flag is set by its pin and clears six edges of its own clock after release, longer than a period of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.hold_addr", "u_ahb.hold_write", "u_ahb.hold_wdata"]
+to = ["u_ahb.host_addr", "u_ahb.host_write", "u_ahb.host_wdata"]
+reason = "hold registers load on hclk only as a request starts, and core_clk takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.reply_rdata", "u_ahb.reply_error"]
+to = ["u_ahb.hrdata_q", "u_ahb.hreadyout_q", "u_ahb.hresp_q"]
+reason = "reply registers load on core_clk only with the acknowledge, and hclk reads them on the synchronized acknowledge"
+
+# Test mode bypasses both reset synchronizers, so the reset entries hold in functional mode only.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through u_core_rst_sync, and it sets the core reset-state flag at once"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "asserted asynchronously and released through u_hclk_rst_sync, and it sets the host reset-state flag at once"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "hresetn"]
+modes = ["shift"]
+reason = "with test_mode high the reset pins drive the reset trees directly, so that the tester controls them"
+
 # SHIFT-MODE PORT BUDGETS
 # The stream and bus budgets hold in shift mode too, at the shift clocks.
 [[timing.port]]
@@ -58,6 +120,26 @@ name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hrdat
 modes = ["shift"]
 input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
+
+# SCAN PORT BUDGETS
+# Chain 16 is on hclk and takes the bus budget. Its entry must stay ahead of the others, since the first match binds.
+[[timing.port]]
+name = ["scan_in[16]", "scan_out[16]"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # BUMPS
 # Each rail is fed under its bumps at a 50 um pitch, as points on the M9 straps under a 16 um pad (flow/bump_sources.py).
