@@ -452,7 +452,12 @@ Floorplan
 ---------
 
 The die is a rectangle 1.3 times as wide as it is tall, sized from 56%
-utilization of the synthesized netlist and the 10,264 um2 of macros. The north
+utilization of the synthesized netlist and the 10,264 um2 of macros. At RTL
+freeze (commit ``118590b``) the synthesized netlist has 78,368 cells of
+9,397.6 um2, which gives a core of 213.408 x 164.160 um at 56.1% and a die of
+217.728 x 168.480 um (36,682.8 um2), with the core 2.16 um inside each edge.
+The core and die sizes are rounded to the row and track grid. This outline is
+fixed from the freeze on. The north
 band holds four tiles, one a lane. Tile i is TW i (MY, pins east), a channel of
 about 16 um that holds both macros' read and write registers, and SB i (R0,
 pins west), with both macros flush with the north edge. Set 0 lies on the west

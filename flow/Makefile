@@ -38,7 +38,7 @@ cd $(ROOT) && mkdir -p $(BUILD)/logs $(BUILD)/reports && start=$$(date +%s) && \
   echo "$(4): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
 endef
 
-.PHONY: setup synth floorplan pdn scan global bitslice chains detail repair place cts route final gds ci report check ci-check bumps clean FORCE
+.PHONY: setup synth floorplan pdn scan global bitslice chains detail repair place cts route final gds views ci report check ci-check bumps clean FORCE
 .DELETE_ON_ERROR:
 
 setup: $(B)/setup.tcl
@@ -123,6 +123,13 @@ $(B)/6_3_fill.odb: $(B)/6_2_route.odb $(call hash,flow/fill.tcl flow/load.tcl fl
 # Routing and fill need no timing, so they read the SDC without the tree.
 $(B)/final.odb: $(B)/6_3_fill.odb $(call hash,flow/final.tcl flow/load.tcl flow/config.mk $(SDC))
 	export CLOCK_TREE_BUILT=extraction && $(call stage,final.tcl,$(BUILD)/6_3_fill.odb,$(BUILD)/final.odb,7_final)
+
+# Liberty views, one session a corner.
+views: $(B)/views/bcp_ss.lib $(B)/views/bcp_ff.lib
+
+$(B)/views/bcp_%.lib: $(B)/final.odb $(call hash,flow/views.tcl flow/load.tcl $(SDC))
+	mkdir -p $(B)/views
+	export CLOCK_TREE_BUILT=extraction VIEW_CORNER=$* && $(call stage,views.tcl,$(BUILD)/final.odb,$(BUILD)/views/bcp_$*.lib,7_views_$*)
 
 $(B)/final.gds: $(B)/final.odb $(call hash,flow/gds.sh)
 	cd $(ROOT) && bash $(FLOW)/gds.sh $(BUILD) 2>&1 | tee $(BUILD)/logs/7_gds.log

@@ -4,12 +4,15 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
 # GLOBAL ROUTE OVERFLOW
-# Detailed routing starts only from a global route without overflow.
-set congestion [open $::env(BUILD)/reports/congestion_repair.rpt]
-set overflow [regexp -all -inline {violation type: [^\n]*} [read $congestion]]
-close $congestion
-if {[llength $overflow]} {
-  utl::warn FLW 80 "global route left [llength $overflow] congested cells"
+# The router writes its congestion report only when some cell overflows.
+set report $::env(BUILD)/reports/congestion_repair.rpt
+if {[file exists $report]} {
+  set congestion [open $report]
+  set overflow [regexp -all -inline {violation type: [^\n]*} [read $congestion]]
+  close $congestion
+  if {[llength $overflow]} {
+    utl::warn FLW 80 "global route left [llength $overflow] congested cells"
+  }
 }
 
 # DETAILED ROUTE

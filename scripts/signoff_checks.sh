@@ -22,6 +22,10 @@ check() {
   fi
 }
 
+# HAND-OFF VIEWS
+# Liberty at SS and FF; the netlist, abstract, SPEF and GDS come from the flow's final stages.
+make -f flow/Makefile views || missed+=("liberty views")
+
 # SIGN-OFF COMMAND
 echo "=== signoff run"
 signoff run signoff/bcp.toml --record -j 8 2>&1 | tee "$reports/signoff_run.txt"
