@@ -31,7 +31,7 @@ foreach corner $corners {
 }
 
 # CELLS AND HOLD BUFFERS
-# Repair names its hold buffers hold*. One that drives an SRAM input, directly or through other hold buffers,
+# Repair names its hold buffers hold<n>, inside the hierarchy of the pin it mends. One that drives an SRAM input, directly or through other hold buffers,
 # counts for that macro.
 proc drives_macro {net seen} {
   foreach iterm [$net getITerms] {
@@ -40,7 +40,7 @@ proc drives_macro {net seen} {
     if {[[$inst getMaster] isBlock]} {
       return 1
     }
-    if {[string match hold* [$inst getName]] && [$inst getName] ni $seen} {
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]] && [$inst getName] ni $seen} {
       set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
       if {[drives_macro [$output getNet] [concat $seen [$inst getName]]]} {
         return 1
@@ -58,10 +58,10 @@ foreach inst [$block getInsts] {
     continue
   }
   dict incr counts cells
-  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+  if {[regexp {(^|/)clk(buf|load)} [$inst getName]]} {
     dict incr counts clock
   }
-  if {[string match hold* [$inst getName]]} {
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
     dict incr counts hold
     set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
     if {[drives_macro [$output getNet] [list [$inst getName]]]} {
