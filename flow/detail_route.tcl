@@ -16,8 +16,7 @@ if {[file exists $report]} {
 }
 
 # DETAILED ROUTE
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(BUILD)/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set route_args [list -output_drc $::env(BUILD)/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS
