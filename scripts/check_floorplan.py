@@ -230,19 +230,39 @@ if len(group(r"scan_in\[\d+\]")) != core_chains + bus_chains or len(group(r"scan
     miss("scan ports do not match the chain count")
 scan_flops = [name for name, master, *_ in components if master.startswith("SDFH")]
 nets = section("NETS")
-stitched = re.search(r"\( PIN scan_in\[0\] \)(?:(?!;).)*\( \S+ SI \)", nets, re.S) is not None
+# Nets by their driver and their loads.
+drivers, sinks = {}, {}
+for match in re.finditer(r"^\s*- (\S+)(.*?);", nets, re.M | re.S):
+    for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2)):
+        sinks.setdefault(match.group(1), []).append((inst, pin))
+        if inst == "PIN" or pin in ("Y", "QN", "GCLK", "Q"):
+            drivers.setdefault(match.group(1), (inst, pin))
+net_of = {(inst, pin): net for net, members in sinks.items() for inst, pin in members}
+master_of = {name: master for name, master, *_ in components}
+
+
+# Hold and repair buffers may stand between one flop's QN and the next flop's SI, and after a scan input port.
+def next_flop(net):
+    frontier = [net]
+    for _ in range(64):
+        following = []
+        for current in frontier:
+            for inst, pin in sinks.get(current, []):
+                if pin == "SI":
+                    return inst
+                if pin == "A" and master_of.get(inst, "").startswith(("BUF", "HB")):
+                    following.append(net_of.get((inst, "Y")))
+        frontier = [current for current in following if current is not None]
+        if not frontier:
+            return None
+    return None
+
+
+stitched = next_flop(net_of.get(("PIN", "scan_in[0]"))) is not None
 if not stitched:
     print(f"scan: {len(scan_flops)} scan flops, chains not stitched yet, so clock mixing is not judged")
 else:
     # Each stitched chain must keep to one clock: every flop's CLK net traces back to one clock port.
-    drivers, sinks = {}, {}
-    for match in re.finditer(r"^\s*- (\S+)(.*?);", nets, re.M | re.S):
-        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2)):
-            sinks.setdefault(match.group(1), []).append((inst, pin))
-            if inst == "PIN" or pin in ("Y", "QN", "GCLK", "Q"):
-                drivers.setdefault(match.group(1), (inst, pin))
-    net_of = {(inst, pin): net for net, members in sinks.items() for inst, pin in members}
-
     def clock_root(net):
         for _ in range(64):
             inst, pin = drivers.get(net, ("?", "?"))
@@ -253,19 +273,23 @@ else:
                 return None
         return None
 
+    chained = 0
     for chain in range(core_chains + bus_chains):
         net = net_of.get(("PIN", f"scan_in[{chain}]"))
         roots, length = set(), 0
         while net is not None and length < 100000:
-            flops = [inst for inst, pin in sinks.get(net, []) if pin == "SI"]
-            if not flops:
+            flop = next_flop(net)
+            if flop is None:
                 break
-            roots.add(clock_root(net_of.get((flops[0], "CLK"))))
-            net = net_of.get((flops[0], "QN"))
+            roots.add(clock_root(net_of.get((flop, "CLK"))))
+            net = net_of.get((flop, "QN"))
             length += 1
         print(f"scan chain {chain}: {length} flops, clocks {sorted(map(str, roots))}")
         if len(roots) != 1:
             miss(f"scan chain {chain} mixes clocks {sorted(map(str, roots))}")
+        chained += length
+    if chained != len(scan_flops):
+        miss(f"the chains hold {chained} of {len(scan_flops)} scan flops")
 
 # ROUTING LAYERS
 if (settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]) != ("M2", "M7"):
