@@ -122,7 +122,7 @@ $(B)/6_3_fill.odb: $(B)/6_2_route.odb $(call hash,flow/fill.tcl flow/load.tcl fl
 # FINAL DATABASE, NETLIST, ABSTRACT AND GDS
 # Routing and fill need no timing, so they read the SDC without the tree.
 $(B)/final.odb: $(B)/6_3_fill.odb $(call hash,flow/final.tcl flow/load.tcl flow/config.mk $(SDC))
-	export CLOCK_TREE_BUILT=extraction && $(call stage,final.tcl,$(BUILD)/6_3_fill.odb,$(BUILD)/final.odb,7_final)
+	$(call stage,final.tcl,$(BUILD)/6_3_fill.odb,$(BUILD)/final.odb,7_final)
 
 # Liberty views, one session a corner.
 views: $(B)/views/bcp_ss.lib $(B)/views/bcp_ff.lib

@@ -1,5 +1,20 @@
 source $::env(FLOW)/load.tcl
 
+# OUTPUTS
+# Written before extraction, which drops the router's patch wires.
+write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def
+write_verilog [file rootname $::env(OUTPUT)].v
+write_verilog -include_pwr_gnd [file rootname $::env(OUTPUT)]_pg.v
+write_abstract_lef -bloat_occupied_layers [file rootname $::env(OUTPUT)].lef
+
+# EXTRACTION
+# The SDC is read again once the wires are extracted, so that the port budgets follow the tree.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD)/final.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
 # SCAN ENABLE
 # load.tcl frees scan_en at the ideal clock edge. With the tree built that edge lies a whole insertion delay before
 # the registers, and every SE pin would get hold buffers. The pin is driven from the registers' mean arrival at the
@@ -11,10 +26,6 @@ set_input_delay -clock core_clk [mean_clock_arrival core_clk ss] [get_ports scan
 set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 
 set block [ord::get_db_block]
-
-# EXTRACTION
-# load.tcl extracted the routed wires before it read the SDC.
-write_spef $::env(BUILD)/final.spef
 
 # REPORTS
 set reports $::env(BUILD)/reports
@@ -77,9 +88,3 @@ report_design_area
 # LAYOUT PICTURE
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/routed.png
 
-# OUTPUTS
-write_db $::env(OUTPUT)
-write_def [file rootname $::env(OUTPUT)].def
-write_verilog [file rootname $::env(OUTPUT)].v
-write_verilog -include_pwr_gnd [file rootname $::env(OUTPUT)]_pg.v
-write_abstract_lef -bloat_occupied_layers [file rootname $::env(OUTPUT)].lef
