@@ -55,3 +55,10 @@ echo "sign-off command: ${verdict:-no verdict}"
 echo "own checks passed: ${passed[*]:-none}"
 echo "own checks missed: ${missed[*]:-none}"
 echo "Liberty views: $views"
+
+# VERDICT
+# make signoff fails unless the sign-off command passed or left only listed items open.
+case "$verdict" in
+  "SIGNOFF PASS"* | "SIGNOFF OPEN"*) exit 0 ;;
+  *) exit 1 ;;
+esac
