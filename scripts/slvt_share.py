@@ -1,10 +1,9 @@
 import argparse
 import collections
-import glob
-import os
 import re
 import sys
-import traceback
+
+from kit_views import failing, kit_views, read
 
 parser = argparse.ArgumentParser(description="Share of SLVT cells among the standard cells of a DEF or a gate-level netlist.")
 source = parser.add_mutually_exclusive_group(required=True)
@@ -13,44 +12,10 @@ source.add_argument("--netlist", help="gate-level Verilog netlist, flat or hiera
 parser.add_argument("--top", default="bcp", help="top module of the netlist")
 parser.add_argument("--limit", type=float, default=35.0, help="largest SLVT share of the cell count in percent")
 args = parser.parse_args()
-
-
-def cannot(text):
-    print(f"FAIL slvt_share could not run: {text}")
-    sys.exit(2)
-
-
-# A crash counts as a run that could not be made, not as a miss.
-def crash(kind, error, trace):
-    traceback.print_exception(kind, error, trace)
-    print(f"FAIL slvt_share could not run: {kind.__name__}: {error}", flush=True)
-    os._exit(2)
-
-
-sys.excepthook = crash
-
-
-def read(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except OSError as error:
-        cannot(str(error))
-
+cannot = failing("slvt_share")
 
 # KIT VIEWS
-lef_dir = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")
-lef_files = glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")) + glob.glob(os.path.join(lef_dir, "fake*.lef"))
-if not lef_files:
-    cannot(f"no kit LEF under {lef_dir}")
-masters = {}
-for path in lef_files:
-    for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", read(path), re.M | re.S):
-        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
-        kind = re.search(r"^\s*CLASS ([A-Z ]+?)\s*;", match.group(2), re.M)
-        if not size or not kind:
-            cannot(f"{path}: no SIZE or CLASS for {match.group(1)}")
-        masters[match.group(1)] = (float(size.group(1)) * float(size.group(2)), kind.group(1))
+masters, _ = kit_views(cannot)
 
 
 # INSTANCES
@@ -101,10 +66,10 @@ def netlist_masters(text, top):
 
 
 if args.def_file:
-    counts = def_masters(read(args.def_file))
+    counts = def_masters(read(args.def_file, cannot))
     origin = f"{args.def_file} (DEF)"
 else:
-    counts = netlist_masters(read(args.netlist), args.top)
+    counts = netlist_masters(read(args.netlist, cannot), args.top)
     origin = f"{args.netlist} (netlist, top {args.top})"
 if not counts:
     cannot(f"no instances in {origin}")

@@ -1,10 +1,9 @@
 import argparse
 import collections
-import glob
-import os
 import re
 import sys
-import traceback
+
+from kit_views import failing, kit_views, read
 
 parser = argparse.ArgumentParser(description="Utilization of the synthesized netlist and of the final layout against the core.")
 parser.add_argument("--def", dest="def_file", required=True, help="final DEF, for the core and the placed cells")
@@ -13,50 +12,12 @@ parser.add_argument("--top", default="bcp", help="top module of the synthesized 
 parser.add_argument("--target", type=float, default=56.0, help="utilization of the synthesized netlist in percent")
 parser.add_argument("--tolerance", type=float, default=0.5, help="allowed distance from the target in points")
 args = parser.parse_args()
-
-
-def cannot(text):
-    print(f"FAIL utilization could not run: {text}")
-    sys.exit(2)
-
-
-# A crash counts as a run that could not be made, not as a miss.
-def crash(kind, error, trace):
-    traceback.print_exception(kind, error, trace)
-    print(f"FAIL utilization could not run: {kind.__name__}: {error}", flush=True)
-    os._exit(2)
-
-
-sys.excepthook = crash
-
-
-def read(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except OSError as error:
-        cannot(str(error))
+cannot = failing("utilization")
 
 
 # KIT VIEWS
-lef_dir = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")
-lef_files = glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")) + glob.glob(os.path.join(lef_dir, "fake*.lef"))
-if not lef_files:
-    cannot(f"no kit LEF under {lef_dir}")
-masters = {}
-sites = {}
-for path in lef_files:
-    text = read(path)
-    for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
-        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
-        kind = re.search(r"^\s*CLASS ([A-Z ]+?)\s*;", match.group(2), re.M)
-        if not size or not kind:
-            cannot(f"{path}: no SIZE or CLASS for {match.group(1)}")
-        masters[match.group(1)] = (float(size.group(1)) * float(size.group(2)), kind.group(1))
-    for match in re.finditer(r"^SITE (\S+)(.*?)^END \1", text, re.M | re.S):
-        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
-        if size:
-            sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+masters, sites = kit_views(cannot)
+
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -84,7 +45,7 @@ def areas(counts):
 
 
 # CORE FROM THE DEF ROWS
-layout = read(args.def_file)
+layout = read(args.def_file, cannot)
 units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", layout, re.M)
 if not units:
     cannot(f"{args.def_file} has no UNITS line")
@@ -119,7 +80,7 @@ if layout_count["macro"] == 0:
 # SYNTHESIZED NETLIST
 DECLARATIONS = {"input", "output", "inout", "wire", "assign", "supply0", "supply1", "tri", "parameter", "localparam"}
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
-netlist = re.sub(r"/\*.*?\*/|//[^\n]*|\(\*.*?\*\)", " ", read(args.synth), flags=re.S)
+netlist = re.sub(r"/\*.*?\*/|//[^\n]*|\(\*.*?\*\)", " ", read(args.synth, cannot), flags=re.S)
 modules = {}
 for match in re.finditer(rf"^\s*module\s+({IDENTIFIER})(.*?)^\s*endmodule\b", netlist, re.M | re.S):
     instances = collections.Counter()
