@@ -60,8 +60,10 @@ First review
      - High
      - Bumps modelled as points on the M9 straps under a 16 um pad, M8 and
        M9 widest over the north band, IR run at placement.
-     - IR estimate at placement (``runs/r03_ir_placement.rst``, still
-       12.5% with default activity, open); sign-off ``ir`` in the full pass
+     - IR estimate at placement (``runs/r03_ir_placement.rst``, 12.5% with
+       default activity); sign-off ``ir`` on the routed design with the
+       workload's activity in ``runs/r05_first_full_pass.rst``: 2.93% on VDD
+       and 2.50% on VSS, pass
    * - DR-6
      - A reset of one side during a crossing returned zero with OKAY or wrote
        zeros to descriptor 0.
@@ -74,9 +76,10 @@ First review
      - Clock gates closed during reset kept gated units in a random state.
      - Medium
      - Gates open while their domain's reset is asserted.
-     - sign-off ``gatesim`` (random starts); four-state reset simulation;
-       bench ``test=core_reset`` (kernel started in the first cycle after
-       reset)
+     - sign-off ``gatesim`` (random starts, synthesized and final netlist);
+       four-state reset simulation ``scripts/reset_sim.sh`` on the RTL and the
+       final netlist in ``make signoff`` (r05, pass); bench
+       ``test=core_reset`` (kernel started in the first cycle after reset)
    * - DR-8
      - The sizing rule could choose LANES = 3.
      - Medium
@@ -105,13 +108,20 @@ First review
      - Medium
      - SRAM clock pins share a leaf with their input registers; 2,500 hold
        buffers budgeted.
-     - Hold at FF and the cell count after the tree, in the full pass
+     - ``flow/cts.tcl`` hangs each SRAM clock pin on the leaf of its input
+       registers; the final report of r05 counts 8,750 hold buffers, 2,657 on
+       SRAM inputs, against the 2,500 budgeted (open, most of the rest are on
+       scan hops and input ports); sign-off hold at FF -4.0 ps on 6 SRAM
+       write-data pins (open)
    * - DR-12
      - The add-compare-select loop missed 1 ns in an all-LVT estimate.
      - Medium
      - Compare on ``(pm_a - pm_b) + (bm_x - bm_y)`` beside the adds, SLVT
        allowed in the loop.
-     - Placed timing at SS, worst add-compare-select path in ``runs/``
+     - Placed timing at SS, worst add-compare-select path in
+       ``runs/r04_bitslice_all_stages.rst``; sign-off slack on the routed
+       design in r05, whose five worst setup paths run from the bank read
+       registers into the lanes' M1 registers
 
 Second review
 -------------

@@ -67,8 +67,29 @@ Runs
      - 0
      - not routed
      - 20,825 placed cells and macros in a core of 35,033
+   * - r05 first full pass, RTL freeze, ``make signoff`` (first whole
+       sign-off run)
+     - ``bf75242`` (RTL ``118590b``)
+     - GDS and whole sign-off
+     - -179.6 (SS, sign-off)
+     - -24,020 (SS, sign-off)
+     - -4.0 (FF, sign-off)
+     - 0
+     - router 0; deck 28,109 in judged rules (with the lost patch wires)
+     - 11,195 cells and 10,264 macros in a core of 35,033
+   * - r05 second and third ``make signoff`` (final stage writes before
+       extraction; pending rows)
+     - ``c684f60``, ``e02a4db``
+     - final stage, GDS and whole sign-off
+     - -179.6 (SS, sign-off)
+     - -24,020 (SS, sign-off)
+     - -4.0 (FF, sign-off)
+     - 0
+     - router 0; sign-off routing 0; deck 0 in judged rules
+     - 11,195 cells and 10,264 macros in a core of 35,033
 
-Hold figures are before any hold repair and with ideal clocks. Records of the
-runs that decided something: ``r01_first_synthesis.rst``,
+Hold figures of r01 to r04 are before any hold repair and with ideal clocks;
+those of r05 are sign-off's on the routed design. Records of the runs that
+decided something: ``r01_first_synthesis.rst``,
 ``r02_placement.rst``, ``r03_ir_placement.rst``,
-``r04_bitslice_all_stages.rst``.
+``r04_bitslice_all_stages.rst``, ``r05_first_full_pass.rst``.

@@ -7,99 +7,132 @@ bit-manipulation unit (scrambler, convolutional encoder with puncturing, block
 interleaver), address generators and bank crossbars, a configuration manager
 that runs chains of 256-bit kernel descriptors, and an AHB-Lite target, around
 ten SRAM macros. It is one flat block, `bcp`, in ASAP7 with `core_clk` at
-1.0 GHz at SS and `hclk` at 400 MHz. The sizing rule of the specification set
-LANES = 2 after the first synthesis. The block is **not signed off**: it has
-been taken through placement, and clock tree, routing and the full sign-off
-run are still to come.
+1.0 GHz at SS and `hclk` at 400 MHz, built with LANES = 2. The block is flat,
+so sign-off has one level. The block is **not signed off**. The RTL is frozen
+at commit `118590b`, and the first full pass (run r05) took it to a routed,
+filled and streamed layout, ran the whole sign-off and our own checks, and
+lists every miss in `signoff/pending`: `make signoff` ends SIGNOFF OPEN
+(23 checks pass; rtl, slack, clocks and electrical are open), and of our own
+checks only clock skew misses.
 
-![Placed design](doc/images/placed.png)
+![Routed design](doc/images/routed.png)
 
-The placed design of run r04 (commit `62e0728`): twiddle tables and sample
-banks along the north edge with the register channels between them, the
-configuration memory in the south-west corner with its blockage, the
-survivor memory on the south edge, and the bit-slice columns across the
-middle.
+The routed design of run r05: sample banks and twiddle tables along the north
+edge with the register channels between them, the configuration memory in the
+south-west corner, the survivor memory on the south edge under the lanes, and
+the AHB, clock, reset and scan pins on the south edge. The picture is written
+by `flow/final.tcl` (`build/flow/reports/routed.png`).
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `runs/index.rst` holds
-the table of runs and a record of each. The README's placement figures are
-those of commit `62e0728` (run r04), the IR figure that of `ffa4f40` (run
-r03), and the bench figures those of commit `bbbbe79`, whose RTL and
-bench are unchanged since.
+Figures come from run r05 (`runs/r05_first_full_pass.rst`): `make signoff` in a
+fresh clone, the layout built by the flow of commit `bf75242` with the final
+stage from `c684f60`, and the sign-off verdict from `e02a4db`, all on the RTL
+frozen at `118590b`. `runs/index.rst` holds the table of runs.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| core_clk setup at SS, OCV 5%, 30 ps uncertainty | 1.0 ns | WNS +0.2 ps placed, -220 ps at global route; not routed | r04 |
-| hclk | 2.5 ns, 75 ps uncertainty | worst hclk path +780 ps at SS, global-route parasitics | r04 |
-| Hold at FF and SS | 0 ps, 8 ps uncertainty | FF -14.6 ps, SS +15.4 ps, before the tree and hold repair | r04 |
-| Placed WNS before routing | at most 50 ps negative | +0.2 ps | r04 |
-| Worst add-compare-select path (DR-12) | 1.0 ns loop | +103.8 ps | r04 |
-| Port budgets | 400 / 450 / 1,250 ps from the mean clock arrival | sdc and constrained pass in `signoff run --early` | CI |
-| Outline | 1.3:1, 56% utilization | die 217.73 x 168.48 um, core 213.41 x 164.16 um, 56.2% planned, 59.1% placed | r04 |
-| Bit-slice slots | within 1 um | 2,252 registers (every lane pipeline stage and path metric), worst 0.625 um | r04 |
-| SLVT share | at most 35% of cells | 0.7% (568 of 80,562) | r04 |
-| Signal layers | M2 to M7, M8 and M9 for power | set in the flow; not routed yet | r04 |
-| Static IR drop | 3% a rail at TT | 12.5% VDD, 15.8% VSS at placement with default activity; the workload figure is not credible yet (open) | r03 |
-| FFT of 2,048 points at 4 lanes | at most 2,950 cycles | 2,863.5 (5,727 at LANES = 2) | bench, `signoff` goals |
-| Trellis step at 4 lanes | at most 4.05 cycles | 4.0 (8.0 at LANES = 2) | bench, `signoff` goals |
-| Cells | about 53,000 | 79,148 at synthesis, 80,562 placed | r01, r04 |
-| Bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, coverage passes, 28 of 30 and 19 of 20 | `signoff --only` |
+| core_clk setup at SS, OCV 5%, 30 ps uncertainty | 1.0 ns | WNS -179.6 ps, TNS -24.0 ns, 385 of 21,241 endpoints | r05 sign-off |
+| hclk | 2.5 ns, 75 ps uncertainty | met | r05 sign-off |
+| Hold at FF and SS | 0 ps, 8 ps uncertainty | FF -4.0 ps on 6 SRAM write-data pins | r05 sign-off |
+| Placed WNS before routing | at most 50 ps negative | -43 ps after global placement | r05 |
+| Port budgets | 400 / 450 / 1,250 ps from the mean clock arrival | sdc, constrained pass; core_clk port registers up to 64.6 ps from their mean against 50 ps | r05 sign-off |
+| Slew, capacitance | Liberty and SDC limits | 113 pins over 320 ps, one pin 0.2 fF over; 40 inputs unbuffered | r05 sign-off |
+| Outline | 1.3:1, 56% utilization, fixed at freeze | die 217.728 x 168.480 um (36,682.8 um2), core 213.408 x 164.160 um, 56.1% planned, 61.6% final | r05 |
+| Clock insertion and skew (our script) | 350 ps, 50 ps at SS | core_clk 342.3 ps, skew 101.7 ps; hclk 82.0 ps, 7.8 ps | r05 |
+| Bit-slice slots | within 1 um after detailed placement and every ECO | 2,252 registers, worst 0.625 um, after routing | r05 |
+| SLVT share | at most 35% of cells | 3.54% (3,151 of 88,917) | r05 |
+| Signal layers | M2 to M7, M8 and M9 for power | M2 to M7, no net above M7 | r05 sign-off |
+| Global-route overflow | 0 | 0 (26.1% of resources) | r05 |
+| Router DRC | 0 | 0 after 7 iterations, 0 antenna violations | r05 |
+| Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | 0 rule violations, opens and shorts; deck 0 in the judged rules (75 of 374 windows); LVS pass | r05 sign-off |
+| Static IR drop | 3% a rail | 2.93% VDD, 2.50% VSS on the workload | r05 sign-off |
+| Hold buffers (DR-11) | about 2,500 | 8,750, of which 2,657 on SRAM inputs | r05 |
+| Scan | 16 + 1 chains, every chain flushed | 17 of 17 intact, 9,983 flops | r05 |
+| Floorplan and scan targets (our script) | pin sides, keep-outs, macro orientation, chains on one clock, layers | 0 misses on the final DEF | r05 |
+| Four-state reset simulation | no control output unknown | 23 of 23 known, RTL and final netlist | r05 |
+| FFT of 2,048 points at 4 lanes | at most 2,950 cycles | 2,863.5 (5,727 at LANES = 2) | r05 sign-off goals |
+| Trellis step at 4 lanes | at most 4.05 cycles | 4.0 (8.0 at LANES = 2) | r05 sign-off goals |
+| Cells | about 53,000 | 78,368 at synthesis, 88,917 final | r05 |
+| Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass; 99.6% lines, 99.3% branches, no exclusions; 28 of 30 and 19 of 20 | r05 sign-off |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification (`doc/specification.rst`), the interface
-  (`doc/interface.rst`) and the review table (`doc/design_review.rst`), with
-  each finding's test or run named.
-- The bit-exact reference model (`model/`), its FFT check against a
-  floating-point DFT, and the bench cases it generates (`tests/cases/`).
-- The full-size RTL of every unit (`rtl/`), with all ten macros.
-- The self-checking testbench (`tb/`, ten runs, about 3 s in Verilator).
-  `signoff run signoff/bcp.toml --only lock,design,bench,coverage,mutants,goals`
-  ends SIGNOFF PARTIAL with nothing failing.
-- Constraints for both modes (`constraints/`) and the flow through placement
-  (`flow/`), with placed timing at SS met and every lane pipeline register
-  and path-metric register within 1 um of its bit-slice slot.
+- The specification (`doc/specification.rst`, with the die outline fixed at
+  the RTL freeze), the interface (`doc/interface.rst`) and the review table
+  (`doc/design_review.rst`), with each finding's test or run named.
+- The bit-exact reference model (`model/`), its FFT check and the bench cases
+  it generates (`tests/cases/`).
+- The full-size RTL of every unit (`rtl/`), frozen at `118590b`. The last
+  changes came from this pass: copies of the read crossbar's select registers
+  (a 220 ps global-route miss), `r_out_last` from a reset register (the
+  four-state simulation) and the unload's last handshake from the valid
+  register rather than the port (the crossing check).
+- The self-checking testbench (`tb/`, ten runs); coverage (99.6% of lines,
+  99.3% of branches, no exclusions) is part of CI.
+- Constraints for both modes, and the flow from synthesis to the GDS
+  (`flow/`): scan flops and 17 chains stitched by location, bit-slice slots,
+  clock trees with the SRAM clock pins on their registers' leaves, hold
+  repair, routing on M2 to M7 with the grid to M9, antenna checks, fill,
+  extraction, GDS, abstract, netlist and Liberty views.
+- `make signoff`, with our own checks: scan flush, four-state reset
+  simulation, slots, utilization, SLVT share, floorplan and scan targets, and
+  clock insertion and skew.
+- Routing on M2 to M7 with no overflow and no router DRC, and sign-off's
+  routing, DRC and LVS checks, static IR drop (2.93% VDD, 2.50% VSS on the
+  workload) and power (90 mW at TT) passing.
+- A whole sign-off run on the routed design (r05), every miss listed in
+  `signoff/pending` with its figure, and `runs/signoff.csv`.
 
-Open:
+Open (each stands in `signoff/pending`):
 
-- Scan stitching, clock trees, hold repair, routing, GDS and the whole
-  sign-off run. The global-route estimate reads -220 ps. Its worst paths run
-  from one address-generator token that selects the whole read crossbar into
-  the M1 registers (runs/r04); the fix is copies of that token in the RTL.
-- IR drop. At placement, with the plan's bump points and default activity,
-  the drop is 12.5% on VDD and 15.8% on VSS against 3% (runs/r03). The block
-  draws about 7.7 W/mm2, four times the density the bump plan was sized for,
-  so the grid needs work. The workload estimate (76%) rests on activity that
-  OpenSTA propagates without a bound and needs a gate-level workload
-  simulation.
-- The cell count is 49% over the 53,000 of the requirements. The lanes (about
-  15,400 cells each against 6,500 planned) and the bit-manipulation unit
-  (14,900 against 3,500) are the large items; runs/r01 gives the reasons.
-- The path-metric file is held in shift chains, not the ping-pong file with a
-  4:1 select that the requirements describe (review finding DR-17).
-- The bit-slice script slots the butterfly pipeline (M1 to RS) and the
-  path-metric registers. The lanes' accumulators and the registers that
-  prepare the add-compare-select a cycle ahead are left to the placer.
-- Three mutants survive. Each changes only an idle read of a macro whose data
-  no user takes, so no port shows it.
-- The locked limits give a planned size of 106,000 cells, twice the
-  requirements' 53,000. It stands in `signoff/pending` as `planned_cells`.
+- Setup at SS misses by 180 ps on 385 endpoints, from the sample banks' read
+  registers through the read crossbar into the lanes' M1 registers. Setup was
+  repaired after the tree only at global route, with a bounded number of
+  moves, because every move re-timed the whole design.
+- The flow's own final timing report reads setup +182 ps at SS where
+  sign-off reads -180 ps. The cause is not found, so the flow's repair is
+  steered by figures that sign-off does not confirm.
+- Hold at FF misses by 4 ps on 6 SRAM write-data pins; 8,750 hold buffers
+  against the plan's 2,500, most on scan hops between branches of the tree.
+- Clock skew: 101.7 ps at SS against our 50 ps, and the sample-stream port
+  registers 65 ps from the port registers' mean against 50 ps.
+- Slew on 113 pins, one capacitance, and 40 inputs without a port buffer.
+- The rtl check loses the pairing of 943 registers once the scan chains are
+  stitched (a `tool:` row). It proves every register on the scan netlist
+  before stitching, and equiv proves the final netlist equal to the
+  synthesized one.
+- The cell count is 48% over the 53,000 of the requirements (runs/r01), and
+  the locked limits give a planned size of 106,000 cells, twice the
+  requirements' figure (`planned_cells`).
+- The path-metric file uses shift chains, not the ping-pong file with a 4:1
+  select (DR-17), and three mutants survive that change only idle macro
+  reads.
 
 ## Using the repository
 
 Tools the project needs: the `signoff` command (the project's sign-off),
-Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3 with
-NumPy and pytest, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
+Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3
+with NumPy and pytest, and the ASAP7 platform under
+`$FLOW_HOME/platforms/asap7`.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model's
 tests and FFT check, checks that the committed cases equal the generator's,
-runs `signoff run signoff/bcp.toml --only lock,design,bench,coverage,mutants,goals`,
-takes the flow through global placement with the slot and floorplan checks,
-and runs `signoff run --early` on the placed database. It prints
+runs `signoff run signoff/bcp.toml --only lock,design,bench,coverage,mutants,goals`
+(coverage is part of CI from the RTL freeze on), takes the flow through
+global placement with the slot and floorplan checks, and runs
+`signoff run --early` on the placed database. It prints
 `ci: N passed, N failed`.
+
+`make signoff` rebuilds every stage from synthesis to the GDS, runs
+`signoff run signoff/bcp.toml --record` (every group, both modes, both
+corners) and our own checks beside it, then writes the Liberty views. It takes
+about three and a half hours on 8 threads, most of it in detailed routing, and
+needs about 27 GB. Its summary names the
+verdict and each own check that passed or missed; the reports are in
+`build/signoff/bcp/` and `build/signoff/own/`.
 
 Other targets:
 
@@ -107,9 +140,12 @@ Other targets:
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the model |
 | `bash tb/run_bench.sh [--lanes 4]` | the bench outside sign-off, at either lane count |
-| `make -f flow/Makefile place report` | synthesis through timing repair, then the reports and picture |
+| `make -f flow/Makefile place report` | synthesis through placement, then the reports and picture |
+| `make -f flow/Makefile final gds views` | the layout to the final database, GDS and Liberty views |
 | `make -f flow/Makefile bumps` | the bump feed points for `[power]` in `signoff/bcp.toml` |
 
 Every flow stage saves its database in `build/flow/` and reruns only when the
-content of its scripts, settings or sources changes. `build/` is not
-committed.
+content of its scripts, settings or sources changes. The hand-off views are
+`build/flow/final.gds`, `final.lef`, `final.v`, `final.spef`,
+`views/bcp_ss.lib`, `views/bcp_ff.lib` and the SDC files in `constraints/`.
+`build/` is not committed.
