@@ -6,7 +6,7 @@ set core_chains $::env(SCAN_CHAINS_CORE)
 set hclk_chains $::env(SCAN_CHAINS_HCLK)
 set chains [expr {$core_chains + $hclk_chains}]
 
-# HELPERS
+# PROCEDURES
 proc port_net {name} {
   set port [[ord::get_db_block] findBTerm $name]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {

@@ -31,7 +31,7 @@ class ModelError(Exception):
     pass
 
 
-# BIT HELPERS
+# BIT FUNCTIONS
 
 def parity(value):
     return bin(value).count("1") & 1
