@@ -68,3 +68,7 @@ max = 2950
 figure = "trellis_step_cycles_at_4_lanes"
 value = "bench_trellis_step_cycles * bench_lanes / 4"
 max = 4.05
+
+[[goal]]
+figure = "die_area_um2"
+max = 36683
