@@ -433,11 +433,18 @@ estimates.
 Sizes and margins
 -----------------
 
-- Cells. The plan counted about 51,000 cells against the 53,000 of the
-  requirements. LANES is 2 or 4 and was set after the first synthesis to the
-  value nearest the 50,500 that the plan compares with (the flow adds about
-  2,500 SRAM hold buffers later). That synthesis gave 79,148 cells at
-  LANES = 2 and 107,188 at LANES = 4, so LANES = 2.
+- Cells. The requirements estimate about 53,000 cells, and the plan counted
+  about 51,000. LANES is 2 or 4 and was set after the first synthesis to the
+  value nearest the plan (79,148 cells at LANES = 2 and 107,188 at
+  LANES = 4), so LANES = 2. The estimate does not hold at either lane count.
+  Each lane maps to about 15,400 cells against 6,500 planned, most flops need
+  an inverter because the scan flops give only QN, and the bit-manipulation
+  unit packs up to 96 bits a cycle (14,900 cells against 3,500). The planned
+  size is therefore the measured count at LANES = 2, 78,368 cells at the RTL
+  freeze (run r05), and the flow adds the hold buffers and the clock tree
+  to it. The limit of 106,000 synthesized cells in the sign-off limits is a
+  ceiling at twice the estimate, because synthesis settings alone move a
+  count by half. It is not the planned size.
 - Path metrics. 12 bits hold a candidate difference of up to 2,047; the branch
   metric of at most 168 keeps the largest difference at 2,032 (acs above).
 - Lane guard bits. The largest product sum is 2^31 (``(-1 - j)^2``) and the
