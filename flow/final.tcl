@@ -10,8 +10,7 @@ write_abstract_lef -bloat_occupied_layers [file rootname $::env(OUTPUT)].lef
 
 # EXTRACTION
 # The SDC is read again once the wires are extracted, so that the port budgets follow the tree.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(BUILD)/final.spef
+annotate_extraction $::env(BUILD)/final.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
@@ -42,25 +41,46 @@ foreach corner $corners {
 }
 
 # CELLS AND HOLD BUFFERS
-# Repair names its hold buffers hold<n>, inside the hierarchy of the pin it mends. One that drives an SRAM input, directly or through other hold buffers,
-# counts for that macro.
-proc drives_macro {net seen} {
+# Repair names its hold buffers hold<n>, inside the hierarchy of the pin it mends. A chain of them is classed by the
+# pins at its far end: an SRAM input, a scan-in pin, or else by its source, an input port or a functional path.
+proc is_hold_buffer {inst} {
+  regexp {(^|/)hold[0-9]+$} [$inst getName]
+}
+
+proc hold_sinks {net} {
+  set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      return 1
+    if {[is_hold_buffer $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[hold_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks $iterm
     }
-    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]] && [$inst getName] ni $seen} {
-      set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
-      if {[drives_macro [$output getNet] [concat $seen [$inst getName]]]} {
-        return 1
+  }
+  return $sinks
+}
+
+proc hold_source_is_port {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] || ![is_hold_buffer [$iterm getInst]]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        return [hold_source_is_port [$input getNet]]
       }
     }
   }
   return 0
 }
-set counts [dict create cells 0 physical 0 clock 0 hold 0 hold_sram 0]
+
+set counts [dict create cells 0 physical 0 clock 0 hold 0 sram 0 scan 0 port 0 functional 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
@@ -72,16 +92,25 @@ foreach inst [$block getInsts] {
   if {[regexp {(^|/)clk(buf|load)} [$inst getName]]} {
     dict incr counts clock
   }
-  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
-    dict incr counts hold
-    set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
-    if {[drives_macro [$output getNet] [list [$inst getName]]]} {
-      dict incr counts hold_sram
-    }
+  if {![is_hold_buffer $inst]} continue
+  dict incr counts hold
+  set input [lindex [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+  set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+  set sinks [hold_sinks [$output getNet]]
+  if {[lsearch -exact [lmap sink $sinks {[[$sink getInst] getMaster] isBlock}] 1] >= 0} {
+    dict incr counts sram
+  } elseif {[lsearch -exact [lmap sink $sinks {[$sink getMTerm] getName}] SI] >= 0} {
+    dict incr counts scan
+  } elseif {[hold_source_is_port [$input getNet]]} {
+    dict incr counts port
+  } else {
+    dict incr counts functional
   }
 }
-puts $summary [format "cells %d (taps, fillers and decaps %d apart), clock tree buffers %d, hold buffers %d, of which on SRAM inputs %d" \
-  [dict get $counts cells] [dict get $counts physical] [dict get $counts clock] [dict get $counts hold] [dict get $counts hold_sram]]
+puts $summary [format "cells %d (taps, fillers and decaps %d apart), clock tree buffers %d" \
+  [dict get $counts cells] [dict get $counts physical] [dict get $counts clock]]
+puts $summary [format "hold buffers %d: SRAM inputs %d, scan-in hops %d, input ports %d, functional paths %d" \
+  [dict get $counts hold] [dict get $counts sram] [dict get $counts scan] [dict get $counts port] [dict get $counts functional]]
 close $summary
 report_design_area
 

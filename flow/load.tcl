@@ -32,13 +32,26 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
 set_wire_rc -clock -layer M5
 
+# EXTRACTION
+# extract_parasitics keeps its networks in the database. The timer sees them only once the SPEF is read back, and
+# a SPEF read without -corner left the fast corner on the slow one's wires.
+proc annotate_extraction {spef} {
+  global platform_dir corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  report_parasitic_annotation
+}
+
 # CONSTRAINTS
 # Once the tree is built the SDC measures the port budgets from the registers' mean clock arrival, which needs
 # parasitics before it is read.
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set ::clock_tree_built 1
   if {$::env(CLOCK_TREE_BUILT) eq "extraction"} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    annotate_extraction [file rootname $::env(OUTPUT)].spef
   } else {
     estimate_parasitics -$::env(CLOCK_TREE_BUILT)
   }
