@@ -10,7 +10,7 @@ export DESIGN THREADS CLOCK_PERIOD_PS KEEP_MODULES RTL_FILES
 export UTILIZATION ASPECT_RATIO MACRO_AREA CORE_MARGIN LANE_TILES MACRO_HALO CONFIG_BLOCKAGE SAMPLE_PIN_RANGE RESULT_PIN_RANGE
 export TAP_DISTANCE STRAP_M7_PITCH MESH_PITCH MESH_WIDTH MESH_WIDTH_NORTH BUMP_PITCH BUMP_PAD
 export SCAN_CHAINS_CORE SCAN_CHAINS_HCLK PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export HOLD_MARGIN_PS SETUP_MOVES LAYER_ADJUSTMENT LAYER_ADJUSTMENT_M2 ANTENNA_ROUNDS
+export HOLD_MARGIN_PS CLOCK_DELAY_CELL CLOCK_DELAY_STEP_PS CLOCK_SKEW_TARGET_PS CLOCK_INSERTION_TARGET_PS CLOCK_MACRO_LEAF_SHIFT LAYER_ADJUSTMENT LAYER_ADJUSTMENT_M2 ANTENNA_ROUNDS ECO_SLEW_MARGIN ECO_SETUP_MOVES
 export SLICE_LANE_PATH SLICE_OPERANDS SLICE_PM_PATH SLICE_PM_REGISTERS SLICE_PM_WIDTH SLOT_ROWS SLOT_TOLERANCE
 export SDC := constraints/func.sdc
 export QT_QPA_PLATFORM := offscreen
@@ -38,7 +38,7 @@ cd $(ROOT) && mkdir -p $(BUILD)/logs $(BUILD)/reports && start=$$(date +%s) && \
   echo "$(4): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
 endef
 
-.PHONY: setup synth floorplan pdn scan global bitslice chains detail repair place cts route final gds views ci report check ci-check bumps clean FORCE
+.PHONY: setup synth floorplan pdn scan global bitslice chains detail repair place cts route eco final gds views ci report check ci-check bumps clean FORCE
 .DELETE_ON_ERROR:
 
 setup: $(B)/setup.tcl
@@ -53,6 +53,7 @@ detail: $(B)/4_4_detail.odb
 repair: $(B)/4_5_repair.odb
 cts: $(B)/5_2_cts_repair.odb
 route: $(B)/6_2_route.odb
+eco: $(B)/6_3_eco.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 place: $(B)/4_5_repair.odb check
@@ -116,13 +117,20 @@ $(B)/6_1_global_route.odb: $(B)/5_2_cts_repair.odb $(call hash,flow/global_route
 $(B)/6_2_route.odb: $(B)/6_1_global_route.odb $(call hash,flow/detail_route.tcl flow/load.tcl flow/config.mk)
 	$(call stage,detail_route.tcl,$(BUILD)/6_1_global_route.odb,$(BUILD)/6_2_route.odb,6_2_route)
 
-$(B)/6_3_fill.odb: $(B)/6_2_route.odb $(call hash,flow/fill.tcl flow/load.tcl flow/config.mk)
-	$(call stage,fill.tcl,$(BUILD)/6_2_route.odb,$(BUILD)/6_3_fill.odb,6_3_fill)
+# ECO
+# Timing and electrical repair on the extracted wires, then the slot check on its placement.
+$(B)/6_3_eco.odb: $(B)/6_2_route.odb $(call hash,flow/eco.tcl flow/load.tcl flow/config.mk $(SDC))
+	export CLOCK_TREE_BUILT=placement && $(call stage,eco.tcl,$(BUILD)/6_2_route.odb,$(BUILD)/6_3_eco.odb,6_3_eco)
+	cd $(ROOT) && python3 scripts/check_slots.py --slots $(BUILD)/slots.txt --def $(BUILD)/6_3_eco.def \
+	  --tolerance $(SLOT_TOLERANCE) > $(BUILD)/reports/slots_eco.txt; status=$$?; tail -1 $(BUILD)/reports/slots_eco.txt; exit $$status
+
+$(B)/6_4_fill.odb: $(B)/6_3_eco.odb $(call hash,flow/fill.tcl flow/load.tcl flow/config.mk)
+	$(call stage,fill.tcl,$(BUILD)/6_3_eco.odb,$(BUILD)/6_4_fill.odb,6_4_fill)
 
 # FINAL DATABASE, NETLIST, ABSTRACT AND GDS
 # Routing and fill need no timing, so they read the SDC without the tree.
-$(B)/final.odb: $(B)/6_3_fill.odb $(call hash,flow/final.tcl flow/load.tcl flow/config.mk $(SDC))
-	$(call stage,final.tcl,$(BUILD)/6_3_fill.odb,$(BUILD)/final.odb,7_final)
+$(B)/final.odb: $(B)/6_4_fill.odb $(call hash,flow/final.tcl flow/load.tcl flow/config.mk $(SDC))
+	$(call stage,final.tcl,$(BUILD)/6_4_fill.odb,$(BUILD)/final.odb,7_final)
 
 # Liberty views, one session a corner.
 views: $(B)/views/bcp_ss.lib $(B)/views/bcp_ff.lib

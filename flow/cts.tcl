@@ -97,6 +97,91 @@ foreach entry $detached {
   utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName] with $best of [llength $registers] input registers"
 }
 
+source $::env(FLOW)/clock_balance.tcl
+
+# SCAN CHAINS BY LEAF
+# The chains were stitched by location before the tree existed, so a hop often joined two leaves whose arrivals
+# differ by more than the hop's delay, and hold repair buffered it. Each chain keeps its flops and its last flop
+# (never a synchronizer's first stage), and now visits its leaves in a serpentine of their centres, taking each
+# leaf's flops together in a serpentine of their own.
+proc leaf_serpentine {items upward} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set area [expr {max(1.0, double($width) * max(1, $y1 - $y0))}]
+  set strips [expr {max(1, round(($y1 - $y0) / sqrt(3.0 * $area / [llength $items])))}]
+  if {$upward && $strips % 2 == 0} {
+    incr strips
+  }
+  set height [expr {max(1.0, double($y1 - $y0 + 1) / $strips)}]
+  set keyed {}
+  foreach item $items {
+    lassign $item x y
+    set strip [expr {min($strips - 1, int(($upward ? $y - $y0 : $y1 - $y) / $height))}]
+    lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] {*}$item]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lrange $item 2 end}]
+}
+
+set chain_file [open $::env(BUILD)/scan_chains.txt]
+set chain_members [dict create]
+foreach line [split [read $chain_file] \n] {
+  if {[llength $line] == 3} {
+    dict lappend chain_members [lindex $line 0] [lindex $line 2]
+  }
+}
+close $chain_file
+set scan_enable [[$block findBTerm scan_en] getNet]
+set reordered [dict create]
+set leaf_hops 0
+dict for {chain names} $chain_members {
+  set last [$block findInst [lindex $names end]]
+  set leaves [dict create]
+  foreach name [lrange $names 0 end-1] {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    dict lappend leaves [[$inst findITerm CLK] getNet] [list [$box xMin] [$box yMin] $inst]
+  }
+  set centres {}
+  dict for {leaf flops} $leaves {
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 0}]] / [llength $flops]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 1}]] / [llength $flops]}]
+    lappend centres [list $x $y $leaf]
+  }
+  set centres [lsort -integer -index 0 $centres]
+  set half [expr {([llength $centres] + 1) / 2}]
+  set leaf_order [concat [leaf_serpentine [lrange $centres 0 [expr {$half - 1}]] 1] \
+    [leaf_serpentine [lrange $centres $half end] 0]]
+  set insts {}
+  foreach centre $leaf_order {
+    set flops [dict get $leaves [lindex $centre 2]]
+    lappend insts {*}[lmap flop [leaf_serpentine $flops [expr {[llength $insts] % 2 == 0}]] {lindex $flop 2}]
+  }
+  lappend insts $last
+  incr leaf_hops [expr {[llength $leaf_order]}]
+
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $insts {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  dict set reordered $chain [lmap inst $insts {$inst getName}]
+}
+set chain_file [open $::env(BUILD)/scan_chains.txt w]
+dict for {chain names} $reordered {
+  set position 0
+  foreach name $names {
+    puts $chain_file "$chain $position $name"
+    incr position
+  }
+}
+close $chain_file
+utl::report "scan chains reordered by leaf: [dict size $reordered] chains, $leaf_hops hops between leaves"
+
 # LEGALIZATION
 legalize
 check_placement -verbose

@@ -20,8 +20,6 @@ read_sdc $::env(SDC)
 # slow corner, as a number for both corners, since one number can't be right at both. At FF that leaves SE hold
 # about 120 ps optimistic, which no mode of sign-off times: both hold scan_en constant.
 set_input_delay -clock core_clk [mean_clock_arrival core_clk ss] [get_ports scan_en]
-# scan_en reaches the scan_out ports only through the gates that hold them low in functional mode. Both modes hold
-# scan_en constant, so the path exists only in the flow, where it crosses to hclk at scan_out[16].
 set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 
 set block [ord::get_db_block]

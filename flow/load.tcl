@@ -71,6 +71,9 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay -clock core_clk 0 [get_ports scan_en]
 set_multicycle_path 10 -setup -from [get_ports scan_en]
 set_multicycle_path 9 -hold -from [get_ports scan_en]
+# scan_en reaches the scan_out ports only through the gates that hold them low in functional mode. Both modes hold
+# scan_en constant, so the path exists only in the flow, where repair would chase it (-545 ps to scan_out[16]).
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 
 # CHECKS
 proc check_supply_pins {} {

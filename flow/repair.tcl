@@ -4,6 +4,16 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
+# PORT BUFFERS
+# Every input and output meets one buffer at its pin, so that the port sees one known load and drive. The clock
+# ports are left to the tree builder.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+foreach inst [$block getInsts] {
+  if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_design
