@@ -353,7 +353,7 @@ module bcp_agu #(
 
   assign fft_index = count_q[7:0];
 
-  // an acs starts with one warm-up step that loads the start metrics into the metric chains
+  // an acs starts with one warm-up step that writes the start metrics into the path-metric file
   logic        acs_warm;
   logic [13:0] acs_count;
 

@@ -1,8 +1,9 @@
-// Path-metric file: metric shift chains that present each cycle's butterfly inputs at fixed places.
+// Path-metric file: two banks of 64 metrics that swap between read and write every trellis step.
 module bcp_pm_file #(
   parameter int LANES = 4
 ) (
   input  logic                  clk,
+  input  logic                  test_enable,
   input  logic                  rst_n,
   input  logic                  init,
   input  logic                  known_start,
@@ -21,19 +22,22 @@ module bcp_pm_file #(
 );
 
   localparam int CYCLES = 16 / LANES;      // cycles of a trellis step
-  localparam int HALF = 2 * LANES;         // metrics in half a group
-  localparam int WIDTH = 12 * HALF;
-  localparam int LOW_DEPTH = CYCLES + CYCLES / 2;
-  localparam int HIGH_DEPTH = CYCLES;
+  localparam int READS = 2 * LANES;        // butterflies a cycle
+  localparam int WRITES = 4 * LANES;       // new states a cycle
 
   // LOOP CYCLE CONTROL
   logic       loop_valid_q;
   logic       loop_warm_q;
   logic [2:0] loop_cycle_q;
   logic [6:0] step_q;
+  logic       bank_q;                      // bank read in this step
+  logic       step_end;
   logic       loop_last;
+  logic       next_bank;
 
-  assign loop_last = loop_valid_q && !loop_warm_q && (loop_cycle_q == 3'(CYCLES - 1));
+  assign step_end  = loop_valid_q && (loop_cycle_q == 3'(CYCLES - 1));
+  assign loop_last = step_end && !loop_warm_q;
+  assign next_bank = bank_q ^ step_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -41,10 +45,12 @@ module bcp_pm_file #(
       loop_warm_q  <= 1'b0;
       loop_cycle_q <= '0;
       step_q       <= '0;
+      bank_q       <= 1'b0;
     end else begin
       loop_valid_q <= acs_valid;
       loop_warm_q  <= acs_warm;
       loop_cycle_q <= acs_cycle;
+      bank_q       <= next_bank;
       if (init) begin
         step_q <= '0;
       end else if (loop_last) begin
@@ -53,58 +59,92 @@ module bcp_pm_file #(
     end
   end
 
-  // NEW METRICS
-  // the warm-up step writes the start metrics through the same chain inputs as a trellis step
-  logic [WIDTH-1:0] new_a;
-  logic [WIDTH-1:0] new_b;
-
-  always_comb begin
-    for (int i = 0; i < HALF; i++) begin
-      if (loop_warm_q) begin
-        new_a[12*i +: 12] = (known_start && !(loop_cycle_q == 3'd0 && i == 0)) ? 12'd1024 : 12'd0;
-        new_b[12*i +: 12] = known_start ? 12'd1024 : 12'd0;
-      end else begin
-        new_a[12*i +: 12] = pm_new[12*i +: 12];
-        new_b[12*i +: 12] = pm_new[12*(HALF+i) +: 12];
-      end
-    end
-  end
-
-  // METRIC CHAINS
-  // Old state j of group c sits at the head of the low chain (j < 32) or the high chain in cycle c.
-  // Cycle c writes new states 2*HALF*c onwards, the low or high halves of groups 2c and 2c + 1
-  // of the next step, at the chain place that reaches the head when that group is read.
-  // Both chains shift in every cycle of an acs, so the warm-up and the steps must run back to back.
-  logic [WIDTH-1:0] pm_low_q [LOW_DEPTH];
-  logic [WIDTH-1:0] pm_high_q [HIGH_DEPTH];
+  // SELECT LINES
+  // Bank and cycle selects are decoded a cycle early and registered one-hot, so that the loop from a metric register
+  // back to the file passes only an AND-OR select and no decoder.
+  logic [2*CYCLES-1:0] read_select_q;
+  logic [2*CYCLES-1:0] write_select_q;
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < LOW_DEPTH; q++) begin
-      if (q >= CYCLES - 1 && q < LOW_DEPTH - 1 && loop_cycle_q == 3'(q - CYCLES + 1)) begin
-        pm_low_q[q] <= new_a;
-      end else if (q >= CYCLES && loop_cycle_q == 3'(q - CYCLES)) begin
-        pm_low_q[q] <= new_b;
-      end else if (q == LOW_DEPTH - 1) begin
-        pm_low_q[q] <= new_b;
-      end else begin
-        pm_low_q[q] <= pm_low_q[q + 1];
-      end
-    end
-    for (int q = 0; q < HIGH_DEPTH; q++) begin
-      if (q >= CYCLES / 2 - 1 && q < HIGH_DEPTH - 1 && loop_cycle_q == 3'(q + 1)) begin
-        pm_high_q[q] <= new_a;
-      end else if (q >= CYCLES / 2 && loop_cycle_q == 3'(q)) begin
-        pm_high_q[q] <= new_b;
-      end else if (q == HIGH_DEPTH - 1) begin
-        pm_high_q[q] <= new_b;
-      end else begin
-        pm_high_q[q] <= pm_high_q[q + 1];
+    for (int k = 0; k < 2; k++) begin
+      for (int c = 0; c < CYCLES; c++) begin
+        read_select_q[CYCLES*k + c] <= (acs_cycle == 3'(c)) && (next_bank == 1'(k));
       end
     end
   end
 
-  assign pm_low  = pm_low_q[0];
-  assign pm_high = pm_high_q[0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_select_q <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        for (int c = 0; c < CYCLES; c++) begin
+          write_select_q[CYCLES*k + c] <= acs_valid && (acs_cycle == 3'(c)) && (next_bank != 1'(k));
+        end
+      end
+    end
+  end
+
+  // WRITE CLOCK GATES
+  // Each group of metrics written in one cycle of a step has its own gate, so that no metric register needs an enable
+  // multiplexer and the loop ends at the D pin.
+  logic [2*CYCLES-1:0] write_clk;
+
+  bcp_clock_gate u_write_gate [2*CYCLES-1:0] (
+    .clk         (clk),
+    .enable      (write_select_q),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  // METRIC BANKS
+  logic [63:0][11:0] pm_bank0_q;
+  logic [63:0][11:0] pm_bank1_q;
+
+  // READ SELECT
+  // In cycle c butterfly i (lane i / 2, butterfly i mod 2) reads old states READS*c + i and READS*c + i + 32.
+  always_comb begin
+    for (int i = 0; i < READS; i++) begin
+      pm_low[12*i +: 12]  = '0;
+      pm_high[12*i +: 12] = '0;
+      for (int c = 0; c < CYCLES; c++) begin
+        pm_low[12*i +: 12]  |= ({12{read_select_q[c]}} & pm_bank0_q[READS*c + i])
+                             | ({12{read_select_q[CYCLES + c]}} & pm_bank1_q[READS*c + i]);
+        pm_high[12*i +: 12] |= ({12{read_select_q[c]}} & pm_bank0_q[READS*c + i + 32])
+                             | ({12{read_select_q[CYCLES + c]}} & pm_bank1_q[READS*c + i + 32]);
+      end
+    end
+  end
+
+  // NEW METRICS
+  // The warm-up step writes the start metrics through the same write pattern as a trellis step.
+  logic [11:0] new_metric [WRITES];
+
+  always_comb begin
+    for (int i = 0; i < WRITES; i++) begin
+      if (loop_warm_q) begin
+        new_metric[i] = (known_start && !(loop_cycle_q == 3'd0 && i == 0)) ? 12'd1024 : 12'd0;
+      end else begin
+        new_metric[i] = pm_new[12*i +: 12];
+      end
+    end
+  end
+
+  // SHUFFLE WRITE
+  // In cycle c output i of the lanes (lane i / 4, butterfly i / 2 mod 2, input bit i mod 2) is new state WRITES*c + i.
+  for (genvar c = 0; c < CYCLES; c++) begin : gen_write
+    always_ff @(posedge write_clk[c]) begin
+      for (int i = 0; i < WRITES; i++) begin
+        pm_bank0_q[WRITES*c + i] <= new_metric[i];
+      end
+    end
+
+    always_ff @(posedge write_clk[CYCLES + c]) begin
+      for (int i = 0; i < WRITES; i++) begin
+        pm_bank1_q[WRITES*c + i] <= new_metric[i];
+      end
+    end
+  end
 
   // SURVIVOR WRITE
   always_ff @(posedge clk) begin
