@@ -183,14 +183,19 @@ Changes after the plan
      - Fix
      - Covered by
    * - DR-17
-     - The 2 x 64 ping-pong path-metric file put a 4:1 select (8:1 at
-       LANES = 2) in the one-cycle add-compare-select loop and cost about
-       3,600 cells more than the lanes' reads need.
+     - The 2 x 64 ping-pong path-metric file puts a 4:1 read select (8:1 at
+       LANES = 2) and the bank choice into the one-cycle add-compare-select
+       loop, and an enable multiplexer in front of each of its 1,536
+       registers. The shift chains first used in its place did not have the
+       structure that the requirements give.
      - Medium
-     - Shift chains that bring each metric to a fixed chain head in the cycle
-       of its butterfly; a warm-up step loads the start metrics. Reviewed
-       against the trellis schedule of the specification for both lane
-       counts.
+     - Ping-pong file with the requirements' shuffle. Bank and cycle selects
+       are registered one-hot a cycle early, so the read select is one AND-OR
+       of 8 registers (16 at LANES = 2) on the data alone, and each group
+       written in one cycle has a clock gate instead of enable multiplexers.
+       A warm-up step writes the start metrics. The file takes 4,226 cells at
+       LANES = 2, 1,041 more than the chains.
      - bench ``test=workload``, ``test=fullscale`` and ``test=bmu`` (acs at
-       rates 1/2 and 1/3, known and unknown start) at LANES = 4 and 2;
-       placed timing of the loop in ``runs/``
+       rates 1/2 and 1/3, known and unknown start, near ties) at LANES = 4
+       and 2; sign-off coverage and mutants; placed timing of the loop in
+       run r06

@@ -209,13 +209,22 @@ differ by at most ``7 x 168 = 1,176``. From a known start the largest
 difference is ``1,024 + 6 x 168 = 2,032``. Both stay below 2,048. The model
 checks the true candidate difference at every step of every case.
 
-Each lane runs two butterflies a cycle, so 16 states are updated a cycle and a
-step takes 4 cycles at LANES = 4 (8 at LANES = 2). In cycle ``c`` of a step,
-lane ``l``, butterfly ``b`` reads old states ``j = 8c + 2l + b`` and ``j + 32``
-and writes new states ``2j`` and ``2j + 1`` (at LANES = 2,
-``j = 4c + 2l + b`` over 8 cycles). The decisions of a step form one 64-bit
-word, bit n for new state n, written with the write mask to survivor address
-``t mod 128``.
+The metrics are held in a ping-pong file of two banks of 64 registers. In
+each step one bank is read and the other written, and the two swap at the end
+of the step. Each lane runs two butterflies a cycle, so 16 states are updated
+a cycle and a step takes 4 cycles at LANES = 4 (8 at LANES = 2). In cycle
+``c`` of a step, lane ``l``, butterfly ``b`` reads old states
+``j = 8c + 2l + b`` and ``j + 32`` and writes new states ``2j`` and ``2j + 1``
+(at LANES = 2, ``j = 4c + 2l + b`` over 8 cycles). Each butterfly input
+therefore selects one of four registers of the read bank over a step (eight
+at LANES = 2). At LANES = 4 the states that lane ``l`` reads were written in
+the previous step by lanes ``l / 2`` and ``2 + l / 2``, and at LANES = 2 by
+both lanes, which is the cross-lane shuffle. The decisions of a step form one
+64-bit word, bit n for new state n, written with the write mask to survivor
+address ``t mod 128``.
+
+Every acs begins with one warm-up step, which writes the start metrics into
+the write bank through the same write pattern and writes no decisions.
 
 The traceback decodes the steps in blocks of 32. Block ``B`` (steps ``32B`` to
 ``32B + 31``) is decoded by a traceback that starts in state 0 at step
@@ -302,18 +311,37 @@ are written five edges after the address. At LANES = 4 with an odd
 destination offset the two output words of a cycle would share a bank, so bm
 then runs two steps a cycle instead of four.
 
-The add-compare-select loop has its own one-cycle path from path-metric
-register to path-metric register. The plan held the metrics in a 2 x 64
-ping-pong file with a 4:1 read select (8:1 at LANES = 2). We hold them instead
-in two shift chains, one for the states below 32 (``pm_low_q``) and one for
-the states from 32 (``pm_high_q``), six and four entries of 2 x LANES metrics
-at LANES = 4 (twelve and eight at LANES = 2). Each new metric is written at
-the chain place that reaches the head in the cycle in which a butterfly reads
-it, so the lanes read the chain heads with no select. The loop is then the
-chain head, a 12-bit add, the compare and the select, and the file needs
-about 3,600 fewer cells. Each acs starts with one warm-up step that writes the
-start metrics into the chains, and the chains shift in every cycle of an acs,
-so its steps run back to back.
+The add-compare-select loop takes one cycle from path-metric register to
+path-metric register: the read select, the two 12-bit candidate adds with the
+compare formed beside them in carry-save form, the select, and the write. The
+bank and cycle selects are decoded a cycle early and registered one-hot, so
+the read select is a single AND-OR of 8 registers at LANES = 4 (16 at
+LANES = 2) with no decoder in the loop. The branch metrics and their difference are registered in M1, a cycle
+ahead of the loop (``acs_bmx_q``, ``acs_bmy_q``, ``acs_ndx_q``). Each group of
+registers written in one cycle of a step has its own clock gate, so no
+metric register needs an enable multiplexer. The file's registers are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Content
+   * - ``u_pm_file/pm_bank0_q``, ``u_pm_file/pm_bank1_q``
+     - 768 each
+     - metric of state ``n`` in bits ``12n + 11:12n``
+   * - ``u_pm_file/read_select_q``
+     - 8 (16 at LANES = 2)
+     - one-hot read select, bit ``4 x bank + c`` (``8 x bank + c``)
+   * - ``u_pm_file/write_select_q``
+     - 8 (16 at LANES = 2)
+     - write clock-gate enables, in the same order
+   * - ``u_pm_file/bank_q``
+     - 1
+     - bank read in the current step
+
+Synthesis at LANES = 2 gives the file 4,226 cells, 1,606 of them flip-flops,
+against 3,185 for the shift chains that it replaced (run r06).
 
 Throughput
 ----------
@@ -323,11 +351,11 @@ drain of 9 cycles each, and the descriptor fetch, start and done add about
 5 cycles, so about 2,920 cycles against the 2,950 that we hold the design to.
 The testbench prints ``FIGURE fft2048_cycles`` from ``CYCLES``. A trellis step
 takes 4 cycles at LANES = 4. The fixed cost of an acs (fetch, pipeline fill,
-final tracebacks of up to 192 reads, one for each remaining block) is not
-part of a step, so the testbench
-measures ``FIGURE trellis_step_cycles`` as the difference in ``CYCLES`` between
-an acs of 512 steps and one of 256 steps, divided by 256. Both figures scale
-as 4 / LANES.
+the warm-up step, final tracebacks of up to 192 reads, one for each remaining
+block) is not part of a step, so the testbench measures
+``FIGURE trellis_step_cycles`` as the difference in ``CYCLES`` between an acs
+of 512 steps and one of 256 steps, divided by 256. Both figures scale as
+4 / LANES.
 
 Clocks, resets and modes
 ------------------------
@@ -389,7 +417,9 @@ Clock gates (``bcp_clock_gate``, the kit's ICG with its test enable on
 ``scan_en``) stop each lane, the path-metric file, the traceback and the BMU
 when their kernel is not running. They are open while their domain's reset is
 asserted (enable = run or reset), so every gated unit sees its synchronous
-reset.
+reset. Inside the path-metric file, behind its own gate, one more gate for
+each bank and cycle of a step clocks the metrics written in that cycle. These
+registers have no reset, since the warm-up step writes all of them.
 
 Memories
 --------

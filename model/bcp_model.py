@@ -335,6 +335,9 @@ def acs(metrics, generators, known_start, stats=None, stored_branch1=None):
     survivor = [0] * SURVIVOR_WORDS
     decisions = []
     bits = []
+
+    # A step reads only the old metrics and writes only new ones, as the ping-pong file of the RTL does, so the
+    # order in which the lanes update the states within a step does not show.
     for step in range(steps):
         branch = np.asarray(metrics[step], dtype=np.int64)
         new_metric = np.empty(64, dtype=np.int64)

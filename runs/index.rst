@@ -88,8 +88,19 @@ Runs
      - router 0; sign-off routing 0; deck 0 in judged rules
      - 11,195 cells and 10,264 macros in a core of 35,033
 
+   * - r06 ping-pong path-metric file, synthesis and floorplan
+     - ``4e2ffd9``
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     - 9,675 cells and 10,264 macros in a core of 35,961
+
 Hold figures of r01 to r04 are before any hold repair and with ideal clocks;
 those of r05 are sign-off's on the routed design. Records of the runs that
 decided something: ``r01_first_synthesis.rst``,
 ``r02_placement.rst``, ``r03_ir_placement.rst``,
-``r04_bitslice_all_stages.rst``, ``r05_first_full_pass.rst``.
+``r04_bitslice_all_stages.rst``, ``r05_first_full_pass.rst``,
+``r06_pm_file.rst``.

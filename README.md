@@ -107,9 +107,11 @@ Open (each stands in `signoff/pending`):
 - The cell count is 48% over the 53,000 of the requirements (runs/r01), and
   the locked limits give a planned size of 106,000 cells, twice the
   requirements' figure (`planned_cells`).
-- The path-metric file uses shift chains, not the ping-pong file with a 4:1
-  select (DR-17), and three mutants survive that change only idle macro
-  reads.
+- The ping-pong path-metric file (DR-17) adds 1,190 cells to the synthesis,
+  and the floorplan, which sizes the core from the netlist, then gives a die
+  of 37,632 um2 against the frozen 36,683 um2 (runs/r06). The figures in the
+  table of targets predate the file.
+- Three mutants survive that change only idle macro reads.
 
 ## Using the repository
 
