@@ -98,22 +98,30 @@ $(B)/4_3_chains.odb: $(B)/4_2_global.odb $(call hash,flow/scan_stitch.tcl flow/l
 $(B)/4_4_detail.odb: $(B)/4_3_chains.odb $(call hash,flow/detail_place.tcl flow/load.tcl flow/config.mk)
 	$(call stage,detail_place.tcl,$(BUILD)/4_3_chains.odb,$(BUILD)/4_4_detail.odb,4_4_detail)
 
-$(B)/4_5_repair.odb: $(B)/4_4_detail.odb $(call hash,flow/repair.tcl flow/load.tcl flow/config.mk)
+$(B)/4_5_repair.odb: $(B)/4_4_detail.odb $(B)/reports/slots_4_4_detail.txt $(call hash,flow/repair.tcl flow/load.tcl flow/config.mk)
 	$(call stage,repair.tcl,$(BUILD)/4_4_detail.odb,$(BUILD)/4_5_repair.odb,4_5_repair)
 
+# SLOT CHECKS
+# Detailed placement and every stage that moves cells after it write a DEF, and the next stage waits for its slot
+# check. A failed check leaves its report as .log and no .txt, so that make runs it again.
+$(B)/reports/slots_%.txt: $(B)/%.odb $(call hash,scripts/check_slots.py)
+	cd $(ROOT) && python3 scripts/check_slots.py --slots $(BUILD)/slots.txt --def $(BUILD)/$*.def \
+	  --tolerance $(SLOT_TOLERANCE) > $(BUILD)/reports/slots_$*.log; status=$$?; tail -1 $(BUILD)/reports/slots_$*.log; \
+	  [ $$status -eq 0 ] && mv $(BUILD)/reports/slots_$*.log $@
+
 # CLOCK TREES
-$(B)/5_1_cts.odb: $(B)/4_5_repair.odb $(call hash,flow/cts.tcl flow/load.tcl flow/config.mk)
+$(B)/5_1_cts.odb: $(B)/4_5_repair.odb $(B)/reports/slots_4_5_repair.txt $(call hash,flow/cts.tcl flow/load.tcl flow/config.mk)
 	$(call stage,cts.tcl,$(BUILD)/4_5_repair.odb,$(BUILD)/5_1_cts.odb,5_1_cts)
 
 # From here on the SDC is read with the tree built.
-$(B)/5_2_cts_repair.odb: $(B)/5_1_cts.odb $(call hash,flow/cts_repair.tcl flow/load.tcl flow/config.mk $(SDC))
+$(B)/5_2_cts_repair.odb: $(B)/5_1_cts.odb $(B)/reports/slots_5_1_cts.txt $(call hash,flow/cts_repair.tcl flow/load.tcl flow/config.mk $(SDC))
 	export CLOCK_TREE_BUILT=placement && $(call stage,cts_repair.tcl,$(BUILD)/5_1_cts.odb,$(BUILD)/5_2_cts_repair.odb,5_2_cts_repair)
 
 # ROUTING
-$(B)/6_1_global_route.odb: $(B)/5_2_cts_repair.odb $(call hash,flow/global_route.tcl flow/load.tcl flow/config.mk $(SDC))
+$(B)/6_1_global_route.odb: $(B)/5_2_cts_repair.odb $(B)/reports/slots_5_2_cts_repair.txt $(call hash,flow/global_route.tcl flow/load.tcl flow/config.mk $(SDC))
 	export CLOCK_TREE_BUILT=placement && $(call stage,global_route.tcl,$(BUILD)/5_2_cts_repair.odb,$(BUILD)/6_1_global_route.odb,6_1_global_route)
 
-$(B)/6_2_route.odb: $(B)/6_1_global_route.odb $(call hash,flow/detail_route.tcl flow/load.tcl flow/config.mk)
+$(B)/6_2_route.odb: $(B)/6_1_global_route.odb $(B)/reports/slots_6_1_global_route.txt $(call hash,flow/detail_route.tcl flow/load.tcl flow/config.mk)
 	$(call stage,detail_route.tcl,$(BUILD)/6_1_global_route.odb,$(BUILD)/6_2_route.odb,6_2_route)
 
 $(B)/6_3_fill.odb: $(B)/6_2_route.odb $(call hash,flow/fill.tcl flow/load.tcl flow/config.mk)
@@ -134,9 +142,7 @@ $(B)/views/bcp_%.lib: $(B)/final.odb $(call hash,flow/views.tcl flow/load.tcl $(
 $(B)/final.gds: $(B)/final.odb $(call hash,flow/gds.sh)
 	cd $(ROOT) && bash $(FLOW)/gds.sh $(BUILD) 2>&1 | tee $(BUILD)/logs/7_gds.log
 
-check: $(B)/4_5_repair.odb
-	cd $(ROOT) && python3 scripts/check_slots.py --slots $(BUILD)/slots.txt --def $(BUILD)/4_5_repair.def \
-	  --tolerance $(SLOT_TOLERANCE) > $(BUILD)/reports/slots.txt; status=$$?; tail -1 $(BUILD)/reports/slots.txt; exit $$status
+check: $(B)/4_5_repair.odb $(B)/reports/slots_4_5_repair.txt
 	cd $(ROOT) && python3 scripts/check_floorplan.py --def $(BUILD)/4_5_repair.def --settings flow/config.mk \
 	  --synth $(BUILD)/synth.v | tee $(BUILD)/reports/floorplan.txt
 

@@ -9,9 +9,8 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set slot_rows $::env(SLOT_ROWS)
 
 # REGISTERS BY NAME
-# Instance names are matched without their escapes. A lane register is PATH/OPERAND[bit] and a path-metric register
-# PATH/REGISTER[entry][bit] or PATH/REGISTER[entry*width+bit], each with the synthesis suffix after the last index.
-# Path-metric entries are numbered through the registers in the order listed, then divided evenly among the lanes.
+# Instance names are matched without their escapes. A lane register is PATH/OPERAND[bit], or PATH/OPERAND for a single
+# bit, and a path-metric register PATH/BANK[state*width+bit], each with the synthesis suffix after the last index.
 set lane_pattern [string map {. \\. {[*]} {\[([0-9]+)\]}} $::env(SLICE_LANE_PATH)]
 set operands [lsearch -all -inline -not -exact $::env(SLICE_OPERANDS) |]
 set band_of [dict create]
@@ -25,32 +24,42 @@ foreach word $::env(SLICE_OPERANDS) {
 }
 set bands [expr {$band + 1}]
 set operand_pattern [join [lmap operand $operands {string map {[ \\[ ] \\] . \\.} $operand}] |]
-set lane_regexp "^${lane_pattern}/($operand_pattern)\\\[(\[0-9\]+)\\\](\\\$|\$)"
-set pm_regexp "^[string map {. \\.} $::env(SLICE_PM_PATH)]/([join $::env(SLICE_PM_REGISTERS) |])((?:\\\[\[0-9\]+\\\])+)(\\\$|\$)"
+set lane_regexp "^${lane_pattern}/($operand_pattern)(?:\\\[(\[0-9\]+)\\\])?(\\\$|\$)"
+set lane_any_regexp "^${lane_pattern}/"
+set pm_regexp "^[string map {. \\.} $::env(SLICE_PM_PATH)]/([join $::env(SLICE_PM_REGISTERS) |])\\\[(\[0-9\]+)\\\](\\\$|\$)"
 set lane_registers [dict create]
-set pm_found [dict create]
+set pm_found {}
+set unlisted {}
+set matched [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp $lane_regexp $name -> lane operand bit]} {
-    set operand_index [lsearch -exact $operands $operand]
-    dict lappend lane_registers $lane [list $operand_index $bit $inst [dict get $band_of $operand]]
-  } elseif {[regexp $pm_regexp $name -> register indices]} {
-    set indices [regexp -all -inline {[0-9]+} $indices]
-    if {[llength $indices] == 1} {
-      set indices [list [expr {[lindex $indices 0] / $::env(SLICE_PM_WIDTH)}] [expr {[lindex $indices 0] % $::env(SLICE_PM_WIDTH)}]]
+    if {$bit eq ""} {
+      set bit 0
     }
-    dict lappend pm_found [lsearch -exact $::env(SLICE_PM_REGISTERS) $register] [list {*}$indices $inst]
+    dict set matched $operand 1
+    dict lappend lane_registers $lane [list [lsearch -exact $operands $operand] $bit $inst [dict get $band_of $operand]]
+  } elseif {[regexp $lane_any_regexp $name]} {
+    lappend unlisted $name
+  } elseif {[regexp $pm_regexp $name -> register index]} {
+    set bank [lsearch -exact $::env(SLICE_PM_REGISTERS) $register]
+    lappend pm_found [list $bank [expr {$index / $::env(SLICE_PM_WIDTH)}] [expr {$index % $::env(SLICE_PM_WIDTH)}] $inst]
   }
 }
-set pm_registers {}
-set offset 0
-foreach register [lsort -integer [dict keys $pm_found]] {
-  set entries [dict get $pm_found $register]
-  foreach entry $entries {
-    lappend pm_registers [list [expr {$offset + [lindex $entry 0]}] {*}[lrange $entry 1 end]]
+
+# Every lane register must have a slot, so a register that the operand list does not name stops the stage.
+if {[llength $unlisted]} {
+  utl::error FLW 54 "[llength $unlisted] lane registers are not in SLICE_OPERANDS, as [lrange $unlisted 0 3]"
+}
+set absent {}
+foreach operand $operands {
+  if {![dict exists $matched $operand]} {
+    lappend absent $operand
   }
-  incr offset [expr {[tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 0}]] + 1}]
+}
+if {[llength $absent]} {
+  utl::warn FLW 55 "no register matches the operands $absent"
 }
 
 # With fewer lanes than tiles (LANES = 2), each lane takes an equal share of the width.
@@ -64,11 +73,25 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
 }
 set tile_width [expr {([$core xMax] - [$core xMin]) / $lanes}]
-if {![llength $pm_registers]} {
+if {![llength $pm_found]} {
   utl::error FLW 51 "no path-metric registers match $pm_regexp"
 }
-set states [expr {[tcl::mathfunc::max {*}[lmap entry $pm_registers {lindex $entry 0}]] + 1}]
-set states_per_lane [expr {($states + $lanes - 1) / $lanes}]
+
+# PATH-METRIC REGISTERS BY READER
+# Each metric register is placed with the butterfly input that reads it. In cycle c lane l, butterfly b reads states
+# j = 2 LANES c + 2l + b and j + 32, so state s lies in lane ((s mod 32) / 2) mod LANES, at input 2b + s / 32 of that
+# lane, and the banks and cycles of one input fill its column bit by bit.
+set states [expr {[tcl::mathfunc::max {*}[lmap entry $pm_found {lindex $entry 1}]] + 1}]
+set half [expr {$states / 2}]
+set pm_registers [dict create]
+foreach entry $pm_found {
+  lassign $entry bank state bit inst
+  set j [expr {$state % $half}]
+  set lane [expr {($j / 2) % $lanes}]
+  set input [expr {2 * ($j % 2) + $state / $half}]
+  set cycle [expr {$j / (2 * $lanes)}]
+  dict lappend pm_registers $lane [list $input $bit $bank $cycle $inst]
+}
 
 # FREE SITES
 # Each row lists the spans that fixed cells, macros, blockages and already slotted registers take.
@@ -128,7 +151,7 @@ proc free_site {x y width} {
 
 # SLOTS
 # Registers fill columns of SLOT_ROWS rows from the top down, columns spread evenly across the lane's tile under the
-# north band: one band for each group of the lane's pipeline stages, then its share of path-metric registers. A position
+# north band: one band for each group of the lane's pipeline stages, then the path-metric registers it reads. A position
 # that falls on a macro, halo or blockage is skipped, so a column folds around it and the group takes another column.
 # Slotted registers are locked, so that global placement keeps them and arranges their logic around them.
 set band_bottom [$core yMax]
@@ -186,20 +209,18 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set tile_x [expr {[$core xMin] + $lane * $tile_width}]
   set lane_list [lsort -integer -index 1 [dict get $lane_registers $lane]]
   set lane_list [lsort -integer -index 0 $lane_list]
-  set pm_list {}
-  foreach entry $pm_registers {
-    if {[lindex $entry 0] / $states_per_lane == $lane} {
-      lappend pm_list $entry
-    }
+  set pm_list [dict get $pm_registers $lane]
+  foreach index {3 2 1 0} {
+    set pm_list [lsort -integer -index $index $pm_list]
   }
-  set pm_list [lsort -integer -index 0 [lsort -integer -index 1 $pm_list]]
+  set pm_list [lmap entry $pm_list {list {*}[lrange $entry 0 1] [lindex $entry end]}]
   set groups {}
   for {set band 0} {$band < $bands} {incr band} {
-    lappend groups [lsearch -all -inline -index 3 -exact $lane_list $band]
+    lappend groups lane$lane.band$band [lsearch -all -inline -index 3 -exact $lane_list $band]
   }
-  lappend groups $pm_list
+  lappend groups lane$lane.pm $pm_list
   set top $first_row
-  foreach group $groups {
+  foreach {label group} $groups {
     set widest [tcl::mathfunc::max 0 {*}[lmap entry $group {[[lindex $entry 2] getMaster] getWidth}]]
     set positions [slot_positions $tile_x $top [llength $group] $widest]
     foreach entry $group position $positions {
@@ -222,7 +243,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
         dict lappend taken $y [list $legal_x [expr {$legal_x + $width}]]
         incr placed
       }
-      puts $slot_file [format "%s %.3f %.3f" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      puts $slot_file [format "%s %.3f %.3f %s" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $label]
     }
     set top [expr {$top - ($slot_rows + 4) * $row_height}]
   }
@@ -231,6 +252,6 @@ close $slot_file
 if {[llength $missed]} {
   utl::error FLW 52 "[llength $missed] registers found no free site within $::env(SLOT_TOLERANCE) um of their slot, as [lrange $missed 0 3]"
 }
-utl::report "bit-slice placement: $placed registers in [dict size $lane_registers] lanes, $states path-metric entries"
+utl::report "bit-slice placement: $placed registers in $lanes lanes, of which [llength $pm_found] path-metric registers"
 
 write_db $::env(OUTPUT)

@@ -110,3 +110,4 @@ report_wns
 report_tns
 
 write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def

@@ -32,3 +32,4 @@ report_worst_slack -min
 report_design_area
 
 write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def

@@ -22,3 +22,4 @@ report_tns
 report_wns
 
 write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def

@@ -116,8 +116,10 @@ proc slotted_registers {} {
   set slot_file [open $::env(BUILD)/slots.txt]
   foreach line [split [read $slot_file] \n] {
     set fields [regexp -all -inline {\S+} $line]
-    if {[llength $fields] == 3} {
+    if {[llength $fields] == 4} {
       lappend slotted [$block findInst [lindex $fields 0]]
+    } elseif {[llength $fields]} {
+      utl::error FLW 62 "the slot file has a line without instance, x, y and group: $line"
     }
   }
   close $slot_file

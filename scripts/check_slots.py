@@ -4,7 +4,7 @@ import re
 import sys
 
 parser = argparse.ArgumentParser(description="Distance of each bit-slice register from its slot after detailed placement.")
-parser.add_argument("--slots", required=True, help="slot file from flow/bitslice.tcl: instance, target x, target y in um")
+parser.add_argument("--slots", required=True, help="slot file from flow/bitslice.tcl: instance, target x and y in um, group")
 parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
 parser.add_argument("--tolerance", type=float, default=1.0, help="largest allowed distance in um")
 args = parser.parse_args()
@@ -16,7 +16,7 @@ try:
         text = handle.read()
 except OSError as error:
     sys.exit(f"check_slots: {error}")
-if not slots or any(len(slot) != 3 for slot in slots):
+if not slots or any(len(slot) != 4 for slot in slots):
     sys.exit(f"check_slots: {args.slots} is empty or malformed")
 
 units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
@@ -33,17 +33,26 @@ for match in re.finditer(r"^\s*- (\S+) \S+(.*?);", components.group(1), re.M | r
 # DISTANCES
 worst = 0.0
 failures = 0
-for name, target_x, target_y in slots:
+groups = {}
+for name, target_x, target_y, group in slots:
+    count, group_worst, group_failures = groups.get(group, (0, 0.0, 0))
     if name not in placed:
         print(f"{name} missing")
         failures += 1
+        groups[group] = (count + 1, group_worst, group_failures + 1)
         continue
     x, y = placed[name]
     distance = math.hypot(x - float(target_x), y - float(target_y))
     worst = max(worst, distance)
-    verdict = "over" if distance > args.tolerance else "ok"
-    failures += distance > args.tolerance
-    print(f"{name} {distance:.3f} {verdict}")
+    over = distance > args.tolerance
+    failures += over
+    groups[group] = (count + 1, max(group_worst, distance), group_failures + over)
+    print(f"{name} {distance:.3f} {'over' if over else 'ok'}")
 
-print(f"check_slots: {len(slots)} registers, worst {worst:.3f} um, {failures} over {args.tolerance} um or missing")
+# GROUPS
+for group, (count, group_worst, group_failures) in groups.items():
+    print(f"group {group}: {count} registers, worst {group_worst:.3f} um, {group_failures} over or missing")
+
+print(f"check_slots: {len(slots)} registers in {len(groups)} groups, worst {worst:.3f} um, "
+      f"{failures} over {args.tolerance} um or missing")
 sys.exit(1 if failures else 0)
