@@ -494,14 +494,15 @@ pins west), with both macros flush with the north edge. Set 0 lies on the west
 half near the sample input and set 1 on the east half near the result output.
 Lane i lies under tile i at LANES = 4. At LANES = 2 lane l lies under tiles
 2l and 2l + 1, whose twiddle tables it reads, so lane 0 takes the west half and
-lane 1 the east half. The bit-slice script places each lane's pipeline
-registers in bit-ordered columns that follow the crossbar order (lane,
-operand, bit), in three bands across the middle of the die: M1 (``m1_a`` and
-the two compressed rows of each product), M2 (``m2_a`` and the four
-products), and CP to RS (``cp_*``, ``bf_*``, ``rs_result``). Every path-metric
-register follows in a fourth band. The registers are locked before global
-placement, so that the placer arranges their logic around them. Each of these registers must lie within 1 um of its
-slot. The configuration memory sits in the south-west
+lane 1 the east half. The bit-slice script places every lane register and
+both path-metric banks in bit-ordered columns that follow the crossbar order
+(lane, operand, bit), in five bands across the middle of the die: M1, M2, CP
+to RS, the add-compare-select inputs, and the path metrics that each lane
+reads. The registers are locked before global placement, so that the placer
+arranges their logic around them. Each of them must lie within 1 um of its
+slot after detailed placement and after every stage that moves cells. The
+slot order, bands and checks are described in the bit-slice placement note.
+The configuration memory sits in the south-west
 corner in MY with a 20 um placement blockage along its pin edge, and the
 survivor memory is flush with the south edge under the middle of the lane row.
 The sample stream pins are on the west edge, the result stream pins on the

@@ -88,14 +88,14 @@ Runs
      - router 0; sign-off routing 0; deck 0 in judged rules
      - 11,195 cells and 10,264 macros in a core of 35,033
 
-   * - r06 ping-pong path-metric file, synthesis and floorplan
-     - ``4e2ffd9``
-     - floorplan
+   * - r06 ping-pong path-metric file, slots for every lane register
+     - ``cd47970`` (RTL ``4e2ffd9``)
+     - scan chains and detailed placement
+     - -39.9 (SS, global placement)
+     - -1,007 (SS, global placement)
      -
      -
-     -
-     -
-     -
+     - not routed
      - 9,675 cells and 10,264 macros in a core of 35,961
 
 Hold figures of r01 to r04 are before any hold repair and with ideal clocks;

@@ -85,3 +85,58 @@ utilization in height steps of 2.16 um, and the extra 277 um2 of cells push the
 height over the rounding point to the next step. The die then exceeds the
 frozen outline of 36,683 um2, so the ``die_area_um2`` goal fails on this
 design until the floorplan holds the outline of the freeze.
+
+Bit-slice placement
+-------------------
+
+The slot map now names every lane register, with the accumulators and the
+add-compare-select inputs, and places the two banks of the file with the lane
+that reads them (the bit-slice placement note). We ran
+``make -f flow/Makefile THREADS=4 chains`` on commit ``cd47970`` from
+synthesis, then the slot check as ``ci-check`` runs it, detailed placement
+with its slot check, and the timing of the add-compare-select loop in
+OpenROAD on ``4_3_chains.odb``, loaded as the flow's stages load it (SS,
+placement parasitics, ideal clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Shift chains (r04)
+     - Ping-pong file (r06)
+   * - slotted registers, groups
+     - 2,252 (M1 to RS and the chains)
+     - 3,458 in 10 groups
+   * - worst slot distance
+     - 0.625 um
+     - 0.696 um after global and after detailed placement
+   * - WNS / TNS at SS after global placement (stage log)
+     - -103.5 ps
+     - -39.9 ps / -1,006.9 ps
+   * - worst add-compare-select path at SS
+     - +103.8 ps after repair
+     - +207.4 ps after the scan chains, none of 1,536 endpoints below 100 ps
+
+From the tools::
+
+    bit-slice placement: 3458 registers in 2 lanes, of which 1536 path-metric registers
+    check_slots: 3458 registers in 10 groups, worst 0.696 um, 0 over 1.0 um or missing
+    wns max -39.90
+    tns max -1006.94
+    acs loop: 1536 endpoint pins, worst slack 207.4 ps, 0 below 100 ps, 0 negative
+
+The worst loop path runs from a bank 1 register of lane 1 through its read
+select (NOR2, OR4, NOR2, NAND2, 100 ps), the lane's adds and carry-save
+compare (about 320 ps), the select and the warm-up multiplexer back into
+bank 0, 728 ps in all. The excerpts are ``reports/r06_acs_loop_placed.txt``
+and ``reports/r06_slots_placed.txt``. The worst path after global placement
+still runs from the sample banks' read registers into the lanes' M1 registers.
+After the scan chains are stitched, the stage logs' WNS (-438 ps at detailed
+placement) comes from the freed ``scan_en`` to ``scan_out[16]``, a path that
+exists only in the flow, and the worst path of ``core_clk`` is -42.9 ps, from
+a read-crossbar select register into lane 1's M1 registers.
+
+Not run: repair, the clock tree, routing and sign-off on this design, the flow
+at LANES = 4, and the IR drop with the workload. The slot checks after repair,
+the clock tree and global-route repair were written in this change and have
+not run yet.

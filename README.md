@@ -61,7 +61,8 @@ frozen at `118590b`. `runs/index.rst` holds the table of runs.
 Closed:
 
 - The specification (`doc/specification.rst`, with the die outline fixed at
-  the RTL freeze), the interface (`doc/interface.rst`) and the review table
+  the RTL freeze), the interface (`doc/interface.rst`), the bit-slice
+  placement note (`doc/bitslice.rst`) and the review table
   (`doc/design_review.rst`), with each finding's test or run named.
 - The bit-exact reference model (`model/`), its FFT check and the bench cases
   it generates (`tests/cases/`).
