@@ -152,5 +152,7 @@ Results
 
 At LANES = 2 the script slots 3,458 registers in 10 groups (961 a lane and
 768 path-metric registers a lane). After global placement and after detailed
-placement the worst register lies 0.696 um from its slot (run r06). The flow
-has not yet run past detailed placement with this slot map, nor at LANES = 4.
+placement the worst register lies 0.696 um from its slot (run r06). At
+LANES = 4 the script slots 5,112 registers (894 a lane and 384 path-metric
+registers a lane), but the flow has not yet run past the bit-slice stage
+there, nor past detailed placement at LANES = 2.

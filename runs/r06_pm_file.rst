@@ -136,7 +136,20 @@ placement) comes from the freed ``scan_en`` to ``scan_out[16]``, a path that
 exists only in the flow, and the worst path of ``core_clk`` is -42.9 ps, from
 a read-crossbar select register into lane 1's M1 registers.
 
+To see the slot map follow a change of LANES, we took a copy of commit
+``66828bc`` with LANES = 4 through the bit-slice stage in a separate build
+folder. Synthesis gave 106,318 cells, and the script slotted 5,112 registers
+in four lanes of a quarter of the width each (894 a lane and 384 path-metric
+registers a lane). It warned that ``m1_half_q``, ``m2_half_q`` and
+``cp_half_q`` match nothing, since those registers exist at LANES = 2 only::
+
+    [WARNING FLW-0055] no register matches the operands m1_half_q m2_half_q cp_half_q
+    bit-slice placement: 5112 registers in 4 lanes, of which 1536 path-metric registers
+
+``signoff run signoff/bcp.toml --early build/flow/4_2_global.odb`` passes
+(lock, placement, exceptions, constrained, sdc).
+
 Not run: repair, the clock tree, routing and sign-off on this design, the flow
-at LANES = 4, and the IR drop with the workload. The slot checks after repair,
+past the bit-slice stage at LANES = 4, and the IR drop with the workload. The slot checks after repair,
 the clock tree and global-route repair were written in this change and have
 not run yet.
