@@ -147,7 +147,15 @@ registers a lane). It warned that ``m1_half_q``, ``m2_half_q`` and
     bit-slice placement: 5112 registers in 4 lanes, of which 1536 path-metric registers
 
 ``signoff run signoff/bcp.toml --early build/flow/4_2_global.odb`` passes
-(lock, placement, exceptions, constrained, sdc).
+(lock, placement, exceptions, constrained, sdc). ``--only gatesim`` passes all
+ten runs on the synthesized netlist from three random starts and from all ones,
+which covers the write clock gates behind the file's own gate. Its half on the
+final netlist could not run, since this design has no final database yet, so
+the check as a whole fails::
+
+    pass synth/test=bmu,seed=4 passes from seed1, seed2, seed3, ones
+    error final/build files.odb: there is no file build/flow/final.odb
+    ERROR gatesim      10 of 11 items passed, 113 s
 
 Not run: repair, the clock tree, routing and sign-off on this design, the flow
 past the bit-slice stage at LANES = 4, and the IR drop with the workload. The slot checks after repair,
