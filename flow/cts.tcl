@@ -195,3 +195,4 @@ report_wns
 report_tns
 
 write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def

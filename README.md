@@ -61,7 +61,8 @@ frozen at `118590b`. `runs/index.rst` holds the table of runs.
 Closed:
 
 - The specification (`doc/specification.rst`, with the die outline fixed at
-  the RTL freeze), the interface (`doc/interface.rst`) and the review table
+  the RTL freeze), the interface (`doc/interface.rst`), the bit-slice
+  placement note (`doc/bitslice.rst`) and the review table
   (`doc/design_review.rst`), with each finding's test or run named.
 - The bit-exact reference model (`model/`), its FFT check and the bench cases
   it generates (`tests/cases/`).
@@ -104,9 +105,7 @@ Open (each stands in `signoff/pending`):
   stitched (a `tool:` row). It proves every register on the scan netlist
   before stitching, and equiv proves the final netlist equal to the
   synthesized one.
-- The path-metric file uses shift chains, not the ping-pong file with a 4:1
-  select (DR-17), and three mutants survive that change only idle macro
-  reads.
+- Three mutants survive that change only idle macro reads.
 
 ## Using the repository
 
