@@ -7,7 +7,7 @@ BUILD ?= build/flow
 export FLOW := flow
 export BUILD
 export DESIGN THREADS CLOCK_PERIOD_PS KEEP_MODULES RTL_FILES
-export UTILIZATION ASPECT_RATIO MACRO_AREA CORE_MARGIN LANE_TILES MACRO_HALO CONFIG_BLOCKAGE SAMPLE_PIN_RANGE RESULT_PIN_RANGE
+export CORE_WIDTH CORE_HEIGHT MACRO_AREA CORE_MARGIN LANE_TILES MACRO_HALO CONFIG_BLOCKAGE SAMPLE_PIN_RANGE RESULT_PIN_RANGE
 export TAP_DISTANCE STRAP_M7_PITCH MESH_PITCH MESH_WIDTH MESH_WIDTH_NORTH BUMP_PITCH BUMP_PAD
 export SCAN_CHAINS_CORE SCAN_CHAINS_HCLK PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export HOLD_MARGIN_PS CLOCK_DELAY_CELL CLOCK_DELAY_STEP_PS CLOCK_SKEW_TARGET_PS CLOCK_INSERTION_TARGET_PS CLOCK_MACRO_LEAF_SHIFT LAYER_ADJUSTMENT LAYER_ADJUSTMENT_M2 ANTENNA_ROUNDS ECO_SLEW_MARGIN ECO_SETUP_MOVES
@@ -126,13 +126,11 @@ $(B)/6_2_route.odb: $(B)/6_1_global_route.odb $(B)/reports/slots_6_1_global_rout
 	$(call stage,detail_route.tcl,$(BUILD)/6_1_global_route.odb,$(BUILD)/6_2_route.odb,6_2_route)
 
 # ECO
-# Timing and electrical repair on the extracted wires, then the slot check on its placement.
+# Timing and electrical repair on the extracted wires. Fill waits for the slot check on its placement.
 $(B)/6_3_eco.odb: $(B)/6_2_route.odb $(call hash,flow/eco.tcl flow/load.tcl flow/config.mk $(SDC))
 	export CLOCK_TREE_BUILT=placement && $(call stage,eco.tcl,$(BUILD)/6_2_route.odb,$(BUILD)/6_3_eco.odb,6_3_eco)
-	cd $(ROOT) && python3 scripts/check_slots.py --slots $(BUILD)/slots.txt --def $(BUILD)/6_3_eco.def \
-	  --tolerance $(SLOT_TOLERANCE) > $(BUILD)/reports/slots_eco.txt; status=$$?; tail -1 $(BUILD)/reports/slots_eco.txt; exit $$status
 
-$(B)/6_4_fill.odb: $(B)/6_3_eco.odb $(call hash,flow/fill.tcl flow/load.tcl flow/config.mk)
+$(B)/6_4_fill.odb: $(B)/6_3_eco.odb $(B)/reports/slots_6_3_eco.txt $(call hash,flow/fill.tcl flow/load.tcl flow/config.mk)
 	$(call stage,fill.tcl,$(BUILD)/6_3_eco.odb,$(BUILD)/6_4_fill.odb,6_4_fill)
 
 # FINAL DATABASE, NETLIST, ABSTRACT AND GDS

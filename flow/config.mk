@@ -15,8 +15,9 @@ DONT_USE         := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 CLOCK_PERIOD_PS  := 1000
 
 # FLOORPLAN
-UTILIZATION      := 56
-ASPECT_RATIO     := 1.3
+# The outline was fixed at the RTL freeze: 56% utilization of that netlist, 1.3:1.
+CORE_WIDTH       := 213.408
+CORE_HEIGHT      := 164.160
 MACRO_AREA       := 10264
 CORE_MARGIN      := 2.16
 LANE_TILES       := 4

@@ -4,8 +4,9 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # CORE SIZE
-# The core follows the synthesized cell area. Its height steps by 2.16 um so that rows (0.27) and the M4 pin grid of the
-# north-flush macros (0.048) both line up, and its width steps by four sites a tile.
+# The outline was sized at the RTL freeze from 56% utilization of that netlist and is fixed since. Its height steps by
+# 2.16 um so that rows (0.27) and the M4 pin grid of the north-flush macros (0.048) both line up, and its width by
+# four sites a tile.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -20,10 +21,9 @@ foreach inst [$block getInsts] {
 if {abs($macro_area - $::env(MACRO_AREA)) > 1.0} {
   utl::error FLW 10 "macro area [format %.1f $macro_area] um2 differs from the planned $::env(MACRO_AREA) um2"
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(UTILIZATION) / 100.0)}]
-set core_height [expr {round(sqrt($core_area / $::env(ASPECT_RATIO)) / 2.16) * 2.16}]
-set tile_width [expr {round($::env(ASPECT_RATIO) * $core_height / $::env(LANE_TILES) / 0.054) * 0.054}]
-set core_width [expr {$tile_width * $::env(LANE_TILES)}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set tile_width [expr {$core_width / $::env(LANE_TILES)}]
 set margin $::env(CORE_MARGIN)
 set x0 $margin
 set y0 $margin
