@@ -7,7 +7,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # PORT BUFFERS
 # Every input and output meets one buffer at its pin, so that the port sees one known load and drive. The clock
 # ports are left to the tree builder.
+# They are kept from later repair by dont_touch, which global_connect also skips, so they get their supplies first.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+global_connect
 foreach inst [$block getInsts] {
   if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
     $inst setDoNotTouch 1
