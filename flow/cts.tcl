@@ -128,8 +128,11 @@ proc leaf_serpentine {items upward} {
 set chain_file [open $::env(BUILD)/scan_chains.txt]
 set chain_members [dict create]
 foreach line [split [read $chain_file] \n] {
-  if {[llength $line] == 3} {
-    dict lappend chain_members [lindex $line 0] [lindex $line 2]
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] == 3} {
+    dict lappend chain_members [lindex $fields 0] [lindex $fields 2]
+  } elseif {[llength $fields]} {
+    utl::error FLW 90 "the chain list has a line without chain, position and flop: $line"
   }
 }
 close $chain_file
@@ -138,6 +141,9 @@ set reordered [dict create]
 set leaf_hops 0
 dict for {chain names} $chain_members {
   set last [$block findInst [lindex $names end]]
+  if {$last eq "NULL" || [llength [lsearch -all -exact [lmap name $names {$block findInst $name}] NULL]]} {
+    utl::error FLW 91 "chain $chain names flops that are not in the design"
+  }
   set leaves [dict create]
   foreach name [lrange $names 0 end-1] {
     set inst [$block findInst $name]
