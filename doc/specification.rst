@@ -494,7 +494,10 @@ freeze (commit ``118590b``) the synthesized netlist has 78,368 cells of
 9,397.6 um2, which gives a core of 213.408 x 164.160 um at 56.1% and a die of
 217.728 x 168.480 um (36,682.8 um2), with the core 2.16 um inside each edge.
 The core and die sizes are rounded to the row and track grid. This outline is
-fixed from the freeze on. The north
+fixed from the freeze on, and the flow takes it from its settings rather than
+from the netlist. The ping-pong path-metric file, which replaced the shift
+chains after the freeze, adds 1,190 cells and 277 um2, so the same core now
+holds the synthesized netlist at 56.9%. The north
 band holds four tiles, one a lane. Tile i is TW i (MY, pins east), a channel of
 about 16 um that holds both macros' read and write registers, and SB i (R0,
 pins west), with both macros flush with the north edge. Set 0 lies on the west
