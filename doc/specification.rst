@@ -318,8 +318,11 @@ bank and cycle selects are decoded a cycle early and registered one-hot, so
 the read select is a single AND-OR of 8 registers at LANES = 4 (16 at
 LANES = 2) with no decoder in the loop. The branch metrics and their difference are registered in M1, a cycle
 ahead of the loop (``acs_bmx_q``, ``acs_bmy_q``, ``acs_ndx_q``). Each group of
-registers written in one cycle of a step has its own clock gate, so no
-metric register needs an enable multiplexer. The file's registers are:
+registers written in one cycle of a step is loaded through an enable from the
+registered write select, which adds one multiplexer at the end of the loop.
+A clock gate for each group was tried first. Nested under the file's own gate
+it took the clock tree to 420 ps of insertion against 350 ps (run r09), so the
+groups share the file's gated clock. The file's registers are:
 
 .. list-table::
    :header-rows: 1
@@ -417,9 +420,8 @@ Clock gates (``bcp_clock_gate``, the kit's ICG with its test enable on
 ``scan_en``) stop each lane, the path-metric file, the traceback and the BMU
 when their kernel is not running. They are open while their domain's reset is
 asserted (enable = run or reset), so every gated unit sees its synchronous
-reset. Inside the path-metric file, behind its own gate, one more gate for
-each bank and cycle of a step clocks the metrics written in that cycle. These
-registers have no reset, since the warm-up step writes all of them.
+reset. The path-metric registers have no reset, since the warm-up step writes
+all of them.
 
 Memories
 --------

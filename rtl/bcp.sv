@@ -554,7 +554,6 @@ module bcp #(
     .LANES (LANES)
   ) u_pm_file (
     .clk           (pm_clk),
-    .test_enable   (scan_en),
     .rst_n         (core_rst_sync_n),
     .init          (pm_init),
     .known_start   (kernel_desc[17]),

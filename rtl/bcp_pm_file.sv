@@ -3,7 +3,6 @@ module bcp_pm_file #(
   parameter int LANES = 4
 ) (
   input  logic                  clk,
-  input  logic                  test_enable,
   input  logic                  rst_n,
   input  logic                  init,
   input  logic                  known_start,
@@ -85,18 +84,6 @@ module bcp_pm_file #(
     end
   end
 
-  // WRITE CLOCK GATES
-  // Each group of metrics written in one cycle of a step has its own gate, so that no metric register needs an enable
-  // multiplexer and the loop ends at the D pin.
-  logic [2*CYCLES-1:0] write_clk;
-
-  bcp_clock_gate u_write_gate [2*CYCLES-1:0] (
-    .clk         (clk),
-    .enable      (write_select_q),
-    .test_enable (test_enable),
-    .gated_clk   (write_clk)
-  );
-
   // METRIC BANKS
   logic [63:0][11:0] pm_bank0_q;
   logic [63:0][11:0] pm_bank1_q;
@@ -132,16 +119,19 @@ module bcp_pm_file #(
 
   // SHUFFLE WRITE
   // In cycle c output i of the lanes (lane i / 4, butterfly i / 2 mod 2, input bit i mod 2) is new state WRITES*c + i.
+  // The groups are written through enables on the file's own gated clock. A gate a group nested a second level of
+  // gating under the file's gate and took the tree past its insertion limit.
   for (genvar c = 0; c < CYCLES; c++) begin : gen_write
-    always_ff @(posedge write_clk[c]) begin
-      for (int i = 0; i < WRITES; i++) begin
-        pm_bank0_q[WRITES*c + i] <= new_metric[i];
+    always_ff @(posedge clk) begin
+      if (write_select_q[c]) begin
+        for (int i = 0; i < WRITES; i++) begin
+          pm_bank0_q[WRITES*c + i] <= new_metric[i];
+        end
       end
-    end
-
-    always_ff @(posedge write_clk[CYCLES + c]) begin
-      for (int i = 0; i < WRITES; i++) begin
-        pm_bank1_q[WRITES*c + i] <= new_metric[i];
+      if (write_select_q[CYCLES + c]) begin
+        for (int i = 0; i < WRITES; i++) begin
+          pm_bank1_q[WRITES*c + i] <= new_metric[i];
+        end
       end
     end
   end
