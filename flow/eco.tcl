@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 # build their trees from global routes, which a routed database does not hold (RSZ-0074).
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -repair_tns 100 -sequence $::env(ECO_SETUP_MOVES)
+repair_timing -setup -repair_tns 100 -sequence $::env(ECO_SETUP_MOVES) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
 legalize
 check_placement -verbose

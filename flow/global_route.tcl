@@ -20,7 +20,7 @@ global_route -congestion_report_file $::env(BUILD)/reports/congestion.rpt -allow
 # TIMING REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
 global_route -start_incremental
 legalize

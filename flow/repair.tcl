@@ -6,20 +6,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 
 # PORT BUFFERS
 # Every input and output meets one buffer at its pin, so that the port sees one known load and drive. The clock
-# ports are left to the tree builder.
-# They are kept from later repair by dont_touch, which global_connect also skips, so they get their supplies first.
+# ports are left to the tree builder. Setup repair runs without buffer removal from here on, so that the port
+# buffers stay; dont_touch on them stopped hold repair at the ports (RSZ-3009).
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-global_connect
-foreach inst [$block getInsts] {
-  if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 global_connect
 check_supply_pins
 
