@@ -115,11 +115,11 @@ $(B)/5_1_cts.odb: $(B)/4_5_repair.odb $(B)/reports/slots_4_5_repair.txt $(call h
 	$(call stage,cts.tcl,$(BUILD)/4_5_repair.odb,$(BUILD)/5_1_cts.odb,5_1_cts)
 
 # From here on the SDC is read with the tree built.
-$(B)/5_2_cts_repair.odb: $(B)/5_1_cts.odb $(B)/reports/slots_5_1_cts.txt $(call hash,flow/cts_repair.tcl flow/load.tcl flow/config.mk $(SDC))
+$(B)/5_2_cts_repair.odb: $(B)/5_1_cts.odb $(B)/reports/slots_5_1_cts.txt $(call hash,flow/cts_repair.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
 	export CLOCK_TREE_BUILT=placement && $(call stage,cts_repair.tcl,$(BUILD)/5_1_cts.odb,$(BUILD)/5_2_cts_repair.odb,5_2_cts_repair)
 
 # ROUTING
-$(B)/6_1_global_route.odb: $(B)/5_2_cts_repair.odb $(B)/reports/slots_5_2_cts_repair.txt $(call hash,flow/global_route.tcl flow/load.tcl flow/config.mk $(SDC))
+$(B)/6_1_global_route.odb: $(B)/5_2_cts_repair.odb $(B)/reports/slots_5_2_cts_repair.txt $(call hash,flow/global_route.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
 	export CLOCK_TREE_BUILT=placement && $(call stage,global_route.tcl,$(BUILD)/5_2_cts_repair.odb,$(BUILD)/6_1_global_route.odb,6_1_global_route)
 
 $(B)/6_2_route.odb: $(B)/6_1_global_route.odb $(B)/reports/slots_6_1_global_route.txt $(call hash,flow/detail_route.tcl flow/load.tcl flow/config.mk)
@@ -127,7 +127,7 @@ $(B)/6_2_route.odb: $(B)/6_1_global_route.odb $(B)/reports/slots_6_1_global_rout
 
 # ECO
 # Timing and electrical repair on the extracted wires. Fill waits for the slot check on its placement.
-$(B)/6_3_eco.odb: $(B)/6_2_route.odb $(call hash,flow/eco.tcl flow/load.tcl flow/config.mk $(SDC))
+$(B)/6_3_eco.odb: $(B)/6_2_route.odb $(call hash,flow/eco.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
 	export CLOCK_TREE_BUILT=placement && $(call stage,eco.tcl,$(BUILD)/6_2_route.odb,$(BUILD)/6_3_eco.odb,6_3_eco)
 
 $(B)/6_4_fill.odb: $(B)/6_3_eco.odb $(B)/reports/slots_6_3_eco.txt $(call hash,flow/fill.tcl flow/load.tcl flow/config.mk)

@@ -1,4 +1,5 @@
 source $::env(FLOW)/load.tcl
+source $::env(FLOW)/budgets.tcl
 
 # SCAN ENABLE
 # load.tcl frees scan_en at the ideal clock edge. With the tree built that edge lies a whole insertion delay before
@@ -16,6 +17,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
+reference_budgets
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
 global_connect
 check_supply_pins

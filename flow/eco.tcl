@@ -1,4 +1,5 @@
 source $::env(FLOW)/load.tcl
+source $::env(FLOW)/budgets.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
@@ -25,6 +26,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -repair_tns 100 -sequence $::env(ECO_SETUP_MOVES) -skip_buffer_removal
+reference_budgets
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
 legalize
 check_placement -verbose
