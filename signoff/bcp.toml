@@ -146,3 +146,35 @@ output_ns = [0.0, 4.0]
 [power]
 sources.VDD = [["M9", 51.76, 39.74], ["M9", 51.76, 46.74], ["M9", 51.76, 53.74], ["M9", 40.96, 39.74], ["M9", 40.96, 46.74], ["M9", 40.96, 53.74], ["M9", 51.76, 89.74], ["M9", 51.76, 96.74], ["M9", 51.76, 103.74], ["M9", 40.96, 89.74], ["M9", 40.96, 96.74], ["M9", 40.96, 103.74], ["M9", 51.76, 139.74], ["M9", 51.76, 146.74], ["M9", 51.76, 153.74], ["M9", 40.96, 139.74], ["M9", 40.96, 146.74], ["M9", 40.96, 153.74], ["M9", 94.96, 39.74], ["M9", 94.96, 46.74], ["M9", 94.96, 53.74], ["M9", 94.96, 89.74], ["M9", 94.96, 96.74], ["M9", 94.96, 103.74], ["M9", 94.96, 139.74], ["M9", 94.96, 146.74], ["M9", 94.96, 153.74], ["M9", 148.96, 39.74], ["M9", 148.96, 46.74], ["M9", 148.96, 53.74], ["M9", 148.96, 89.74], ["M9", 148.96, 96.74], ["M9", 148.96, 103.74], ["M9", 148.96, 139.74], ["M9", 148.96, 146.74], ["M9", 148.96, 153.74], ["M9", 202.96, 39.74], ["M9", 202.96, 46.74], ["M9", 202.96, 53.74], ["M9", 192.16, 39.74], ["M9", 192.16, 46.74], ["M9", 192.16, 53.74], ["M9", 202.96, 89.74], ["M9", 202.96, 96.74], ["M9", 202.96, 103.74], ["M9", 192.16, 89.74], ["M9", 192.16, 96.74], ["M9", 192.16, 103.74], ["M9", 202.96, 139.74], ["M9", 202.96, 146.74], ["M9", 202.96, 153.74], ["M9", 192.16, 139.74], ["M9", 192.16, 146.74], ["M9", 192.16, 153.74]]
 sources.VSS = [["M9", 24.76, 14.74], ["M9", 24.76, 21.74], ["M9", 24.76, 28.74], ["M9", 24.76, 64.74], ["M9", 24.76, 71.74], ["M9", 24.76, 78.74], ["M9", 24.76, 114.74], ["M9", 24.76, 121.74], ["M9", 24.76, 128.74], ["M9", 67.96, 14.74], ["M9", 67.96, 21.74], ["M9", 67.96, 28.74], ["M9", 67.96, 64.74], ["M9", 67.96, 71.74], ["M9", 67.96, 78.74], ["M9", 67.96, 114.74], ["M9", 67.96, 121.74], ["M9", 67.96, 128.74], ["M9", 121.96, 14.74], ["M9", 121.96, 21.74], ["M9", 121.96, 28.74], ["M9", 121.96, 64.74], ["M9", 121.96, 71.74], ["M9", 121.96, 78.74], ["M9", 121.96, 114.74], ["M9", 121.96, 121.74], ["M9", 121.96, 128.74], ["M9", 175.96, 14.74], ["M9", 175.96, 21.74], ["M9", 175.96, 28.74], ["M9", 165.16, 14.74], ["M9", 165.16, 21.74], ["M9", 165.16, 28.74], ["M9", 175.96, 64.74], ["M9", 175.96, 71.74], ["M9", 175.96, 78.74], ["M9", 165.16, 64.74], ["M9", 165.16, 71.74], ["M9", 165.16, 78.74], ["M9", 175.96, 114.74], ["M9", 175.96, 121.74], ["M9", 175.96, 128.74], ["M9", 165.16, 114.74], ["M9", 165.16, 121.74], ["M9", 165.16, 128.74]]
+
+# FAULTS
+# Each of our own checks is fed one bad input, planted by a patch in a small file under tests/faults or in the RTL.
+[[fault]]
+name = "slot_moved"
+patch = "tests/faults/slot_moved.patch"
+command = "python3 scripts/check_slots.py --slots tests/faults/slots.txt --def tests/faults/placed.def --tolerance 1.0"
+says = "worst 2.160 um, 1 over 1.0 um"
+
+[[fault]]
+name = "extra_lanes"
+patch = "tests/faults/extra_lanes.patch"
+command = "python3 scripts/utilization.py --def tests/faults/placed.def --synth tests/faults/synth.v"
+says = "FAIL utilization synthesized netlist 58.20% against 56%"
+
+[[fault]]
+name = "slvt_flops"
+patch = "tests/faults/slvt_flops.patch"
+command = "python3 scripts/slvt_share.py --def tests/faults/placed.def"
+says = "FAIL slvt_share SLVT 37.04% of 54 standard cells (20)"
+
+[[fault]]
+name = "scan_hop"
+patch = "tests/faults/scan_hop.patch"
+command = "python3 scripts/scan_flush.py --netlist tests/faults/scan.v --chains tests/faults/scan_chains.txt --out build/faults/scan_flush"
+says = "comes out after 3 cycles against 4 in the list"
+
+[[fault]]
+name = "valid_reset"
+patch = "tests/faults/valid_reset.patch"
+command = "scripts/reset_sim.sh --rtl --out build/faults/reset_sim"
+says = "FAIL reset_sim rtl: 1 of 23 control outputs unknown"

@@ -1,0 +1,50 @@
+// Written by tests/faults/make_fixtures.py, with placed.def and slots.txt.
+module bcp_lane (clk, a, y);
+  input clk;
+  input a;
+  output y;
+  wire [15:0] q;
+  wire [7:0] t;
+  DFFHQNx1_ASAP7_75t_L \m1_a[0][0]$_DFF_P_  (.CLK(clk), .D(a), .QN(q[0]));
+  DFFHQNx1_ASAP7_75t_L \m1_a[0][1]$_DFF_P_  (.CLK(clk), .D(a), .QN(q[1]));
+  DFFHQNx1_ASAP7_75t_L \m1_a[0][2]$_DFF_P_  (.CLK(clk), .D(a), .QN(q[2]));
+  DFFHQNx1_ASAP7_75t_L \m1_a[0][3]$_DFF_P_  (.CLK(clk), .D(a), .QN(q[3]));
+  DFFHQNx1_ASAP7_75t_L \m1_a[0][4]$_DFF_P_  (.CLK(clk), .D(a), .QN(q[4]));
+  DFFHQNx1_ASAP7_75t_L \m1_a[0][5]$_DFF_P_  (.CLK(clk), .D(a), .QN(q[5]));
+  DFFHQNx1_ASAP7_75t_L \m1_a[0][6]$_DFF_P_  (.CLK(clk), .D(a), .QN(q[6]));
+  DFFHQNx1_ASAP7_75t_L \m1_a[0][7]$_DFF_P_  (.CLK(clk), .D(a), .QN(q[7]));
+  DFFHQNx1_ASAP7_75t_L \m1_a[0][8]$_DFF_P_  (.CLK(clk), .D(a), .QN(q[8]));
+  DFFHQNx1_ASAP7_75t_L \m1_a[0][9]$_DFF_P_  (.CLK(clk), .D(a), .QN(q[9]));
+  DFFHQNx1_ASAP7_75t_L \m1_a[0][10]$_DFF_P_  (.CLK(clk), .D(a), .QN(q[10]));
+  DFFHQNx1_ASAP7_75t_L \m1_a[0][11]$_DFF_P_  (.CLK(clk), .D(a), .QN(q[11]));
+  DFFHQNx1_ASAP7_75t_L \m1_a[0][12]$_DFF_P_  (.CLK(clk), .D(a), .QN(q[12]));
+  DFFHQNx1_ASAP7_75t_L \m1_a[0][13]$_DFF_P_  (.CLK(clk), .D(a), .QN(q[13]));
+  DFFHQNx1_ASAP7_75t_L \m1_a[0][14]$_DFF_P_  (.CLK(clk), .D(a), .QN(q[14]));
+  DFFHQNx1_ASAP7_75t_L \m1_a[0][15]$_DFF_P_  (.CLK(clk), .D(a), .QN(q[15]));
+  FAx1_ASAP7_75t_SL \_000_  (.A(q[0]), .B(q[1]), .CI(a), .CON(t[0]), .SN());
+  FAx1_ASAP7_75t_SL \_001_  (.A(q[2]), .B(q[3]), .CI(a), .CON(t[1]), .SN());
+  FAx1_ASAP7_75t_SL \_002_  (.A(q[4]), .B(q[5]), .CI(a), .CON(t[2]), .SN());
+  FAx1_ASAP7_75t_SL \_003_  (.A(q[6]), .B(q[7]), .CI(a), .CON(t[3]), .SN());
+  XOR2xp5_ASAP7_75t_SL \_004_  (.A(q[8]), .B(q[9]), .Y(t[4]));
+  XOR2xp5_ASAP7_75t_SL \_005_  (.A(q[10]), .B(q[11]), .Y(t[5]));
+  NAND2xp5_ASAP7_75t_SL \_006_  (.A(q[12]), .B(q[13]), .Y(t[6]));
+  NAND2xp5_ASAP7_75t_SL \_007_  (.A(q[14]), .B(q[15]), .Y(t[7]));
+  assign y = t[7];
+endmodule
+
+module bcp (core_clk, s_in_data, r_out_data);
+  input core_clk;
+  input s_in_data;
+  output r_out_data;
+  wire [7:0] u;
+  fakeregfile_128x64 \u_survivor.u_ram  (.clk(core_clk));
+  bcp_lane \gen_lane[0].u_lane  (.clk(core_clk), .a(s_in_data), .y(u[0]));
+  bcp_lane \gen_lane[1].u_lane  (.clk(core_clk), .a(s_in_data), .y(u[1]));
+  INVx1_ASAP7_75t_L _100_ (.A(u[0]), .Y(u[2]));
+  INVx1_ASAP7_75t_L _101_ (.A(u[1]), .Y(u[3]));
+  BUFx2_ASAP7_75t_L _102_ (.A(u[2]), .Y(u[4]));
+  AND2x2_ASAP7_75t_L _103_ (.A(u[3]), .B(u[4]), .Y(u[5]));
+  NAND2xp5_ASAP7_75t_SL _104_ (.A(u[4]), .B(u[5]), .Y(u[6]));
+  NAND2xp5_ASAP7_75t_SL _105_ (.A(u[5]), .B(u[6]), .Y(u[7]));
+  assign r_out_data = u[7];
+endmodule
