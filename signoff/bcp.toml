@@ -149,11 +149,19 @@ sources.VSS = [["M9", 24.76, 14.74], ["M9", 24.76, 21.74], ["M9", 24.76, 28.74],
 
 # FAULTS
 # Each of our own checks is fed one bad input, planted by a patch in a small file under tests/faults or in the RTL.
+# The pin fault is planted in the globally placed DEF instead, which CI builds before it runs this group.
 [[fault]]
 name = "slot_moved"
 patch = "tests/faults/slot_moved.patch"
 command = "python3 scripts/check_slots.py --slots tests/faults/slots.txt --def tests/faults/placed.def --tolerance 1.0"
 says = "worst 2.160 um, 1 over 1.0 um"
+
+[[fault]]
+name = "pin_side"
+needs = ["build/flow/4_2_global.def", "build/flow/synth.v"]
+build = "python3 tests/faults/move_pin.py --def build/flow/4_2_global.def --pin 's_in_data[0]'"
+command = "python3 scripts/check_floorplan.py --def build/flow/4_2_global.def --settings flow/config.mk --synth build/flow/synth.v"
+says = "MISS s_in_data[0] at"
 
 [[fault]]
 name = "extra_lanes"
