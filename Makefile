@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/bcp.toml
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: ci cases check-cases model-test fft-check bench mutants place early floorplan-check signoff clean
+.PHONY: ci cases check-cases model-test fft-check bench mutants faults place early floorplan-check signoff clean
 
 # CI ENTRY
 ci:
@@ -29,6 +29,9 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+faults:
+	signoff run $(SIGNOFF_CONFIG) --only faults --out build/signoff/faults
 
 # FULL SIGN-OFF
 # Rebuilds every stage to the GDS, then runs the sign-off command and the project's own checks.

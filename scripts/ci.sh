@@ -44,6 +44,11 @@ step flow-place make -s -f flow/Makefile ci
 step signoff-early verdict build/ci/early.log \
   signoff run signoff/bcp.toml --early build/flow/4_2_global.odb --out build/signoff/ci-early
 
+# FAULTS
+# The pin fault reads the globally placed DEF, so the group runs after placement.
+step signoff-faults verdict build/ci/faults.log \
+  signoff run signoff/bcp.toml --only faults --out build/signoff/ci-faults
+
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
