@@ -33,6 +33,11 @@ signoff run signoff/bcp.toml --record -j 10 2>&1 | tee "$reports/signoff_run.txt
 verdict=$(grep -E "^SIGNOFF " "$reports/signoff_run.txt" | tail -1)
 wait
 
+# FAULTS ON THE LAYOUT
+# The clock-tree fault needs the routed database, so it is run here and never in CI. It starts once the other
+# OpenROAD sessions are over, and -j 1 keeps its own sessions apart.
+check layout_faults signoff run signoff/bcp_layout_faults.toml --only faults -j 1 --out build/signoff/layout-faults
+
 # HAND-OFF VIEWS
 # Liberty at SS and FF; the netlist, abstract, SPEF and GDS come from the flow's final stages.
 views=pass
