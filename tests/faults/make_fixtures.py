@@ -87,7 +87,7 @@ with open(os.path.join(args.out, "placed.def"), "w") as handle:
 # SLOT FILE
 with open(os.path.join(args.out, "slots.txt"), "w") as handle:
     for name, x, y in slots:
-        handle.write(f"{name} {x / DBU:.3f} {y / DBU:.3f}\n")
+        handle.write(f"{name} {x / DBU:.3f} {y / DBU:.3f} lane\n")
 
 # SYNTHESIZED NETLIST
 # Only the cell lists are read, but every cell has an output net of its own.
