@@ -21,11 +21,10 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Setup is mended by threshold swaps and sizing alone, so that most of the routing stays as it is. Buffering moves
-# build their trees from global routes, which a routed database does not hold (RSZ-0074).
+# Slew, capacitance and hold on the extracted wires. Setup repair is left out: each move re-timed most of the
+# design, and one pass over the 380 failing endpoints of run r07 had not ended after 15 minutes.
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -repair_tns 100 -sequence $::env(ECO_SETUP_MOVES) -skip_buffer_removal
 reference_budgets
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
 legalize

@@ -21,7 +21,8 @@ global_route -congestion_report_file $::env(BUILD)/reports/congestion.rpt -allow
 # TIMING REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+# Setup moves are bounded, since each one re-times most of the design.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -max_iterations 40
 reference_budgets
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
 global_route -start_incremental
