@@ -38,7 +38,7 @@ cd $(ROOT) && mkdir -p $(BUILD)/logs $(BUILD)/reports && start=$$(date +%s) && \
   echo "$(4): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
 endef
 
-.PHONY: setup synth floorplan pdn scan global bitslice chains detail repair place cts route eco final gds views ci report check ci-check bumps clean FORCE
+.PHONY: setup synth floorplan pdn scan global bitslice chains detail repair place cts route eco final gds views units units-final ci report check ci-check bumps clean FORCE
 .DELETE_ON_ERROR:
 
 setup: $(B)/setup.tcl
@@ -164,6 +164,18 @@ $(B)/reports/timing_ss.txt: $(B)/4_5_repair.odb $(call hash,flow/report.tcl flow
 	$(call stage,report.tcl,$(BUILD)/4_5_repair.odb,$(BUILD)/reports/timing_ss.txt,5_report)
 	cd $(ROOT) && grep -E "All shapes on net|Supply voltage|Worstcase IR drop|Average IR drop|Percentage drop" \
 	  $(BUILD)/logs/5_report.log > $(BUILD)/reports/ir.txt
+
+# UNIT PICTURES
+units: $(B)/reports/units.png
+units-final: $(B)/reports/units_final.png
+
+$(B)/reports/units.png: $(B)/4_4_detail.odb $(call hash,flow/unit_picture.py)
+	cd $(ROOT) && mkdir -p $(BUILD)/reports && $(OPENROAD) -python $(FLOW)/unit_picture.py --db $(BUILD)/4_4_detail.odb \
+	  --out $@ --title "bcp 4_4_detail.odb, detailed placement"
+
+$(B)/reports/units_final.png: $(B)/final.odb $(call hash,flow/unit_picture.py)
+	cd $(ROOT) && mkdir -p $(BUILD)/reports && $(OPENROAD) -python $(FLOW)/unit_picture.py --db $(BUILD)/final.odb \
+	  --out $@ --title "bcp final.odb, routed and filled"
 
 # BUMP SOURCES FOR SIGNOFF
 bumps: $(B)/4_5_repair.odb

@@ -23,6 +23,18 @@ south-west corner, the survivor memory on the south edge under the lanes, and
 the AHB, clock, reset and scan pins on the south edge. The picture is written
 by `flow/final.tcl` (`build/flow/reports/routed.png`).
 
+![Placement by unit](doc/images/units.png)
+
+The cells of each unit after detailed placement, with the ten SRAM macros
+outlined and named. Lane 0 takes the west half and lane 1 the east half, the
+path-metric registers form the band across the middle, the read crossbar sits
+between the sample banks of both sets, and the bit-manipulation unit, the
+configuration manager and the AHB target fill the south half. The picture was
+made from `4_4_detail.odb` of a rerun of the flow at commit `2e942a2` by
+`flow/unit_picture.py`. `make -f flow/Makefile units` writes it to
+`build/flow/reports/units.png`, and `units-final` draws the final database
+into `units_final.png`.
+
 ## Targets and results
 
 Figures come from run r05 (`runs/r05_first_full_pass.rst`): `make signoff` in a
@@ -139,6 +151,7 @@ Other targets:
 | `make -f flow/Makefile place report` | synthesis through placement, then the reports and picture |
 | `make -f flow/Makefile final gds views` | the layout to the final database, GDS and Liberty views |
 | `make -f flow/Makefile bumps` | the bump feed points for `[power]` in `signoff/bcp.toml` |
+| `make -f flow/Makefile units` | the placement picture by unit, after detailed placement (`units-final` for the final database) |
 
 Every flow stage saves its database in `build/flow/` and reruns only when the
 content of its scripts, settings or sources changes. The hand-off views are
