@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/bcp.toml
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: ci cases check-cases model-test fft-check bench mutants faults place early floorplan-check signoff clean
+.PHONY: ci cases check-cases model-test fft-check bench mutants faults place early floorplan-check signoff handoff two-instances clean
 
 # CI ENTRY
 ci:
@@ -47,6 +47,18 @@ early:
 
 floorplan-check:
 	$(PYTHON) scripts/check_floorplan.py
+
+# HAND-OFF
+# The views for the chip team, from the closed layout, in build/handoff.
+handoff:
+	$(MAKE) -f flow/Makefile handoff THREADS=$(THREADS)
+
+# Two blocks as the modem builds them, timed at every corner on the committed views (or VIEWS=build/handoff).
+VIEWS ?= views
+two-instances:
+	status=0; for corner in ss tt ff; do \
+	  CORNER=$$corner VIEWS=$(VIEWS) openroad -no_init -no_splash -exit scripts/two_instances.tcl || status=1; \
+	done; exit $$status
 
 clean:
 	rm -rf build/*

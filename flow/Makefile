@@ -38,7 +38,7 @@ cd $(ROOT) && mkdir -p $(BUILD)/logs $(BUILD)/reports && start=$$(date +%s) && \
   echo "$(4): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
 endef
 
-.PHONY: setup synth floorplan pdn scan global bitslice chains detail repair place cts route eco final gds views units units-final ci report check ci-check bumps clean FORCE
+.PHONY: setup synth floorplan pdn scan global bitslice chains detail repair place cts route eco final gds views handoff units units-final ci report check ci-check bumps clean FORCE
 .DELETE_ON_ERROR:
 
 setup: $(B)/setup.tcl
@@ -138,15 +138,21 @@ $(B)/6_4_fill.odb: $(B)/6_3_eco.odb $(B)/reports/slots_6_3_eco.txt $(call hash,f
 $(B)/final.odb: $(B)/6_4_fill.odb $(call hash,flow/final.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,final.tcl,$(BUILD)/6_4_fill.odb,$(BUILD)/final.odb,7_final)
 
-# Liberty views, one session a corner.
-views: $(B)/views/bcp_ss.lib $(B)/views/bcp_ff.lib
+# Liberty views in functional mode, one session a corner, on the final stage's extraction.
+views: $(B)/views/bcp_ss.lib $(B)/views/bcp_tt.lib $(B)/views/bcp_ff.lib
 
-$(B)/views/bcp_%.lib: $(B)/final.odb $(call hash,flow/views.tcl flow/load.tcl $(SDC))
+$(B)/views/bcp_%.lib: $(B)/final.odb $(call hash,flow/views.tcl $(SDC))
 	mkdir -p $(B)/views
-	export CLOCK_TREE_BUILT=extraction VIEW_CORNER=$* && $(call stage,views.tcl,$(BUILD)/final.odb,$(BUILD)/views/bcp_$*.lib,7_views_$*)
+	export VIEW_CORNER=$* SPEF=$(BUILD)/final.spef && $(call stage,views.tcl,$(BUILD)/final.odb,$(BUILD)/views/bcp_$*.lib,7_views_$*)
 
 $(B)/final.gds: $(B)/final.odb $(call hash,flow/gds.sh)
 	cd $(ROOT) && bash $(FLOW)/gds.sh $(BUILD) 2>&1 | tee $(BUILD)/logs/7_gds.log
+
+# HAND-OFF
+# The views for the chip team, gathered in one folder from the closed layout.
+HANDOFF ?= build/handoff
+handoff: $(B)/final.gds views
+	cd $(ROOT) && bash $(FLOW)/handoff.sh $(BUILD) $(HANDOFF)
 
 check: $(B)/4_5_repair.odb $(B)/reports/slots_4_5_repair.txt
 	cd $(ROOT) && python3 scripts/check_floorplan.py --def $(BUILD)/4_5_repair.def --settings flow/config.mk \
