@@ -44,6 +44,9 @@ step flow-place make -s -f flow/Makefile ci
 step signoff-early verdict build/ci/early.log \
   signoff run signoff/bcp.toml --early build/flow/4_2_global.odb --out build/signoff/ci-early
 
+# HAND-OFF VIEWS
+step two-instances make -s two-instances
+
 # FAULTS
 # The pin fault reads the globally placed DEF, so the group runs after placement.
 step signoff-faults verdict build/ci/faults.log \

@@ -24,6 +24,7 @@ check slots python3 scripts/check_slots.py --slots $build/slots.txt --def $build
 check utilization python3 scripts/utilization.py --def $build/final.def --synth $build/synth.v &
 check slvt_share python3 scripts/slvt_share.py --def $build/final.def &
 check floorplan python3 scripts/check_floorplan.py --def $build/final.def --settings flow/config.mk --synth $build/synth.v &
+check two_instances make two-instances VIEWS=build/handoff &
 check clock_tree env BUILD=$build FLOW=flow THREADS=4 SDC=constraints/func.sdc INPUT=$build/final.odb \
   SPEF_SS=$build/final.spef SPEF_FF=$build/final.spef openroad -no_init -no_splash -exit scripts/clock_tree.tcl &
 
@@ -37,11 +38,6 @@ wait
 # The clock-tree fault needs the routed database, so it is run here and never in CI. It starts once the other
 # OpenROAD sessions are over, and -j 1 keeps its own sessions apart.
 check layout_faults signoff run signoff/bcp_layout_faults.toml --only faults -j 1 --out build/signoff/layout-faults
-
-# HAND-OFF VIEWS
-# Liberty at SS and FF; the netlist, abstract, SPEF and GDS come from the flow's final stages.
-views=pass
-make -f flow/Makefile views > "$reports/views.txt" 2>&1 || views=fail
 
 # SUMMARY
 passed=()
@@ -59,7 +55,6 @@ done
 echo "sign-off command: ${verdict:-no verdict}"
 echo "own checks passed: ${passed[*]:-none}"
 echo "own checks missed: ${missed[*]:-none}"
-echo "Liberty views: $views"
 
 # VERDICT
 # make signoff fails unless the sign-off command passed or left only listed items open.

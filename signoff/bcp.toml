@@ -141,6 +141,20 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# HAND-OFF VIEWS
+# The abstract, the timing models and the mean clock arrivals beside them are committed for the chip team.
+[[rebuilt]]
+committed = "views/bcp.lef"
+built = "build/handoff/bcp.lef"
+
+[[rebuilt]]
+committed = "views/bcp_*.lib"
+built = "build/handoff/bcp_*.lib"
+
+[[rebuilt]]
+committed = "views/bcp_*.arrival"
+built = "build/handoff/bcp_*.arrival"
+
 # BUMPS
 # Each rail is fed under its bumps at a 50 um pitch, as points on the M9 straps under a 16 um pad (flow/bump_sources.py).
 [power]
@@ -186,3 +200,10 @@ name = "valid_reset"
 patch = "tests/faults/valid_reset.patch"
 command = "scripts/reset_sim.sh --rtl --out build/faults/reset_sim"
 says = "FAIL reset_sim rtl: 1 of 23 control outputs unknown"
+
+# The two-block test is fed a timing view whose result-valid arc is slower than the output budget allows.
+[[fault]]
+name = "slow_result_valid"
+build = "python3 tests/faults/slow_output.py views/bcp_ss.lib r_out_valid --add-ps 600"
+command = "make two-instances"
+says = "u_bcp0/r_out_valid misses its output budget"
