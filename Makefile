@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/bcp.toml
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: ci cases check-cases model-test fft-check bench mutants faults place early floorplan-check signoff handoff two-instances clean
+.PHONY: ci cases check-cases model-test fft-check bench mutants faults place early floorplan-check signoff handoff refresh-views two-instances clean
 
 # CI ENTRY
 ci:
@@ -52,6 +52,10 @@ floorplan-check:
 # The views for the chip team, from the closed layout, in build/handoff.
 handoff:
 	$(MAKE) -f flow/Makefile handoff THREADS=$(THREADS)
+
+# After a run that changed the layout, the built views replace the committed ones.
+refresh-views:
+	cp build/handoff/bcp.lef build/handoff/bcp_*.lib build/handoff/bcp_*.arrival views/
 
 # Two blocks as the modem builds them, timed at every corner on the committed views (or VIEWS=build/handoff).
 VIEWS ?= views

@@ -349,3 +349,49 @@ two edges of its own clock.
        are idle.
 
 The first access after a reset ends is served normally.
+
+Timing views
+------------
+
+The block is handed over with its GDS, LEF abstract, netlist and SPEF, and
+with a Liberty timing model at each of SS, TT and FF, all written from the
+closed layout by ``make handoff``. The models describe functional mode, with
+``scan_en`` and ``test_mode`` low, so ``scan_out`` has no arc. Every arc from
+a clock port includes the block's own clock tree, and the clock ports were
+modelled without a driving cell. The clocks must therefore be propagated
+wherever the models are timed, because with ideal clocks the timer takes the
+model's clock tree delay off every arc.
+
+The port budgets count from the mean clock arrival at the block's registers,
+which is given for each corner beside the model (``bcp_ss.arrival`` and the
+others, in ps). Outside registers clocked at that arrival see the budgets
+directly. For a budget ``B`` and an arrival ``A`` the input delay is ``B + A``
+for setup and ``A`` for hold, and the output delay is ``B - A`` for setup and
+``-A`` for hold. Data inputs are driven by ``BUFx4_ASAP7_75t_L`` and every
+output carries 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget (ps)
+   * - ``s_in_data``, ``s_in_valid``, ``s_in_ready``
+     - core_clk
+     - 400
+   * - ``r_out_ready``, ``r_out_data``, ``r_out_valid``, ``r_out_last``
+     - core_clk
+     - 450
+   * - AHB inputs and outputs, ``irq``
+     - hclk
+     - 1,250
+
+Note the limits of the models:
+
+- Each arc carries the late delay only, so top-level setup on inputs and
+  hold on outputs come out optimistic. The run record of the hand-off views
+  gives the size of the error at each port. The block's own sign-off holds
+  the binding figures.
+- ``VDD`` and ``VSS`` appear as plain input pins in the Liberty files.
+- The SDC files of both modes set the port budgets through the sign-off
+  command's arrival helper, which must be present where they are read.
