@@ -28,7 +28,7 @@ foreach line [split [read $sdc_file] \n] {
 }
 close $sdc_file
 if {$dropped == 0} {
-  utl::error FLW 71 "$::env(SDC) has no set_driving_cell line to leave out"
+  utl::error FLW 100 "$::env(SDC) has no set_driving_cell line to leave out"
 }
 set model_sdc [file rootname $::env(OUTPUT)].sdc
 set sdc_file [open $model_sdc w]
@@ -41,7 +41,7 @@ utl::teeStringBegin
 read_sdc $model_sdc
 set sdc_messages [regexp -all -inline {\[WARNING STA-[0-9]+\][^\n]*} [utl::teeStringEnd]]
 if {[llength $sdc_messages]} {
-  utl::error FLW 72 "$model_sdc does not read cleanly: [join $sdc_messages {; }]"
+  utl::error FLW 101 "$model_sdc does not read cleanly: [join $sdc_messages {; }]"
 }
 set_propagated_clock [all_clocks]
 
