@@ -42,7 +42,8 @@ without ``set_driving_cell``. Each model holds the same arcs at SS, TT and FF:
 The sessions took 116 s (SS), 97 s (TT) and 144 s (FF). The SS session reads
 setup WNS -177.2 ps on the SPEF, against sign-off's -179.6 ps with the
 driving cell on the clock port. A second SS session wrote a Liberty file and
-arrival file equal byte for byte to the first. ``signoff run --only rebuilt``
+arrival file equal byte for byte to the first, and so did all three corners
+again after the views script changed its message numbers (``c7c4fb5``). ``signoff run --only rebuilt``
 passes 7 of 7 items against the committed copies.
 
 Two blocks on the views
