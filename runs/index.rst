@@ -98,8 +98,8 @@ Runs
      - not routed
      - 9,675 cells and 10,264 macros in a core of 35,961
 
-   * - r07 hand-off views of the layout of r05, rebuilt
-     - ``8d2bbf2`` (layout ``2e942a2``, RTL ``118590b``)
+   * - r08 hand-off views of the layout of r05, as rebuilt for r07
+     - ``8d2bbf2`` (RTL ``118590b``)
      - Liberty views, two blocks on the views
      - -177.2 (SS, views session)
      -
@@ -113,4 +113,4 @@ those of r05 are sign-off's on the routed design. Records of the runs that
 decided something: ``r01_first_synthesis.rst``,
 ``r02_placement.rst``, ``r03_ir_placement.rst``,
 ``r04_bitslice_all_stages.rst``, ``r05_first_full_pass.rst``,
-``r06_pm_file.rst``, ``r07_handoff_views.rst``.
+``r06_pm_file.rst``, ``r08_handoff_views.rst``.

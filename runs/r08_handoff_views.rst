@@ -1,16 +1,16 @@
-r07: hand-off views of the routed design
+r08: hand-off views of the routed design
 ========================================
 
 The chip team builds two blocks into the modem, so it needs the block's
 abstract and timing models beside the GDS, netlist and SPEF. We built them
 with ``make -f flow/Makefile handoff`` (flow of commit ``8d2bbf2``, 4 threads)
 in a build folder that held copies of the final database, SPEF, netlist,
-abstract and GDS of the rerun that followed r05. The final database and GDS
+abstract and GDS of the r05 layout as rebuilt for run r07 (timing
+correlation), on the RTL frozen at ``118590b``. The final database and GDS
 were taken as they were (``-o``), so only the views and the gathering ran.
-That rerun built the RTL frozen at ``118590b``. Its stages up to fill ran on
-the flow of ``2e942a2`` and its final stage on the ``final.tcl`` of
-``ff5131b``. Its final report gives the figures of r05's sign-off: setup WNS
--179.6 ps at SS, hold -4.0 ps at FF, 88,917 cells and 8,750 hold buffers.
+The final report of that rebuild, with the SPEF read back, gives the figures
+of r05's sign-off: setup WNS -179.6 ps at SS, hold -4.0 ps at FF, 88,917
+cells and 8,750 hold buffers.
 
 Views
 -----
