@@ -99,7 +99,7 @@ Runs
      - 9,675 cells and 10,264 macros in a core of 35,961
 
    * - r08 hand-off views of the layout of r05, as rebuilt for r07
-     - ``8d2bbf2`` (RTL ``118590b``)
+     - ``ec05a17`` (RTL ``118590b``)
      - Liberty views, two blocks on the views
      - -177.2 (SS, views session)
      -

@@ -3,7 +3,7 @@ r08: hand-off views of the routed design
 
 The chip team builds two blocks into the modem, so it needs the block's
 abstract and timing models beside the GDS, netlist and SPEF. We built them
-with ``make -f flow/Makefile handoff`` (flow of commit ``8d2bbf2``, 4 threads)
+with ``make -f flow/Makefile handoff`` (flow of commit ``ec05a17``, 4 threads)
 in a build folder that held copies of the final database, SPEF, netlist,
 abstract and GDS of the r05 layout as rebuilt for run r07 (timing
 correlation), on the RTL frozen at ``118590b``. The final database and GDS
@@ -43,8 +43,9 @@ The sessions took 116 s (SS), 97 s (TT) and 144 s (FF). The SS session reads
 setup WNS -177.2 ps on the SPEF, against sign-off's -179.6 ps with the
 driving cell on the clock port. A second SS session wrote a Liberty file and
 arrival file equal byte for byte to the first, and so did all three corners
-again after the views script changed its message numbers (``c7c4fb5``). ``signoff run --only rebuilt``
-passes 7 of 7 items against the committed copies.
+again after the views script changed its message numbers (``5d4c1e9``).
+``signoff run --only rebuilt`` passes 7 of 7 items against the committed
+copies.
 
 Two blocks on the views
 -----------------------
