@@ -30,8 +30,8 @@ outlined and named. Lane 0 takes the west half and lane 1 the east half, the
 path-metric registers form the band across the middle, the read crossbar sits
 between the sample banks of both sets, and the bit-manipulation unit, the
 configuration manager and the AHB target fill the south half. The picture was
-made from `4_4_detail.odb` of the r05 layout as rebuilt for run r07 by
-`flow/unit_picture.py`. `make -f flow/Makefile units` writes it to
+made by `flow/unit_picture.py` from `4_4_detail.odb` of the r05 layout as
+rebuilt for run r07 (flow of commit `095dec6`, RTL `118590b`). `make -f flow/Makefile units` writes it to
 `build/flow/reports/units.png`, and `units-final` draws the final database
 into `units_final.png`.
 
