@@ -191,11 +191,105 @@ Changes after the plan
      - Medium
      - Ping-pong file with the requirements' shuffle. Bank and cycle selects
        are registered one-hot a cycle early, so the read select is one AND-OR
-       of 8 registers (16 at LANES = 2) on the data alone, and each group
-       written in one cycle has a clock gate instead of enable multiplexers.
-       A warm-up step writes the start metrics. The file takes 4,226 cells at
-       LANES = 2, 1,041 more than the chains.
+       of 8 registers (16 at LANES = 2) on the data alone. Each group
+       written in one cycle is loaded through an enable from the registered
+       write select. A clock gate for each group, tried first, nested under
+       the file's own gate and took the clock tree to 420 ps of insertion
+       (run r09). A warm-up step writes the start metrics.
      - bench ``test=workload``, ``test=fullscale`` and ``test=bmu`` (acs at
        rates 1/2 and 1/3, known and unknown start, near ties) at LANES = 4
        and 2; sign-off coverage and mutants; placed timing of the loop in
        run r06
+
+Closure
+-------
+
+Findings of the closure runs, each against the flow or the clock plan rather
+than the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - The flow's final report and its Liberty views timed the routed design
+       without wires: ``extract_parasitics`` was never followed by
+       ``read_spef``. The report read setup +182 ps at SS where sign-off read
+       -179.6 ps, and 90,147 of 90,321 drivers had no parasitics.
+     - High
+     - ``annotate_extraction`` extracts, writes the SPEF and reads it back
+       for each corner, in the final stage, the views and the ECO stage.
+     - run r07: the worst path equal to sign-off's line by line, setup
+       -179.6 ps and hold -4.0 ps in both
+   * - DR-19
+     - The tree builder left the branches behind clock gates (path-metric
+       file, BMU, lanes) about 30 ps early and the SRAM clock pins up to
+       60 ps late, 110 ps of skew at SS. Setup on the bank-read to M1 paths
+       lost 71 ps to it. ``-balance_levels`` changed nothing, and dummy loads
+       stop the tree builder (CTS-0118).
+     - High
+     - ``flow/clock_balance.tcl`` after the tree: each SRAM leaf moves 80%
+       of the way to its pin, then delay buffers go in front of each subtree
+       that arrives early, from the root down, in three passes.
+     - run r08 (110.5 to 48.9 ps at placement on the frozen RTL); run r09
+       and ``scripts/clock_tree.tcl``
+   * - DR-20
+     - The flow gave every -min input delay the fast corner's mean clock
+       arrival, also at SS, where the registers are clocked about 125 ps
+       later. Hold repair buffered every input port against a miss that only
+       the flow saw, and the buffers then cost setup at SS.
+     - Medium
+     - Hold repair reads the budgets with reference pins
+       (``flow/budgets.tcl``), right at each corner. Setup repair keeps the
+       numbers.
+     - run r08: 5,634 hold buffers against 6,030 with numbers on the same
+       tree
+   * - DR-21
+     - Scan chains stitched by location before the tree joined flops on
+       different leaves at almost every hop, so skew between leaves turned
+       into hold buffers (1,327 on scan hops in r07).
+     - Medium
+     - The tree stage reorders each chain by leaf: leaves in a serpentine of
+       their centres, each leaf's flops together, the last flop kept. 1,702
+       hops between leaves remain in 10,556 flops.
+     - run r09 final report (hold buffers by class); scan flush
+   * - DR-22
+     - Forty inputs met logic without a port buffer. Repair could also take
+       a port buffer out again, and a dont_touch port buffer stopped hold
+       repair at its port (RSZ-3009).
+     - Medium
+     - ``buffer_ports`` on every input and output before repair, and setup
+       repair without buffer removal from then on.
+     - run r09 sign-off electrical
+   * - DR-23
+     - In the flow, ``scan_en`` reaches the scan-out ports through the
+       gates that hold them low, a path that both sign-off modes disable.
+       Repair chased it at -545 ps in every stage.
+     - Low
+     - False path from ``scan_en`` to ``scan_out`` in the flow's own
+       constraints, next to the freed ``scan_en``.
+     - run r08 stage logs
+   * - DR-24
+     - The floorplan sized the core from the synthesized netlist, so the
+       path-metric file's 277 um2 grew the die to 37,632 um2 past the frozen
+       36,683 um2.
+     - High
+     - The core comes from the settings (213.408 x 164.160 um), and the
+       floorplan check holds it to them.
+     - run r09 sign-off goals (``die_area_um2``)
+   * - DR-25
+     - A setup move re-times most of the design on the closing netlist and at
+       global route: one pass over 354 endpoints gave fewer than 400 moves in
+       25 minutes, against about 1,100 moves in 287 s on the frozen netlist
+       at placement. A profile shows the time in the timer's search (tag and
+       tag-group matching), not in the moves.
+     - High
+     - Setup repair is bounded at global route (40 iterations) and left out
+       of the repair after the tree and of the ECO. The cause inside the
+       timer is not found.
+     - run r08 profile; run r09 setup figures
