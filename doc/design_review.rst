@@ -195,7 +195,7 @@ Changes after the plan
        written in one cycle is loaded through an enable from the registered
        write select. A clock gate for each group, tried first, nested under
        the file's own gate and took the clock tree to 420 ps of insertion
-       (run r09). A warm-up step writes the start metrics.
+       (run r10). A warm-up step writes the start metrics.
      - bench ``test=workload``, ``test=fullscale`` and ``test=bmu`` (acs at
        rates 1/2 and 1/3, known and unknown start, near ties) at LANES = 4
        and 2; sign-off coverage and mutants; placed timing of the loop in
@@ -236,7 +236,7 @@ than the RTL.
      - ``flow/clock_balance.tcl`` after the tree: each SRAM leaf moves 80%
        of the way to its pin, then delay buffers go in front of each subtree
        that arrives early, from the root down, in three passes.
-     - run r08 (110.5 to 48.9 ps at placement on the frozen RTL); run r09
+     - run r09 (110.5 to 48.9 ps at placement on the frozen RTL); run r10
        and ``scripts/clock_tree.tcl``
    * - DR-20
      - The flow gave every -min input delay the fast corner's mean clock
@@ -247,7 +247,7 @@ than the RTL.
      - Hold repair reads the budgets with reference pins
        (``flow/budgets.tcl``), right at each corner. Setup repair keeps the
        numbers.
-     - run r08: 5,634 hold buffers against 6,030 with numbers on the same
+     - run r09: 5,634 hold buffers against 6,030 with numbers on the same
        tree
    * - DR-21
      - Scan chains stitched by location before the tree joined flops on
@@ -257,7 +257,7 @@ than the RTL.
      - The tree stage reorders each chain by leaf: leaves in a serpentine of
        their centres, each leaf's flops together, the last flop kept. 1,702
        hops between leaves remain in 10,556 flops.
-     - run r09 final report (hold buffers by class); scan flush
+     - run r10 final report (hold buffers by class); scan flush
    * - DR-22
      - Forty inputs met logic without a port buffer. Repair could also take
        a port buffer out again, and a dont_touch port buffer stopped hold
@@ -265,7 +265,7 @@ than the RTL.
      - Medium
      - ``buffer_ports`` on every input and output before repair, and setup
        repair without buffer removal from then on.
-     - run r09 sign-off electrical
+     - run r10 sign-off electrical
    * - DR-23
      - In the flow, ``scan_en`` reaches the scan-out ports through the
        gates that hold them low, a path that both sign-off modes disable.
@@ -273,7 +273,7 @@ than the RTL.
      - Low
      - False path from ``scan_en`` to ``scan_out`` in the flow's own
        constraints, next to the freed ``scan_en``.
-     - run r08 stage logs
+     - run r09 stage logs
    * - DR-24
      - The floorplan sized the core from the synthesized netlist, so the
        path-metric file's 277 um2 grew the die to 37,632 um2 past the frozen
@@ -281,7 +281,7 @@ than the RTL.
      - High
      - The core comes from the settings (213.408 x 164.160 um), and the
        floorplan check holds it to them.
-     - run r09 sign-off goals (``die_area_um2``)
+     - run r10 sign-off goals (``die_area_um2``)
    * - DR-25
      - A setup move re-times most of the design on the closing netlist and at
        global route: one pass over 354 endpoints gave fewer than 400 moves in
@@ -292,4 +292,4 @@ than the RTL.
      - Setup repair is bounded at global route (40 iterations) and left out
        of the repair after the tree and of the ECO. The cause inside the
        timer is not found.
-     - run r08 profile; run r09 setup figures
+     - run r09 profile; run r10 setup figures

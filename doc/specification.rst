@@ -321,7 +321,7 @@ ahead of the loop (``acs_bmx_q``, ``acs_bmy_q``, ``acs_ndx_q``). Each group of
 registers written in one cycle of a step is loaded through an enable from the
 registered write select, which adds one multiplexer at the end of the loop.
 A clock gate for each group was tried first. Nested under the file's own gate
-it took the clock tree to 420 ps of insertion against 350 ps (run r09), so the
+it took the clock tree to 420 ps of insertion against 350 ps (run r10), so the
 groups share the file's gated clock. The file's registers are:
 
 .. list-table::
