@@ -36,8 +36,10 @@ step fft-bound python3 model/check_fft.py
 step cases-current make -s check-cases
 
 # FUNCTION
+# The goals are judged in make signoff only: the die-area goal needs the placement check, which reads the final
+# database, and a goal whose figure a run did not measure is an error.
 step signoff-function verdict build/ci/function.log \
-  signoff run signoff/bcp.toml --only lock,design,bench,coverage,mutants,goals -j 8 --out build/signoff/ci-function
+  signoff run signoff/bcp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow-place make -s -f flow/Makefile ci

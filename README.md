@@ -128,8 +128,9 @@ with NumPy and pytest, and the ASAP7 platform under
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model's
 tests and FFT check, checks that the committed cases equal the generator's,
-runs `signoff run signoff/bcp.toml --only lock,design,bench,coverage,mutants,goals`
-(coverage is part of CI from the RTL freeze on), takes the flow through
+runs `signoff run signoff/bcp.toml --only lock,design,bench,coverage,mutants`
+(coverage is part of CI from the RTL freeze on; the goals, which need the final
+database for the die area, are judged by `make signoff`), takes the flow through
 global placement with the slot and floorplan checks, and runs
 `signoff run --early` on the placed database, and times two blocks on the
 committed views (`make two-instances`). It prints `ci: N passed, N failed`.
