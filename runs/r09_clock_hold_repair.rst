@@ -132,8 +132,45 @@ read back it gave -179.61 ps setup, -3.99 ps hold and -24,017 ps TNS, sign-off's
 figures. ``repair_design`` mended 75 slew and 2 capacitance misses with 36
 buffers and 2 resized cells, and hold repair put 17 buffers on 126 endpoints.
 Setup repair had not finished its first move report after 15 minutes and was
-stopped, and it is not in the stage. The stage then legalized 1,222 new, moved
-or resized cells and took the wires off 2,029 nets for the router.
+stopped. The stage then legalized 1,222 new, moved or resized cells, took the
+wires off 2,029 nets and ended the incremental global route. The detailed
+router, started on that database, reported 1,041,089 violations at half of its
+first pass and was stopped. We did not find why it treats the routed design so.
+
+The ECO stage was then rewritten to change no wire and no placement: each
+round swaps every LVT cell on the failing paths at SS to its SLVT twin, which
+has the same footprint and pins, and times the design once. On the same
+routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Failing paths
+     - Cells to SLVT
+     - SS setup WNS
+   * - before
+     - 385
+     -
+     - -179.6 ps (TNS -24,017 ps)
+   * - 1
+     - 385
+     - 2,803
+     - -137.4 ps
+   * - 2
+     - 262
+     - 1,270
+     - -127.7 ps
+   * - 3
+     - 147
+     - 554
+     - -73.5 ps
+   * - 4
+     - 93
+     - 321
+     - -70.9 ps (TNS -774 ps)
+
+Hold stayed at -3.99 ps at FF. The stage now runs up to ten rounds.
 
 Not checked
 -----------
