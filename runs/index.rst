@@ -98,6 +98,27 @@ Runs
      - not routed
      - 9,675 cells and 10,264 macros in a core of 35,961
 
+   * - r07 rebuild of r05's layout, timing correlation
+     - ``095dec6`` (RTL ``118590b``)
+     - final database; sign-off slack group
+     - -179.6 (SS, flow and sign-off)
+     - -24,017 (SS, flow)
+     - -4.0 (FF, flow and sign-off)
+     - 0
+     - router 0
+     - 88,917 cells, as r05
+
+   * - r09 clock balancing, hold budgets, setup repair and ECO on r07's
+       databases
+     - ``a5ba55e``, ``70def3c`` (RTL ``118590b``)
+     - clock tree and repair after it; ECO on the routed database
+     - -70.9 (SS, ECO by threshold swaps on r07's route)
+     - -774 (SS, same)
+     - -4.0 (FF, same)
+     -
+     -
+     - clock skew 48.9 ps at SS after the tree (placement estimates)
+
    * - r08 hand-off views of the layout of r05, as rebuilt for r07
      - ``ec05a17`` (RTL ``118590b``)
      - Liberty views, two blocks on the views
@@ -113,4 +134,5 @@ those of r05 are sign-off's on the routed design. Records of the runs that
 decided something: ``r01_first_synthesis.rst``,
 ``r02_placement.rst``, ``r03_ir_placement.rst``,
 ``r04_bitslice_all_stages.rst``, ``r05_first_full_pass.rst``,
-``r06_pm_file.rst``, ``r08_handoff_views.rst``.
+``r06_pm_file.rst``, ``r07_timing_correlation.rst``,
+``r08_handoff_views.rst``, ``r09_clock_hold_repair.rst``.
