@@ -106,11 +106,10 @@ planned = 100.0 * (synth_area + macro_area) / core_area
 placed = 100.0 * (placed_area + macro_area) / core_area
 print(f"utilization: {planned:.1f}% planned from the synthesized netlist, {placed:.1f}% placed "
       f"(core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, aspect {(core[2] - core[0]) / (core[3] - core[1]):.3f})")
-# The outline is the one fixed at the freeze, sized from 56% of that netlist.
+# The outline is the one fixed at the freeze, sized from 56% of that netlist. The netlist's share of it is held by
+# scripts/utilization.py.
 if abs(core[2] - core[0] - float(settings["CORE_WIDTH"])) > 0.01 or abs(core[3] - core[1] - float(settings["CORE_HEIGHT"])) > 0.01:
     miss(f"core is not the frozen {settings['CORE_WIDTH']} x {settings['CORE_HEIGHT']} um")
-if abs(planned - 56.0) > 1.5:
-    miss(f"planned utilization {planned:.1f}% is not 56%")
 if abs((core[2] - core[0]) / (core[3] - core[1]) - 1.3) > 0.02:
     miss("core is not 1.3 times as wide as tall")
 
