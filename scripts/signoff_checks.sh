@@ -9,7 +9,8 @@ mkdir -p "$reports"
 
 # OWN CHECKS
 # They run beside the sign-off command and need nothing from it. The clock script reads the flow's extraction,
-# one SPEF for both corners.
+# one SPEF for both corners. The functional proof compares the final netlist with the scan stage, on which the rtl
+# check passes.
 check() {
   local name=$1
   shift
@@ -18,6 +19,8 @@ check() {
 }
 
 check scan_flush python3 scripts/scan_flush.py --netlist $build/final.v --chains $build/scan_chains.txt --out $reports/scan_flush &
+check functional_equiv python3 scripts/functional_equiv.py --gold $build/3_scan.odb --gate $build/final.v \
+  --out $reports/functional_equiv &
 check reset_sim scripts/reset_sim.sh --netlist $build/final.v --out $reports/reset_sim &
 check reset_sim_rtl scripts/reset_sim.sh --rtl --out $reports/reset_sim_rtl &
 check slots python3 scripts/check_slots.py --slots $build/slots.txt --def $build/final.def --tolerance 1.0 &
