@@ -131,9 +131,11 @@ tests and FFT check, checks that the committed cases equal the generator's,
 runs `signoff run signoff/bcp.toml --only lock,design,bench,coverage,mutants`
 (coverage is part of CI from the RTL freeze on; the goals, which need the final
 database for the die area, are judged by `make signoff`), takes the flow through
-global placement with the slot and floorplan checks, and runs
-`signoff run --early` on the placed database, and times two blocks on the
-committed views (`make two-instances`). It prints `ci: N passed, N failed`.
+global placement with the slot and floorplan checks, runs
+`signoff run --early` on the placed database, times two blocks on the
+committed views (`make two-instances`) and runs the faults that show each own
+check failing on a planted bad input (`make faults`). It prints
+`ci: N passed, N failed`.
 
 `make signoff` rebuilds every stage from synthesis to the GDS, runs
 `signoff run signoff/bcp.toml --record` (every group, both modes, both
@@ -157,10 +159,23 @@ Other targets:
 | `make two-instances` | two blocks linked by the views and timed against the port budgets at SS, TT and FF (`VIEWS=build/handoff` for the built ones) |
 | `make -f flow/Makefile bumps` | the bump feed points for `[power]` in `signoff/bcp.toml` |
 | `make -f flow/Makefile units` | the placement picture by unit, after detailed placement (`units-final` for the final database) |
+| `make faults` | the faults group of sign-off alone: each own check fed a planted bad input |
+| `bash tests/rtl_row/run.sh` | the one-link case of the rtl check's fault, with the ABC proof beside it (about 17 minutes) |
 
 Every flow stage saves its database in `build/flow/` and reruns only when the
-content of its scripts, settings or sources changes. `build/` is not
-committed.
+content of its scripts, settings or sources changes. A change made while a run
+is on its way is picked up by the stages that start after it, but the run's
+hashes keep the content they first read, so the next run rebuilds from the
+first stage that reads the changed file. `build/` is not committed.
+
+The flow's stages, in order: synthesis, floorplan (the frozen outline), grid,
+scan flops, bit-slice slots, global placement, scan chains, detailed placement,
+port buffers and repair, clock trees with balancing and chains reordered by
+leaf (`flow/cts.tcl`, `flow/clock_balance.tcl`), hold repair, global route with
+setup and hold repair, detailed route with antenna rounds, the ECO by threshold
+swaps on the extracted routed design (`flow/eco.tcl`), fill, the final
+database with extraction and reports, and the GDS. The slot check runs after
+each stage that moves cells, the ECO included.
 
 The hand-off views in `build/handoff/` are the GDS, the LEF abstract, the
 netlist, the SPEF, Liberty timing models in functional mode at SS, TT and FF,
