@@ -18,6 +18,7 @@ report_tns
 # out: each setup move re-timed most of the design, and rerouting the changed nets on the routed database gave the
 # router a million violations in its first pass.
 set scene [sta::find_scene ss]
+set swaps {}
 set rounds 10
 set path_count 2000
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -33,6 +34,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
       if {$faster eq "NULL"} continue
       $inst swapMaster $faster
+      lappend swaps [list [$inst getName] [$faster getName]]
       incr swapped
     }
   }
@@ -45,5 +47,17 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
-write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def
+
+# OUTPUT
+# Extraction drops the router's patch wires from this session's database (they went missing from the GDS), so the
+# swaps are made again on a fresh copy of the routed database, and that copy is written.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(INPUT)
+set routed_block [[$routed getChip] getBlock]
+foreach swap $swaps {
+  lassign $swap name master
+  [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+}
+odb::write_db $routed $::env(OUTPUT)
+utl::report "ECO: [llength $swaps] threshold swaps written to $::env(OUTPUT)"
