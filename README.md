@@ -8,16 +8,17 @@ interleaver), address generators and bank crossbars, a configuration manager
 that runs chains of 256-bit kernel descriptors, and an AHB-Lite target, around
 ten SRAM macros. It is one flat block, `bcp`, in ASAP7 with `core_clk` at
 1.0 GHz at SS and `hclk` at 400 MHz, built with LANES = 2. The block is flat,
-so sign-off has one level. The block is **not signed off**. The RTL is frozen
-at commit `118590b`, and the first full pass (run r05) took it to a routed,
-filled and streamed layout, ran the whole sign-off and our own checks, and
-lists every miss in `signoff/pending`: `make signoff` ends SIGNOFF OPEN
-(23 checks pass; rtl, slack, clocks and electrical are open), and of our own
-checks only clock skew misses.
+so sign-off has one level. The block is **not signed off**. The RTL was
+frozen at commit `118590b`, and the ping-pong path-metric file that the
+requirements give replaced the shift chains after the freeze (`0c416b0`),
+inside the frozen outline. The closing run (r10) took it from an empty build
+folder to a routed, filled and streamed layout, ran the whole sign-off with the
+locked limits beside it and our own checks, and lists every miss in
+`signoff/pending`.
 
 ![Routed design](doc/images/routed.png)
 
-The routed design of run r05: sample banks and twiddle tables along the north
+The routed design of run r10: sample banks and twiddle tables along the north
 edge with the register channels between them, the configuration memory in the
 south-west corner, the survivor memory on the south edge under the lanes, and
 the AHB, clock, reset and scan pins on the south edge. The picture is written
@@ -25,15 +26,14 @@ by `flow/final.tcl` (`build/flow/reports/routed.png`).
 
 ![Placement by unit](doc/images/units.png)
 
-The cells of each unit after detailed placement, with the ten SRAM macros
-outlined and named. Lane 0 takes the west half and lane 1 the east half, the
-path-metric registers form the band across the middle, the read crossbar sits
-between the sample banks of both sets, and the bit-manipulation unit, the
-configuration manager and the AHB target fill the south half. The picture was
-made by `flow/unit_picture.py` from `4_4_detail.odb` of the r05 layout as
-rebuilt for run r07 (flow of commit `095dec6`, RTL `118590b`). `make -f flow/Makefile units` writes it to
-`build/flow/reports/units.png`, and `units-final` draws the final database
-into `units_final.png`.
+The cells of each unit in the final database of run r10, with the ten SRAM
+macros outlined and named. Lane 0 takes the west half and lane 1 the east
+half, the path-metric registers form the band across the middle, the read
+crossbar sits between the sample banks of both sets, and the bit-manipulation
+unit, the configuration manager and the AHB target fill the south half. The
+picture is drawn by `flow/unit_picture.py` (`make -f flow/Makefile
+units-final`, `build/flow/reports/units_final.png`; `units` draws the
+detailed placement).
 
 ## Targets and results
 
