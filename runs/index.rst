@@ -119,6 +119,16 @@ Runs
      -
      - clock skew 48.9 ps at SS after the tree (placement estimates)
 
+   * - r10 closing run, ``make signoff`` with the path-metric file
+     - ``72f690d`` (RTL ``0c416b0``)
+     - GDS, views and whole sign-off
+     - -18.9 (SS, sign-off)
+     - -69 (SS, sign-off)
+     - -2.0 (FF, sign-off)
+     - 0
+     - router 0; sign-off routing, DRC and LVS pass
+     - 11,672 cells and 10,264 macros in a core of 35,033
+
    * - r08 hand-off views of the layout of r05, as rebuilt for r07
      - ``ec05a17`` (RTL ``118590b``)
      - Liberty views, two blocks on the views
@@ -135,4 +145,5 @@ decided something: ``r01_first_synthesis.rst``,
 ``r02_placement.rst``, ``r03_ir_placement.rst``,
 ``r04_bitslice_all_stages.rst``, ``r05_first_full_pass.rst``,
 ``r06_pm_file.rst``, ``r07_timing_correlation.rst``,
-``r08_handoff_views.rst``, ``r09_clock_hold_repair.rst``.
+``r08_handoff_views.rst``, ``r09_clock_hold_repair.rst``,
+``r10_closing_run.rst``.
