@@ -37,87 +37,96 @@ detailed placement).
 
 ## Targets and results
 
-Figures come from run r05 (`runs/r05_first_full_pass.rst`): `make signoff` in a
-fresh clone, the layout built by the flow of commit `bf75242` with the final
-stage from `c684f60`, and the sign-off verdict from `e02a4db`, all on the RTL
-frozen at `118590b`. `runs/index.rst` holds the table of runs.
+Figures come from run r10 (`runs/r10_closing_run.rst`): `make signoff` from an
+empty build folder beside the locked limits, the layout built by the flow of
+commit `72f690d` on the RTL of `0c416b0`; `flow/`, `rtl/` and `constraints/`
+are unchanged from there to the commit of this README. The sign-off command
+ended SIGNOFF FAIL (26 checks pass; rtl, slack and electrical open; clocks
+failed on a stale pending row and a new clock-slew miss, both rows corrected
+since). `runs/signoff.csv` is from that run, and `runs/index.rst` holds the
+table of runs.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| core_clk setup at SS, OCV 5%, 30 ps uncertainty | 1.0 ns | WNS -179.6 ps, TNS -24.0 ns, 385 of 21,241 endpoints | r05 sign-off |
-| hclk | 2.5 ns, 75 ps uncertainty | met | r05 sign-off |
-| Hold at FF and SS | 0 ps, 8 ps uncertainty | FF -4.0 ps on 6 SRAM write-data pins | r05 sign-off |
-| Placed WNS before routing | at most 50 ps negative | -43 ps after global placement | r05 |
-| Port budgets | 400 / 450 / 1,250 ps from the mean clock arrival | sdc, constrained pass; core_clk port registers up to 64.6 ps from their mean against 50 ps | r05 sign-off |
-| Slew, capacitance | Liberty and SDC limits | 113 pins over 320 ps, one pin 0.2 fF over; 40 inputs unbuffered | r05 sign-off |
-| Outline | 1.3:1, 56% utilization, fixed at freeze | die 217.728 x 168.480 um (36,682.8 um2), core 213.408 x 164.160 um, 56.1% planned, 61.6% final | r05 |
-| Clock insertion and skew (our script) | 350 ps, 50 ps at SS | core_clk 342.3 ps, skew 101.7 ps; hclk 82.0 ps, 7.8 ps | r05 |
-| Bit-slice slots | within 1 um after detailed placement and every ECO | 2,252 registers, worst 0.625 um, after routing | r05 |
-| SLVT share | at most 35% of cells | 3.54% (3,151 of 88,917) | r05 |
-| Signal layers | M2 to M7, M8 and M9 for power | M2 to M7, no net above M7 | r05 sign-off |
-| Global-route overflow | 0 | 0 (26.1% of resources) | r05 |
-| Router DRC | 0 | 0 after 7 iterations, 0 antenna violations | r05 |
-| Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | 0 rule violations, opens and shorts; deck 0 in the judged rules (75 of 374 windows); LVS pass | r05 sign-off |
-| Static IR drop | 3% a rail | 2.93% VDD, 2.50% VSS on the workload | r05 sign-off |
-| Hold buffers (DR-11) | about 2,500 | 8,750, of which 2,657 on SRAM inputs | r05 |
-| Scan | 16 + 1 chains, every chain flushed | 17 of 17 intact, 9,983 flops | r05 |
-| Floorplan and scan targets (our script) | pin sides, keep-outs, macro orientation, chains on one clock, layers | 0 misses on the final DEF | r05 |
-| Four-state reset simulation | no control output unknown | 23 of 23 known, RTL and final netlist | r05 |
-| FFT of 2,048 points at 4 lanes | at most 2,950 cycles | 2,863.5 (5,727 at LANES = 2) | r05 sign-off goals |
-| Trellis step at 4 lanes | at most 4.05 cycles | 4.0 (8.0 at LANES = 2) | r05 sign-off goals |
-| Cells | planned 78,368 at LANES = 2 (measured at freeze; the requirements estimate 53,000), at most 106,000 synthesized | 78,368 at synthesis, 88,917 final | r05 |
-| Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass; 99.6% lines, 99.3% branches, no exclusions; 28 of 30 and 19 of 20 | r05 sign-off |
+| core_clk setup at SS, OCV 5%, 30 ps uncertainty | 1.0 ns | WNS -18.9 ps, TNS -69 ps, 7 of 22,555 endpoints (r05: -179.6 ps) | r10 sign-off |
+| hclk | 2.5 ns, 75 ps uncertainty | met | r10 sign-off |
+| Hold at FF and SS | 0 ps, 8 ps uncertainty | SS met; FF -2.0 ps on 6 SRAM write-data pins | r10 sign-off |
+| Flow report against sign-off | within about 10 ps | setup -18.9 ps and FF hold -2.0 ps in both; the flow's SS hold figure is wrong (DR-20) | r07, r10 |
+| Port budgets | 400 / 450 / 1,250 ps from the mean clock arrival | sdc, constrained pass; every port register within 50 ps of its mean | r10 sign-off |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | 62 pins over 320 ps at SS (worst 354 ps), one pin 0.01 fF over at FF; `scan_in[1]` without a buffer | r10 sign-off |
+| Clock-pin slew at TT | at most 60 ps | 63.5 ps on 9 u_bank0 write-data registers | r10 sign-off |
+| Outline | 1.3:1, 56% utilization at the freeze, fixed since | die 217.728 x 168.480 um (36,682.8 um2, goal 36,683 passes), core 213.408 x 164.160 um; 57.8% of it planned, 63.0% final | r10 |
+| Clock insertion and skew (our script) | 350 ps, 50 ps at SS | core_clk 359.4 ps, skew 85.4 ps (r05: 342.3, 101.7); hclk 76.0 ps, 7.4 ps | r10 |
+| Bit-slice slots | within 1 um after detailed placement and every ECO | 3,458 registers in 10 groups, worst 0.661 um after every stage | r10 |
+| SLVT share | at most 35% of cells | 9.05% (8,270 of 91,370) | r10 |
+| Signal layers | M2 to M7, M8 and M9 for power | M2 to M7 | r10 sign-off |
+| Global-route overflow | 0 | 0 (27.1% of resources) | r10 |
+| Router DRC | 0 | 0, 0 antenna violations | r10 |
+| Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | pass | r10 sign-off |
+| Static IR drop | 3% a rail | 2.92% on the workload | r10 sign-off |
+| Power at TT | workload | 90.1 mW | r10 sign-off |
+| Hold buffers (DR-11) | about 2,500 | 5,565: 1,702 SRAM inputs, 509 scan hops, 22 ports, 3,332 functional (r05: 8,750) | r10 |
+| Scan | 16 + 1 chains, every chain flushed | 17 of 17 intact, 10,640 flops | r10 |
+| Floorplan and scan targets (our script) | frozen core, pin sides, keep-outs, macro orientation, chains on one clock, layers | 0 misses | r10 |
+| Four-state reset simulation | no control output unknown | 23 of 23 known, RTL and final netlist | r10 |
+| Functional proof (our script) | final netlist equal to the scan stage | 10,656 registers and every output | r10 |
+| FFT of 2,048 points at 4 lanes | at most 2,950 cycles | 2,863.5 (5,727 at LANES = 2) | r10 sign-off goals |
+| Trellis step at 4 lanes | at most 4.05 cycles | 4.0 (8.0 at LANES = 2) | r10 sign-off goals |
+| Cells | planned 78,368 at LANES = 2 (measured at freeze; the requirements estimate 53,000), at most 106,000 synthesized | 83,238 at synthesis with the path-metric file, 91,370 final | r10 |
+| Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass; the bench also at LANES = 4 (`tb/run_bench.sh --lanes 4`, RTL `0c416b0`) | r10 sign-off |
+| Two blocks on the views | port budgets at SS, TT and FF | 440 pins each, pass | r10 |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification (`doc/specification.rst`, with the die outline fixed at
-  the RTL freeze), the interface (`doc/interface.rst`), the bit-slice
-  placement note (`doc/bitslice.rst`) and the review table
-  (`doc/design_review.rst`), with each finding's test or run named.
+- The specification (`doc/specification.rst`, with the outline fixed at the
+  RTL freeze), the interface (`doc/interface.rst`), the bit-slice placement
+  note (`doc/bitslice.rst`), the integration notes for the chip team
+  (`doc/integration.rst`) and the review table (`doc/design_review.rst`,
+  closure findings DR-18 to DR-25), with each finding's test or run named.
 - The bit-exact reference model (`model/`), its FFT check and the bench cases
   it generates (`tests/cases/`).
-- The full-size RTL of every unit (`rtl/`), frozen at `118590b`. The last
-  changes came from this pass: copies of the read crossbar's select registers
-  (a 220 ps global-route miss), `r_out_last` from a reset register (the
-  four-state simulation) and the unload's last handshake from the valid
-  register rather than the port (the crossing check).
-- The self-checking testbench (`tb/`, ten runs); coverage (99.6% of lines,
-  99.3% of branches, no exclusions) is part of CI.
-- Constraints for both modes, and the flow from synthesis to the GDS
-  (`flow/`): scan flops and 17 chains stitched by location, bit-slice slots,
-  clock trees with the SRAM clock pins on their registers' leaves, hold
-  repair, routing on M2 to M7 with the grid to M9, antenna checks, fill,
-  extraction, GDS, abstract, netlist and Liberty views.
-- `make signoff`, with our own checks: scan flush, four-state reset
-  simulation, slots, utilization, SLVT share, floorplan and scan targets, and
-  clock insertion and skew.
-- Routing on M2 to M7 with no overflow and no router DRC, and sign-off's
-  routing, DRC and LVS checks, static IR drop (2.93% VDD, 2.50% VSS on the
-  workload) and power (90 mW at TT) passing.
-- A whole sign-off run on the routed design (r05), every miss listed in
-  `signoff/pending` with its figure, and `runs/signoff.csv`.
+- The full-size RTL (`rtl/`), frozen at `118590b`, with the ping-pong
+  path-metric file of the requirements since (`0c416b0`): 2 x 64 x 12-bit
+  banks, a one-hot read select, the shuffle write and a one-cycle
+  add-compare-select loop (DR-17).
+- The self-checking testbench (`tb/`, ten runs at LANES = 2 and 4); coverage
+  is part of CI.
+- The flow's timing agrees with sign-off: the final report read the routed
+  design without wires until the SPEF was read back (DR-18, run r07).
+- The flow from synthesis to the GDS (`flow/`) inside the frozen outline, with
+  port buffers, clock balancing after the tree and chains reordered by leaf,
+  hold repair on reference-pin budgets, an ECO by threshold swaps on the
+  routed design, the slot check after every stage that moves cells, and the
+  hand-off views (`make handoff`, committed under `views/` with `rebuilt`
+  entries).
+- `make signoff` with our own checks, each shown to fail on a planted bad
+  input (`[[fault]]` entries, `make faults` in CI).
+- The run r10 from an empty build folder: sign-off's routing, DRC, LVS, IR
+  drop, power, crossings, equiv, gatesim, structure, sdc, constrained,
+  exceptions, bench, coverage, mutants, goals, lock, rebuilt and faults pass.
 
-Open (each stands in `signoff/pending`):
+Open (each stands in `signoff/pending` with what was tried):
 
-- Setup at SS misses by 180 ps on 385 endpoints, from the sample banks' read
-  registers through the read crossbar into the lanes' M1 registers. Setup was
-  repaired after the tree only at global route, with a bounded number of
-  moves, because every move re-timed the whole design.
-- The flow's own final timing report reads setup +182 ps at SS where
-  sign-off reads -180 ps. The cause is not found, so the flow's repair is
-  steered by figures that sign-off does not confirm.
-- Hold at FF misses by 4 ps on 6 SRAM write-data pins; 8,750 hold buffers
-  against the plan's 2,500, most on scan hops between branches of the tree.
-- Clock skew: 101.7 ps at SS against our 50 ps, and the sample-stream port
-  registers 65 ps from the port registers' mean against 50 ps.
-- Slew on 113 pins, one capacitance, and 40 inputs without a port buffer.
-- The rtl check loses the pairing of 943 registers once the scan chains are
-  stitched (a `tool:` row). It proves every register on the scan netlist
-  before stitching, and equiv proves the final netlist equal to the
-  synthesized one.
-- Three mutants survive that change only idle macro reads.
+- Setup at SS misses by 18.9 ps on 7 endpoints, and hold at FF by 2.0 ps on 6
+  SRAM write-data pins. Setup repair is bounded, because on this netlist each
+  move re-times most of the design (DR-25, cause not found), and the ECO can
+  only swap thresholds, since rerouting the routed database failed.
+- Slew on 62 pins at SS, one capacitance by 0.01 fF, and `scan_in[1]`
+  without a port buffer (a fault of the chain reorder).
+- Clock-pin slew at TT 63.5 ps on 9 registers, from the SRAM leaf moves.
+- Our clock script: skew 85.4 ps and insertion 359.4 ps at SS on the routed
+  design, against 50 and 350 ps.
+- Utilization: 57.8% of the frozen core against 56%, from the path-metric
+  file after the freeze.
+- The rtl check loses register pairs once scan inputs are rewired (a `tool:`
+  row, reproduced with one link by `tests/rtl_row/run.sh`); the check on the
+  scan stage and our functional proof stand in.
+- The bank-read to M1 path was not changed in the RTL; the register after the
+  crossbar that would relieve it was not tried.
+- Release 1.0 is not made. Three mutants survive that change only idle macro
+  reads.
 
 ## Using the repository
 
