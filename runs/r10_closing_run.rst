@@ -147,8 +147,8 @@ Own checks
 In ``reports/r10_own_checks.txt``. Scan flush (17 of 17 chains, 10,640
 flops), the reset simulation on the RTL and the final netlist, slots (3,458
 registers, worst 0.661 um), SLVT share (9.05%), floorplan, the functional
-proof of the final netlist against the scan stage and the two-block timing on
-the views pass. Two miss:
+proof of the final netlist against the scan stage, the two-block timing on
+the views and the clock-tree fault on the routed database pass. Two miss:
 
 - clock tree: core_clk skew 85.4 ps and insertion 359.4 ps at SS on the
   routed design (68.3 and 233.4 ps at FF), against 50 and 350 ps. At
