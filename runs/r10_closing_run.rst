@@ -91,7 +91,9 @@ passed, rtl, slack and electrical were open under their rows, and clocks
 failed for two reasons. The pending row for the port registers' skew had
 nothing left under it, since every port register now lies within 50 ps of
 its mean, and clock-pin slew at TT was new (63.5 ps on 9 registers against
-60 ps). Both rows were then corrected in ``signoff/pending``. The excerpt is
+60 ps). Both rows were then corrected in ``signoff/pending``, and
+``signoff run --only clocks,electrical,slack`` on the same layout read all
+three OPEN (clocks 14 of 16 items, the rest under their rows). The excerpt is
 ``reports/r10_signoff.txt``.
 
 .. list-table::

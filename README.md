@@ -42,8 +42,9 @@ empty build folder beside the locked limits, the layout built by the flow of
 commit `72f690d` on the RTL of `0c416b0`; `flow/`, `rtl/` and `constraints/`
 are unchanged from there to the commit of this README. The sign-off command
 ended SIGNOFF FAIL (26 checks pass; rtl, slack and electrical open; clocks
-failed on a stale pending row and a new clock-slew miss, both rows corrected
-since). `runs/signoff.csv` is from that run, and `runs/index.rst` holds the
+failed on a stale pending row and a new clock-slew miss; with both rows
+corrected, `signoff run --only clocks,electrical,slack` on the same layout reads
+all three OPEN). `runs/signoff.csv` is from that run, and `runs/index.rst` holds the
 table of runs.
 
 | Target | Specification | Result | Run |
