@@ -10,7 +10,7 @@ export DESIGN THREADS CLOCK_PERIOD_PS KEEP_MODULES RTL_FILES
 export CORE_WIDTH CORE_HEIGHT MACRO_AREA CORE_MARGIN LANE_TILES MACRO_HALO CONFIG_BLOCKAGE SAMPLE_PIN_RANGE RESULT_PIN_RANGE
 export TAP_DISTANCE STRAP_M7_PITCH MESH_PITCH MESH_WIDTH MESH_WIDTH_NORTH BUMP_PITCH BUMP_PAD
 export SCAN_CHAINS_CORE SCAN_CHAINS_HCLK PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export HOLD_MARGIN_PS CLOCK_DELAY_CELL CLOCK_DELAY_STEP_PS CLOCK_SKEW_TARGET_PS CLOCK_INSERTION_TARGET_PS CLOCK_MACRO_LEAF_SHIFT LAYER_ADJUSTMENT LAYER_ADJUSTMENT_M2 ANTENNA_ROUNDS ECO_SLEW_MARGIN ECO_SETUP_MOVES
+export HOLD_MARGIN_PS CLOCK_DELAY_CELL CLOCK_DELAY_STEP_PS CLOCK_SKEW_TARGET_PS CLOCK_INSERTION_TARGET_PS CLOCK_MACRO_LEAF_SHIFT LAYER_ADJUSTMENT LAYER_ADJUSTMENT_M2 ANTENNA_ROUNDS ECO_SLEW_MARGIN ECO_SETUP_MARGIN_PS ECO_SETUP_MOVES
 export SLICE_LANE_PATH SLICE_OPERANDS SLICE_PM_PATH SLICE_PM_REGISTERS SLICE_PM_WIDTH SLOT_ROWS SLOT_TOLERANCE
 export SDC := constraints/func.sdc
 export QT_QPA_PLATFORM := offscreen
@@ -126,16 +126,19 @@ $(B)/6_2_route.odb: $(B)/6_1_global_route.odb $(B)/reports/slots_6_1_global_rout
 	$(call stage,detail_route.tcl,$(BUILD)/6_1_global_route.odb,$(BUILD)/6_2_route.odb,6_2_route)
 
 # ECO
-# Timing and electrical repair on the extracted wires. Fill waits for the slot check on its placement.
-$(B)/6_3_eco.odb: $(B)/6_2_route.odb $(call hash,flow/eco.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
-	export CLOCK_TREE_BUILT=placement && $(call stage,eco.tcl,$(BUILD)/6_2_route.odb,$(BUILD)/6_3_eco.odb,6_3_eco)
+# Timing and electrical repair on the extracted wires, which are extracted in a session of their own. Fill waits for the slot check on its placement.
+$(B)/6_2_route.spef: $(B)/6_2_route.odb $(call hash,flow/extract.tcl flow/load.tcl flow/config.mk)
+	$(call stage,extract.tcl,$(BUILD)/6_2_route.odb,$(BUILD)/6_2_route.spef,6_2_extract)
+
+$(B)/6_3_eco.odb: $(B)/6_2_route.odb $(B)/6_2_route.spef $(call hash,flow/eco.tcl flow/route_check.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
+	export CLOCK_TREE_BUILT=placement SPEF=$(BUILD)/6_2_route.spef && $(call stage,eco.tcl,$(BUILD)/6_2_route.odb,$(BUILD)/6_3_eco.odb,6_3_eco)
 
 $(B)/6_4_fill.odb: $(B)/6_3_eco.odb $(B)/reports/slots_6_3_eco.txt $(call hash,flow/fill.tcl flow/load.tcl flow/config.mk)
 	$(call stage,fill.tcl,$(BUILD)/6_3_eco.odb,$(BUILD)/6_4_fill.odb,6_4_fill)
 
 # FINAL DATABASE, NETLIST, ABSTRACT AND GDS
 # Routing and fill need no timing, so they read the SDC without the tree.
-$(B)/final.odb: $(B)/6_4_fill.odb $(call hash,flow/final.tcl flow/load.tcl flow/config.mk $(SDC))
+$(B)/final.odb: $(B)/6_4_fill.odb $(call hash,flow/final.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,final.tcl,$(BUILD)/6_4_fill.odb,$(BUILD)/final.odb,7_final)
 
 # Liberty views in functional mode, one session a corner, on the final stage's extraction.

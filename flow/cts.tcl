@@ -168,7 +168,9 @@ dict for {chain names} $chain_members {
   lappend insts $last
   incr leaf_hops [expr {[llength $leaf_order]}]
 
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # The chain starts from the net that fed its old first flop, the port buffer's output, not from the port's own
+  # net, which would leave the port meeting a flop unbuffered.
+  set previous [[[$block findInst [lindex $names 0]] findITerm SI] getNet]
   foreach inst $insts {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect

@@ -1,30 +1,119 @@
+# ECO ON THE ROUTED DATABASE
+# One round on the detailed route: threshold swaps, then sizing, then buffers, each judged on the extracted wires;
+# the changed cells are legalized with every other cell locked, their nets are routed again incrementally, and the
+# route must come out free of violations. TT is loaded beside SS and FF for the clock pins' slew limit.
+set corners {ss tt ff}
 source $::env(FLOW)/load.tcl
+source $::env(FLOW)/budgets.tcl
 
 set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(LAYER_ADJUSTMENT_M2)
 
 # PARASITICS
-# load.tcl estimated every net from placement. The extracted networks replace those estimates, and the SDC is read
-# again so that the port budgets count from the extracted clock arrivals.
-annotate_extraction [file rootname $::env(OUTPUT)].spef
+# The wires were extracted in a session of their own (extract.tcl): extraction rewrites the database's wires and
+# drops the router's patch wires, and the router, started after it, reported a million violations. load.tcl
+# estimated every net from placement; the extracted networks replace those estimates, and nets that the ECO
+# changes are estimated again from placement. The SDC is read again so that the port budgets count from the
+# extracted clock arrivals.
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF)
+}
+report_parasitic_annotation
 read_sdc $::env(SDC)
 set_input_delay -clock core_clk [mean_clock_arrival core_clk ss] [get_ports scan_en]
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+
+proc eco_report {label} {
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    utl::report [format "ECO %s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  utl::report "ECO $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+eco_report before
+
+# The state of every cell before the edits, to find what they changed.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+global_route -start_incremental
+
+# PORT BUFFERS
+# Every input but the clocks meets one buffer at its pin. The scan chains' reorder after the tree may hang a
+# chain's first register on a port's own net.
+set port_buffers 0
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} continue
+  set name [$term getName]
+  if {$name in {core_clk hclk}} continue
+  set net [$term getNet]
+  set logic {}
+  foreach load [$net getITerms] {
+    if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+      lappend logic [$load getName]
+    }
+  }
+  if {![llength $logic]} continue
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name eco_port_buf_[incr port_buffers]
+  utl::report "ECO: port buffer on $name, which met [join $logic {, }]"
+}
+
+# CLOCK PIN SLEW
+# Sign-off holds every clock pin to 60 ps at TT. A leaf whose pins come within 5 ps of that gets its driver one
+# size up, up to three times. Only pins over the limit at SS, the slowest corner, are read at TT.
+proc tt_slew_ps {pin} {
+  utl::redirectStringBegin
+  report_slews -scenes tt $pin
+  set text [utl::redirectStringEnd]
+  set values [regexp -all -inline {[0-9]+\.[0-9]+} [lrange [split $text] 1 end]]
+  if {![llength $values]} {
+    utl::error FLW 114 "no TT slew read for [get_full_name $pin]: $text"
+  }
+  return [tcl::mathfunc::max {*}$values]
+}
+set clock_limit_ps 55
+set clock_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[sta::time_sta_ui [get_property $pin slew_max]] <= $clock_limit_ps} continue
+    set slew [tt_slew_ps $pin]
+    if {$slew <= $clock_limit_ps} continue
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+        utl::report [format "ECO: clock pin %s at %.1f ps at TT, leaf driver %s" [get_full_name $pin] $slew \
+          [[$iterm getInst] getName]]
+      }
+    }
+  }
+  if {![dict size $drivers]} break
+  dict for {name inst} $drivers {
+    set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $clock_sizes] - 1} {
+      utl::warn FLW 115 "clock driver $name ([[$inst getMaster] getName]) has no larger size in the list"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+    utl::report "ECO: clock driver $name to [lindex $clock_sizes [expr {$size + 1}]]"
+  }
+}
 
 # THRESHOLD SWAPS
-# An SLVT cell has the footprint and pins of its LVT twin, so a swap changes no wire and no placement. Each round
-# swaps every LVT cell on the failing paths at SS and times the design once. Repair moves with new cells were left
-# out: each setup move re-timed most of the design, and rerouting the changed nets on the routed database gave the
-# router a million violations in its first pass.
+# An SLVT cell has the footprint and pins of its LVT twin, so a swap changes no wire. Each round swaps every LVT
+# cell on the failing paths at SS and times the design once.
 set scene [sta::find_scene ss]
-set swaps {}
-set rounds 10
-set path_count 2000
-for {set round 1} {$round <= $rounds} {incr round} {
+set swaps 0
+for {set round 1} {$round <= 10} {incr round} {
   set swapped 0
-  set ends [find_timing_paths -path_delay max -scenes ss -group_path_count $path_count \
-    -endpoint_path_count 1 -slack_max 0]
+  set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN_PS)]
   foreach end $ends {
     foreach point [get_property $end points] {
       set iterm [sta::sta_to_db_pin [get_property $point pin]]
@@ -34,30 +123,136 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
       if {$faster eq "NULL"} continue
       $inst swapMaster $faster
-      lappend swaps [list [$inst getName] [$faster getName]]
       incr swapped
     }
   }
+  incr swaps $swapped
   utl::report [format "ECO round %d: %d failing paths, %d cells to SLVT, setup WNS %.1f ps at SS" $round \
     [llength $ends] $swapped [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
   if {$swapped == 0} break
 }
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_report "after threshold swaps"
+
+# SIZING
+# What the swaps left is sized, with the moves the settings name. Buffer removal stays off, so that the port
+# buffers stay. The margin covers the rerouted nets, which are timed here on placement estimates. The bit-slice
+# registers keep their size, since a wider one would be legalized out of its slot.
+set slotted [slotted_registers]
+foreach inst $slotted {
+  $inst setDoNotTouch 1
+}
+if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $::env(ECO_SETUP_MARGIN_PS)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence $::env(ECO_SETUP_MOVES) \
+    -skip_buffer_removal -max_iterations 200
+}
+foreach inst $slotted {
+  $inst setDoNotTouch 0
+}
+eco_report "after sizing"
+
+# ELECTRICAL
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+eco_report "after electrical repair"
+
+# HOLD
+# Hold repair reads the SDC again with reference-pin budgets (budgets.tcl).
+reference_budgets
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 2
+eco_report "after hold repair"
+
+# LEGALIZATION
+# Only new and resized cells move: every other cell is locked around detailed placement and placed again after it.
+# A threshold swap keeps the footprint and the pins, so its cell neither moves nor loses its wires.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master_name {} base
+  return $base
+}
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $before $name] master location status
+  if {[footprint $master] ne [footprint [[$inst getMaster] getName]]} {
+    lappend changed $inst
+  } elseif {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::report "ECO: [llength $changed] new or resized cells to legalize, [llength $locked] cells locked"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# NETS TO ROUTE AGAIN
+# Every signal net on a new, resized or moved cell loses its wires and is routed again.
+set rerouted [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {[footprint $master] eq [footprint [[$inst getMaster] getName]] && $location eq [$inst getLocation]} continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set rerouted [$net getName] $net
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "ECO: [dict size $rerouted] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco.rpt
+
+# DETAILED ROUTE
+# The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch; that net's
+# wires are taken off too and the route is run again.
+set route_args [list -output_drc $::env(BUILD)/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} break
+  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+    utl::error FLW 110 "the ECO's detailed route stopped: $message"
+  }
+  set cleared 0
+  foreach word [regexp -all -inline {\S+} $message] {
+    set net [$block findNet [string trim $word "'\".,"]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  if {$cleared == 0} {
+    utl::error FLW 111 "the ECO's detailed route stopped on a pin without access, on no net that it names: $message"
+  }
+  utl::warn FLW 112 "detailed route stopped on a pin without access; $cleared more nets lose their wires"
+}
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+  if {![check_antennas -report_file $::env(BUILD)/reports/eco_antenna_$round.rpt]} break
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(BUILD)/reports/eco_antenna.rpt
+
+# The route must be free of violations.
+source $::env(FLOW)/route_check.tcl
+check_route_clean $::env(BUILD)/reports/eco_drc.rpt
+
+# FIGURES
+# Rerouted nets keep their placement estimates here; the final stage extracts the whole design again.
+eco_report after
 report_check_types -max_slew -max_capacitance -violators
 
+write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def
-
-# OUTPUT
-# Extraction drops the router's patch wires from this session's database (they went missing from the GDS), so the
-# swaps are made again on a fresh copy of the routed database, and that copy is written.
-set routed [odb::dbDatabase_create]
-odb::read_db $routed $::env(INPUT)
-set routed_block [[$routed getChip] getBlock]
-foreach swap $swaps {
-  lassign $swap name master
-  [$routed_block findInst $name] swapMaster [$routed findMaster $master]
-}
-odb::write_db $routed $::env(OUTPUT)
-utl::report "ECO: [llength $swaps] threshold swaps written to $::env(OUTPUT)"

@@ -25,16 +25,29 @@ set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 set block [ord::get_db_block]
 
 # REPORTS
+# Setup is read with the SDC's numeric port budgets, as repair read it; hold with reference-pin budgets
+# (budgets.tcl), since the numeric ones put the fast corner's mean arrival into every -min delay and left the slow
+# corner's hold figure about 125 ps short at the inputs.
 set reports $::env(BUILD)/reports
 report_checks -path_delay max -group_path_count 20 -scenes ss -format full_clock_expanded > $reports/final_setup_ss.txt
-report_checks -path_delay min -group_path_count 20 -scenes ff -format full_clock_expanded > $reports/final_hold_ff.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_clock_skew > $reports/final_skew.txt
+set setup_figures [dict create]
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  dict set setup_figures $corner [list [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+}
+source $::env(FLOW)/budgets.tcl
+reference_budgets
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
+report_checks -path_delay min -group_path_count 20 -scenes ff -format full_clock_expanded > $reports/final_hold_ff.txt
+report_checks -path_delay min -group_path_count 20 -scenes ss -format full_clock_expanded > $reports/final_hold_ss.txt
 set summary [open $reports/final_summary.txt w]
 foreach corner $corners {
   set scene [sta::find_scene $corner]
-  puts $summary [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+  lassign [dict get $setup_figures $corner] wns tns
+  puts $summary [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner $wns $tns \
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
 

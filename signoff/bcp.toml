@@ -201,6 +201,13 @@ patch = "tests/faults/valid_reset.patch"
 command = "scripts/reset_sim.sh --rtl --out build/faults/reset_sim"
 says = "FAIL reset_sim rtl: 1 of 23 control outputs unknown"
 
+# The ECO's route check is fed a router report with one short in it.
+[[fault]]
+name = "eco_route_short"
+build = "bash tests/faults/plant_route_violation.sh"
+command = "openroad -no_init -no_splash -exit tests/faults/route_clean.tcl"
+says = "the detailed route left 1 violations"
+
 # The two-block test is fed a timing view whose result-valid arc is slower than the output budget allows.
 [[fault]]
 name = "slow_result_valid"
