@@ -217,26 +217,36 @@ utl::report "ECO: [dict size $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco.rpt
 
 # DETAILED ROUTE
-# The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch; that net's
-# wires are taken off too and the route is run again.
+# The router can stop on a pin without an access point (DRT-1231) on a cell that the ECO did not touch. That
+# cell's nets lose their wires too and the route is run again.
 set route_args [list -output_drc $::env(BUILD)/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} break
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt >= 3 || ![llength $pins]} {
     utl::error FLW 110 "the ECO's detailed route stopped: $message"
   }
   set cleared 0
-  foreach word [regexp -all -inline {\S+} $message] {
-    set net [$block findNet [string trim $word "'\".,"]]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
+  foreach {match pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 111 "the router named a pin without access on no cell of the design: $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
     }
   }
-  if {$cleared == 0} {
-    utl::error FLW 111 "the ECO's detailed route stopped on a pin without access, on no net that it names: $message"
-  }
-  utl::warn FLW 112 "detailed route stopped on a pin without access; $cleared more nets lose their wires"
+  utl::warn FLW 112 "detailed route stopped on [expr {[llength $pins] / 2}] pins without access; $cleared more nets lose their wires"
 }
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   if {![check_antennas -report_file $::env(BUILD)/reports/eco_antenna_$round.rpt]} break
