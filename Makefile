@@ -43,18 +43,20 @@ place:
 	$(MAKE) -C flow place THREADS=$(THREADS)
 
 early:
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/4_2_global.odb --out build/signoff/early
 
 floorplan-check:
-	$(PYTHON) scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --def build/flow/4_5_repair.def --settings flow/config.mk --synth build/flow/synth.v
 
 # HAND-OFF
 # The views for the chip team, from the closed layout, in build/handoff.
 handoff:
+	@test -f build/flow/final.odb || { echo "handoff: build/flow/final.odb is missing; make -f flow/Makefile final gds builds it, which takes hours"; exit 1; }
 	$(MAKE) -f flow/Makefile handoff THREADS=$(THREADS)
 
 # After a run that changed the layout, the built views replace the committed ones.
 refresh-views:
+	@test -f build/handoff/bcp.lef || { echo "refresh-views: build/handoff has no views; run make handoff first"; exit 1; }
 	cp build/handoff/bcp.lef build/handoff/bcp_*.lib build/handoff/bcp_*.arrival views/
 
 # Two blocks as the modem builds them, timed at every corner on the committed views (or VIEWS=build/handoff).

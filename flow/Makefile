@@ -182,7 +182,8 @@ $(B)/reports/units.png: $(B)/4_4_detail.odb $(call hash,flow/unit_picture.py)
 	cd $(ROOT) && mkdir -p $(BUILD)/reports && $(OPENROAD) -python $(FLOW)/unit_picture.py --db $(BUILD)/4_4_detail.odb \
 	  --out $@ --title "bcp 4_4_detail.odb, detailed placement"
 
-$(B)/reports/units_final.png: $(B)/final.odb $(call hash,flow/unit_picture.py)
+$(B)/reports/units_final.png: $(wildcard $(B)/final.odb) $(call hash,flow/unit_picture.py)
+	@test -f $(B)/final.odb || { echo "units-final: $(BUILD)/final.odb is missing; make -f flow/Makefile final builds it, which takes hours"; exit 1; }
 	cd $(ROOT) && mkdir -p $(BUILD)/reports && $(OPENROAD) -python $(FLOW)/unit_picture.py --db $(BUILD)/final.odb \
 	  --out $@ --title "bcp final.odb, routed and filled"
 
