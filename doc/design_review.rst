@@ -246,9 +246,9 @@ than the RTL.
      - Medium
      - Hold repair reads the budgets with reference pins
        (``flow/budgets.tcl``), right at each corner. Setup repair keeps the
-       numbers.
+       numbers. The final report reads hold the same way since run r11.
      - run r09: 5,634 hold buffers against 6,030 with numbers on the same
-       tree
+       tree; final report of run r11
    * - DR-21
      - Scan chains stitched by location before the tree joined flops on
        different leaves at almost every hop, so skew between leaves turned
@@ -290,6 +290,47 @@ than the RTL.
        tag-group matching), not in the moves.
      - High
      - Setup repair is bounded at global route (40 iterations) and left out
-       of the repair after the tree and of the ECO. The cause inside the
-       timer is not found.
-     - run r09 profile; run r10 setup figures
+       of the repair after the tree. The cause inside the timer is not found.
+       In the ECO, where threshold swaps leave a few endpoints, sizing is
+       fast (21 moves in seconds for 7 endpoints on r10's routed design).
+     - run r09 profile; run r10 setup figures; ECO log of run r11
+   * - DR-26
+     - The ECO extracted the routed database in its own session and then
+       rerouted the nets it had changed. The router reported 1,041,089
+       violations at half of its first pass. Extraction rewrites the
+       database's wires (it also dropped the router's patch wires).
+     - High
+     - The wires are extracted in a stage of their own
+       (``flow/extract.tcl``), which writes no database. The ECO reads that
+       SPEF and routes on the database as the router left it. On r10's
+       routed design the first pass then left 9,732 violations and the
+       second 447.
+     - ECO on r10's routed design; ECO stage of run r11 (0 violations)
+   * - DR-27
+     - The scan-chain reorder after the tree connected each chain's first
+       flop to the port's own net, ahead of the port buffer. ``scan_in[1]``
+       met a flop without a buffer. The other chains met a hold buffer
+       there, and their port buffers were left without a load.
+     - Medium
+     - The reorder starts each chain from the net that fed its old first
+       flop. The ECO also buffers any input that still meets logic.
+     - run r11 sign-off electrical (port buffers)
+   * - DR-28
+     - Moving each SRAM leaf buffer 80% of the way to its macro's clock pin
+       left the registers on the same leaf about 50 um away. Nine write-data
+       registers of ``u_bank0`` saw 63.5 ps of clock slew at TT, against
+       60 ps.
+     - Medium
+     - The ECO reads every clock pin's slew at TT and sizes up the leaf
+       driver of any pin over 55 ps (in r11, ``u_bank0``'s leaf to BUFx12f
+       and ``u_bank3``'s to BUFx10).
+     - run r11 sign-off clocks: 54.7 ps at TT
+   * - DR-29
+     - The ECO's detailed route stopped in its second iteration because a
+       pin of a cell that the ECO had not touched had no access point
+       (DRT-1231 on ``u_ahb/hold_addr[2]``, SE pin).
+     - Medium
+     - The ECO reads the pin from the router's log, takes the wires off that
+       cell's nets and routes again, up to three times.
+     - ECO on r10's routed design (the stop). The route of run r11 did not
+       stop, so the retry has not yet run.

@@ -8,17 +8,19 @@ interleaver), address generators and bank crossbars, a configuration manager
 that runs chains of 256-bit kernel descriptors, and an AHB-Lite target, around
 ten SRAM macros. It is one flat block, `bcp`, in ASAP7 with `core_clk` at
 1.0 GHz at SS and `hclk` at 400 MHz, built with LANES = 2. The block is flat,
-so sign-off has one level. The block is **not signed off**. The RTL was
-frozen at commit `118590b`, and the ping-pong path-metric file that the
-requirements give replaced the shift chains after the freeze (`0c416b0`),
-inside the frozen outline. The closing run (r10) took it from an empty build
-folder to a routed, filled and streamed layout, ran the whole sign-off with the
-locked limits beside it and our own checks, and lists every miss in
-`signoff/pending`.
+so sign-off has one level. The block is **not signed off**.
+
+This is **release 1.0**. Its figures come from run r11: `make signoff` in a
+fresh clone beside the locked limits, from an empty build folder, with the flow
+of commit `2927c3b` on the RTL of `0c416b0`. The release notes
+(`doc/release_1.0.rst`) list what is closed and what is open, and every miss
+stands in `signoff/pending`. The RTL was frozen at commit `118590b`; the
+ping-pong path-metric file that the requirements give replaced the shift
+chains after the freeze (`0c416b0`), inside the frozen outline.
 
 ![Routed design](doc/images/routed.png)
 
-The routed design of run r10: sample banks and twiddle tables along the north
+The routed design of run r11: sample banks and twiddle tables along the north
 edge with the register channels between them, the configuration memory in the
 south-west corner, the survivor memory on the south edge under the lanes, and
 the AHB, clock, reset and scan pins on the south edge. The picture is written
@@ -26,7 +28,7 @@ by `flow/final.tcl` (`build/flow/reports/routed.png`).
 
 ![Placement by unit](doc/images/units.png)
 
-The cells of each unit in the final database of run r10, with the ten SRAM
+The cells of each unit in the final database of run r11, with the ten SRAM
 macros outlined and named. Lane 0 takes the west half and lane 1 the east
 half, the path-metric registers form the band across the middle, the read
 crossbar sits between the sample banks of both sets, and the bit-manipulation
@@ -37,45 +39,48 @@ detailed placement).
 
 ## Targets and results
 
-Figures come from run r10 (`runs/r10_closing_run.rst`): `make signoff` from an
-empty build folder beside the locked limits, the layout built by the flow of
-commit `72f690d` on the RTL of `0c416b0`; `flow/`, `rtl/` and `constraints/`
-are unchanged from there to the commit of this README. The sign-off command
-ended SIGNOFF FAIL (26 checks pass; rtl, slack and electrical open; clocks
-failed on a stale pending row and a new clock-slew miss; with both rows
-corrected, `signoff run --only clocks,electrical,slack` on the same layout reads
-all three OPEN). `runs/signoff.csv` is from that run, and `runs/index.rst` holds the
-table of runs.
+Figures come from run r11 (`runs/r11_release_run.rst`). `flow/`, `rtl/` and
+`constraints/` are unchanged from `2927c3b` to the release commit, apart from
+messages in `flow/Makefile` for a missing final database. The sign-off command
+ended SIGNOFF FAIL in that run: 25 checks pass, rtl, slack and electrical are
+open, and rebuilt and clocks failed because the committed views were those of
+an earlier layout and a pending row had nothing left under it. Both were
+corrected in `ff15d39`, and `signoff run --release` then ran once on the same
+build. It ended **SIGNOFF FAIL**: 28 checks pass, rebuilt, clocks and the
+record check (20 of 20 figures within 2% of `runs/signoff.csv`) among them,
+and rtl, slack and electrical fail, since a release allows nothing open
+(`runs/reports/r11_release_verdict.txt`). `runs/signoff.csv` is from r11, and
+`runs/index.rst` holds the table of runs.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| core_clk setup at SS, OCV 5%, 30 ps uncertainty | 1.0 ns | WNS -18.9 ps, TNS -69 ps, 7 of 22,555 endpoints (r05: -179.6 ps) | r10 sign-off |
-| hclk | 2.5 ns, 75 ps uncertainty | met | r10 sign-off |
-| Hold at FF and SS | 0 ps, 8 ps uncertainty | SS met; FF -2.0 ps on 6 SRAM write-data pins | r10 sign-off |
-| Flow report against sign-off | within about 10 ps | setup -18.9 ps and FF hold -2.0 ps in both; the flow's SS hold figure is wrong (DR-20) | r07, r10 |
-| Port budgets | 400 / 450 / 1,250 ps from the mean clock arrival | sdc, constrained pass; every port register within 50 ps of its mean | r10 sign-off |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | 62 pins over 320 ps at SS (worst 354 ps), one pin 0.01 fF over at FF; `scan_in[1]` without a buffer | r10 sign-off |
-| Clock-pin slew at TT | at most 60 ps | 63.5 ps on 9 u_bank0 write-data registers | r10 sign-off |
-| Outline | 1.3:1, 56% utilization at the freeze, fixed since | die 217.728 x 168.480 um (36,682.8 um2, goal 36,683 passes), core 213.408 x 164.160 um; 57.8% of it planned, 63.0% final | r10 |
-| Clock insertion and skew (our script) | 350 ps, 50 ps at SS | core_clk 359.4 ps, skew 85.4 ps (r05: 342.3, 101.7); hclk 76.0 ps, 7.4 ps | r10 |
-| Bit-slice slots | within 1 um after detailed placement and every ECO | 3,458 registers in 10 groups, worst 0.661 um after every stage | r10 |
-| SLVT share | at most 35% of cells | 9.05% (8,270 of 91,370) | r10 |
-| Signal layers | M2 to M7, M8 and M9 for power | M2 to M7 | r10 sign-off |
-| Global-route overflow | 0 | 0 (27.1% of resources) | r10 |
-| Router DRC | 0 | 0, 0 antenna violations | r10 |
-| Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | pass | r10 sign-off |
-| Static IR drop | 3% a rail | 2.92% on the workload | r10 sign-off |
-| Power at TT | workload | 90.1 mW | r10 sign-off |
-| Hold buffers (DR-11) | about 2,500 | 5,565: 1,702 SRAM inputs, 509 scan hops, 22 ports, 3,332 functional (r05: 8,750) | r10 |
-| Scan | 16 + 1 chains, every chain flushed | 17 of 17 intact, 10,640 flops | r10 |
-| Floorplan and scan targets (our script) | frozen core, pin sides, keep-outs, macro orientation, chains on one clock, layers | 0 misses | r10 |
-| Four-state reset simulation | no control output unknown | 23 of 23 known, RTL and final netlist | r10 |
-| Functional proof (our script) | final netlist equal to the scan stage | 10,656 registers and every output | r10 |
-| FFT of 2,048 points at 4 lanes | at most 2,950 cycles | 2,863.5 (5,727 at LANES = 2) | r10 sign-off goals |
-| Trellis step at 4 lanes | at most 4.05 cycles | 4.0 (8.0 at LANES = 2) | r10 sign-off goals |
-| Cells | planned 78,368 at LANES = 2 (measured at freeze; the requirements estimate 53,000), at most 106,000 synthesized | 83,238 at synthesis with the path-metric file, 91,370 final | r10 |
-| Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass; the bench also at LANES = 4 (`tb/run_bench.sh --lanes 4`, RTL `0c416b0`) | r10 sign-off |
-| Two blocks on the views | port budgets at SS, TT and FF | 440 pins each, pass | r10 |
+| core_clk setup at SS, OCV 5%, 30 ps uncertainty | 1.0 ns | WNS -18.9 ps, TNS -98.7 ps, 15 of 22,555 endpoints (r10: -18.9 ps on 7) | r11 sign-off |
+| hclk | 2.5 ns, 75 ps uncertainty | met | r11 sign-off |
+| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | met: +6.6, +7.3 and +4.1 ps | r11 sign-off |
+| Flow report against sign-off | within about 10 ps | setup -18.9 ps in both; hold at FF +4.1 ps in both, at SS +7.1 against +6.6 ps | r11 |
+| Port budgets | 400 / 450 / 1,250 ps from the mean clock arrival | sdc, constrained pass; every port register within 50 ps of its mean | r11 sign-off |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | 13 pins over 320 ps at SS (worst 358.3 ps), none at TT or FF; capacitance and port buffers pass | r11 sign-off |
+| Clock-pin slew at TT | at most 60 ps | 54.7 ps | r11 sign-off |
+| Outline | 1.3:1, 56% utilization at the freeze, fixed since | die 217.728 x 168.480 um (36,682.8 um2, goal 36,683 passes), core 213.408 x 164.160 um; 57.8% of it planned, 63.1% final | r11 |
+| Clock insertion and skew (our script) | 350 ps, 50 ps at SS | core_clk 352.3 ps, skew 73.8 ps (r10: 359.4, 85.4); hclk 76.8 ps, 8.2 ps | r11 |
+| Bit-slice slots | within 1 um after detailed placement and every ECO | 3,458 registers in 10 groups, worst 0.661 um after every stage | r11 |
+| SLVT share | at most 35% of cells | 9.93% (9,089 of 91,498) | r11 |
+| Signal layers | M2 to M7, M8 and M9 for power | M2 to M7 | r11 sign-off |
+| Global-route overflow | 0 | 0 (27.2% of resources) | r11 |
+| Router DRC | 0 | 0 after detailed route and after the ECO, 0 antenna violations | r11 |
+| Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | pass | r11 sign-off |
+| Static IR drop | 3% a rail | 2.92% on the workload | r11 sign-off |
+| Power at TT | workload | 90.1 mW | r11 sign-off |
+| Hold buffers (DR-11) | about 2,500 | 5,627: 1,702 SRAM inputs, 488 scan hops, 48 ports, 3,389 functional (r05: 8,750) | r11 |
+| Scan | 16 + 1 chains, every chain flushed | 17 of 17 intact, 10,640 flops | r11 |
+| Floorplan and scan targets (our script) | frozen core, pin sides, keep-outs, macro orientation, chains on one clock, layers | 0 misses | r11 |
+| Four-state reset simulation | no control output unknown | 23 of 23 known, RTL and final netlist | r11 |
+| Functional proof (our script) | final netlist equal to the scan stage | 10,656 registers and every output | r11 |
+| FFT of 2,048 points at 4 lanes | at most 2,950 cycles | 2,911 in the bench at LANES = 4; sign-off's goal reads 2,863.5 from 5,727 at LANES = 2, halved | bench, r11 sign-off goals |
+| Trellis step at 4 lanes | at most 4.05 cycles | 4.0 (8.0 at LANES = 2) | r11 sign-off goals |
+| Cells | planned 78,368 at LANES = 2 (measured at freeze; the requirements estimate 53,000), at most 106,000 synthesized | 83,238 at synthesis with the path-metric file, 91,498 final | r11 |
+| Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass (lines 99.6%, branches 99.3%, mutants 93.3% and 95.0%); the bench also at LANES = 4 (`tb/run_bench.sh --lanes 4`) | r11 sign-off |
+| Two blocks on the views | port budgets at SS, TT and FF | 440 pins each, pass | r11 |
 
 ## What is closed and what is open
 
@@ -84,8 +89,9 @@ Closed:
 - The specification (`doc/specification.rst`, with the outline fixed at the
   RTL freeze), the interface (`doc/interface.rst`), the bit-slice placement
   note (`doc/bitslice.rst`), the integration notes for the chip team
-  (`doc/integration.rst`) and the review table (`doc/design_review.rst`,
-  closure findings DR-18 to DR-25), with each finding's test or run named.
+  (`doc/integration.rst`), the release notes (`doc/release_1.0.rst`) and the
+  review table (`doc/design_review.rst`, closure findings DR-18 to DR-29),
+  with each finding's test or run named.
 - The bit-exact reference model (`model/`), its FFT check and the bench cases
   it generates (`tests/cases/`).
 - The full-size RTL (`rtl/`), frozen at `118590b`, with the ping-pong
@@ -94,40 +100,45 @@ Closed:
   add-compare-select loop (DR-17).
 - The self-checking testbench (`tb/`, ten runs at LANES = 2 and 4); coverage
   is part of CI.
-- The flow's timing agrees with sign-off: the final report read the routed
-  design without wires until the SPEF was read back (DR-18, run r07).
+- The flow's timing agrees with sign-off (DR-18, run r07; r11: setup equal,
+  hold within 0.5 ps).
 - The flow from synthesis to the GDS (`flow/`) inside the frozen outline, with
   port buffers, clock balancing after the tree and chains reordered by leaf,
-  hold repair on reference-pin budgets, an ECO by threshold swaps on the
-  routed design, the slot check after every stage that moves cells, and the
-  hand-off views (`make handoff`, committed under `views/` with `rebuilt`
-  entries).
+  hold repair on reference-pin budgets, an ECO on the extracted routed design
+  that swaps, sizes and buffers and then routes the changed nets again to
+  zero violations (DR-26 to DR-29), the slot check after every stage that
+  moves cells, and the hand-off views (`make handoff`, committed under
+  `views/` with `rebuilt` entries).
+- Hold at every corner and mode, capacitance, port buffers and clock-pin slew
+  at TT (run r11).
 - `make signoff` with our own checks, each shown to fail on a planted bad
-  input (`[[fault]]` entries, `make faults` in CI).
-- The run r10 from an empty build folder: sign-off's routing, DRC, LVS, IR
-  drop, power, crossings, equiv, gatesim, structure, sdc, constrained,
-  exceptions, bench, coverage, mutants, goals, lock, rebuilt and faults pass.
+  input (`[[fault]]` entries, `make faults` in CI, eight of them, the ECO's
+  route check included).
+- Release 1.0 from run r11: sign-off's lock, routing, DRC, LVS, IR drop,
+  power, crossings, equiv, gatesim, structure, sdc, constrained, exceptions,
+  bench, coverage, mutants, goals and faults pass.
 
-Open (each stands in `signoff/pending` with what was tried):
+Open (each stands in `signoff/pending` with its figure and what was tried):
 
-- Setup at SS misses by 18.9 ps on 7 endpoints, and hold at FF by 2.0 ps on 6
-  SRAM write-data pins. Setup repair is bounded, because on this netlist each
-  move re-times most of the design (DR-25, cause not found), and the ECO can
-  only swap thresholds, since rerouting the routed database failed.
-- Slew on 62 pins at SS, one capacitance by 0.01 fF, and `scan_in[1]`
-  without a port buffer (a fault of the chain reorder).
-- Clock-pin slew at TT 63.5 ps on 9 registers, from the SRAM leaf moves.
-- Our clock script: skew 85.4 ps and insertion 359.4 ps at SS on the routed
+- Setup at SS misses by 18.9 ps on 15 endpoints (TNS -98.7 ps), on the
+  bank-read to M1 path. The ECO read +5.3 ps with placement estimates on the
+  rerouted nets, and extraction found 24 ps more. The register after the read
+  crossbar that would remove the cause was not tried.
+- Slew on 13 pins at SS (worst 358.3 ps), which the ECO's repair did not take.
+- Our clock script: skew 73.8 ps and insertion 352.3 ps at SS on the routed
   design, against 50 and 350 ps.
 - Utilization: 57.8% of the frozen core against 56%, from the path-metric
   file after the freeze.
-- The rtl check loses register pairs once scan inputs are rewired (a `tool:`
-  row, reproduced with one link by `tests/rtl_row/run.sh`); the check on the
-  scan stage and our functional proof stand in.
-- The bank-read to M1 path was not changed in the RTL; the register after the
-  crossbar that would relieve it was not tried.
-- Release 1.0 is not made. Three mutants survive that change only idle macro
-  reads.
+- The rtl check passes on the floorplan stage and loses register pairs on the
+  scan stage, which only swaps flops for scan flops (a `tool:` row, evidence
+  in `runs/reports/r11_rtl_check_stages.txt` and `tests/rtl_row/stages.sh`);
+  our functional proof stands in. `tests/rtl_row/run.sh`, the earlier
+  one-link case, now stops at its first step because the check fails on the
+  scan stage of the current RTL; it stays in as a listed miss.
+- Setup repair re-times most of the design after each move on this netlist
+  (DR-25, cause not found), so it stays bounded at global route.
+- Hold buffers are 5,627 against about 2,500. Three mutants survive that
+  change only idle macro reads.
 
 ## Using the repository
 
@@ -151,8 +162,8 @@ check failing on a planted bad input (`make faults`). It prints
 `signoff run signoff/bcp.toml --record` (every group, both modes, both
 corners) and our own checks beside it. The hand-off views are built ahead of
 the sign-off command, which compares the committed copies with them. It takes
-about three and a half hours on 8 threads, most of it in detailed routing, and
-needs about 27 GB. Its summary names the
+about three and a half hours on 8 threads, most of it in detailed routing and
+the ECO's routing, and needs about 34 GB. Its summary names the
 verdict and each own check that passed or missed; the reports are in
 `build/signoff/bcp/` and `build/signoff/own/`.
 
@@ -170,7 +181,8 @@ Other targets:
 | `make -f flow/Makefile bumps` | the bump feed points for `[power]` in `signoff/bcp.toml` |
 | `make -f flow/Makefile units` | the placement picture by unit, after detailed placement (`units-final` for the final database) |
 | `make faults` | the faults group of sign-off alone: each own check fed a planted bad input |
-| `bash tests/rtl_row/run.sh` | the one-link case of the rtl check's fault, with the ABC proof beside it (about 17 minutes) |
+| `bash tests/rtl_row/stages.sh` | the rtl check on the floorplan, the scan stage and a stitched copy of one build, and the difference between the first two (about 20 minutes) |
+| `bash tests/rtl_row/run.sh` | the earlier one-link case of the rtl check's fault; it now stops because the check fails on the scan stage (a listed miss) |
 
 Every flow stage saves its database in `build/flow/` and reruns only when the
 content of its scripts, settings or sources changes. A change made while a run
@@ -182,9 +194,12 @@ The flow's stages, in order: synthesis, floorplan (the frozen outline), grid,
 scan flops, bit-slice slots, global placement, scan chains, detailed placement,
 port buffers and repair, clock trees with balancing and chains reordered by
 leaf (`flow/cts.tcl`, `flow/clock_balance.tcl`), hold repair, global route with
-setup and hold repair, detailed route with antenna rounds, the ECO by threshold
-swaps on the extracted routed design (`flow/eco.tcl`), fill, the final
-database with extraction and reports, and the GDS. The slot check runs after
+setup and hold repair, detailed route with antenna rounds, extraction of the
+routed design in a session of its own (`flow/extract.tcl`), the ECO on it
+(`flow/eco.tcl`: threshold swaps and sizing on the failing paths, electrical
+and hold repair, clock leaf drivers sized for the TT pin slew, port buffers,
+then legalization of the changed cells and an incremental route that must end
+clean), fill, the final database with extraction and reports, and the GDS. The slot check runs after
 each stage that moves cells, the ECO included.
 
 The hand-off views in `build/handoff/` are the GDS, the LEF abstract, the
