@@ -45,14 +45,14 @@ PLACE_DENSITY    := 0.60
 # BIT-SLICE PLACEMENT
 # Every lane register, in crossbar order (lane, operand, bit), one band of columns a group of stages, bands separated
 # by |: M1 with the clipped soft values, M2, CP to RS with the accumulators, and the add-compare-select inputs. The
-# path-metric banks (state, bit) follow in the band below them. Synthesis names both partial sums of an accumulator
-# acc_re[0] (bits 0 to 63 at LANES = 2).
+# path-metric banks (state, bit) follow in the band below them. Synthesis keeps the RTL's array entries, so an
+# accumulator's two partial sums are acc_re[0] and acc_re[1].
 SLICE_LANE_PATH    := gen_lane[*].u_lane
 SLICE_OPERANDS     := m1_a m1_sum[0] m1_carry[0] m1_sum[1] m1_carry[1] m1_sum[2] m1_carry[2] m1_sum[3] m1_carry[3] \
                       bm_soft_q[0] bm_soft_q[1] bm_soft_q[2] m1_rot_q m1_half_q m1_cmac_q m1_bm_q | \
                       m2_a m2_prod[0] m2_prod[1] m2_prod[2] m2_prod[3] m2_rot_q m2_half_q m2_cmac_q | \
                       cp_a cp_re cp_im cp_rot_q cp_half_q cp_cmac_q bf_ur bf_ui bf_vr bf_vi bf_sticky_re bf_sticky_im \
-                      bf_swap_re bf_swap_im acc_re[0] acc_im[0] rs_result | \
+                      bf_swap_re bf_swap_im acc_re[0] acc_re[1] acc_im[0] acc_im[1] rs_result | \
                       rd_code_low_q[0] rd_code_high_q[0] acs_bmx_q[0] acs_bmy_q[0] acs_ndx_q[0] \
                       rd_code_low_q[1] rd_code_high_q[1] acs_bmx_q[1] acs_bmy_q[1] acs_ndx_q[1] \
                       rd_code_low_q[2] rd_code_high_q[2] acs_bmx_q[2] acs_bmy_q[2] acs_ndx_q[2] \

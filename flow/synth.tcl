@@ -18,6 +18,13 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $::env(DESIGN)
 
+# ARRAYS
+# Unpacked arrays become flops here, a word for each index, as the rtl check reads the RTL. Left to synth, its
+# memory pass widens the token and pipeline arrays into words of several entries, and memory_map then names the
+# flops by the wide word: tok_wrow_a[1][3] was the RTL's tok_wrow_a[4][3], a name that the RTL gives another flop.
+memory_collect
+memory_map
+
 # HIERARCHY
 # Units named in KEEP_MODULES stay whole, so that later stages find their registers by path.
 set kept {}
