@@ -14,7 +14,13 @@ This is **release 1.0**. Its figures come from run r11: `make signoff` in a
 fresh clone beside the locked limits, from an empty build folder, with the flow
 of commit `2927c3b` on the RTL of `0c416b0`. The release notes
 (`doc/release_1.0.rst`) list what is closed and what is open, and every miss
-stands in `signoff/pending`. The RTL was frozen at commit `118590b`; the
+stands in `signoff/pending`. Release 1.0 is commit `76038a5` (tag `v1.0`).
+Since then main carries one flow change: synthesis maps unpacked arrays to
+flops before `synth`, so that registers keep the RTL's names and the rtl check
+can pair them (`flow/synth.tcl`, and the accumulators' second entries in the
+bit-slice operands of `flow/config.mk`). It passes CI through global
+placement, but no layout run has been made with it, so every figure here is
+still that of release 1.0. The RTL was frozen at commit `118590b`; the
 ping-pong path-metric file that the requirements give replaced the shift
 chains after the freeze (`0c416b0`), inside the frozen outline.
 
@@ -41,7 +47,8 @@ detailed placement).
 
 Figures come from run r11 (`runs/r11_release_run.rst`). `flow/`, `rtl/` and
 `constraints/` are unchanged from `2927c3b` to the release commit, apart from
-messages in `flow/Makefile` for a missing final database. The sign-off command
+messages in `flow/Makefile` for a missing final database; after it, only the
+synthesis change above. The sign-off command
 ended SIGNOFF FAIL in that run: 25 checks pass, rtl, slack and electrical are
 open, and rebuilt and clocks failed because the committed views were those of
 an earlier layout and a pending row had nothing left under it. Both were
