@@ -72,8 +72,10 @@ CLOCK_INSERTION_TARGET_PS := 328
 HOLD_MARGIN_PS    := 5
 
 # ECO ON THE ROUTED DATABASE
+# The ECO times the nets that it reroutes on placement estimates. In run r11 it read +5.3 ps at SS with a margin of
+# 5 ps, and the extraction after its route read -18.9 ps: the setup margin covers those 24 ps.
 ECO_SLEW_MARGIN     := 10
-ECO_SETUP_MARGIN_PS := 5
+ECO_SETUP_MARGIN_PS := 25
 ECO_SETUP_MOVES     := vt_swap,sizeup,swap
 
 # ROUTING
