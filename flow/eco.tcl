@@ -154,6 +154,101 @@ eco_report "after sizing"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 eco_report "after electrical repair"
 
+# SLEW LEFT BY REPAIR
+# repair_design left 12 pins over the limit in run r11, each on an extracted net of 35 to 66 um behind an x1 or x2
+# driver. The driver of each such pin goes one size up; a register, a macro or a cell with no larger size gets a
+# buffer halfway to the pin instead. Pins within ECO_SLEW_MARGIN percent of the limit count too, since the nets of
+# resized cells are routed again.
+proc slew_report {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  return [utl::redirectStringEnd]
+}
+
+proc slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew
+  set text [utl::redirectStringEnd]
+  if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $text -> pin limit]} {
+    utl::error FLW 116 "no slew limit read from report_check_types: $text"
+  }
+  set_max_transition [expr {$limit * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
+  set text [slew_report]
+  set_max_transition $limit [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+
+proc larger_master {name} {
+  if {[regexp {^(SDF|DFF|ICG|HB)} $name] || ![regexp {^([A-Za-z0-9]+)x([0-9]+)f?_ASAP7_75t_(L|SL|R)$} $name -> family size vt]} {
+    return NULL
+  }
+  set best NULL
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![regexp "^${family}x(\[0-9\]+)f?_ASAP7_75t_${vt}\$" [$master getName] -> other]} continue
+      if {$other > $size && ($best eq "NULL" || $other < $best_size)} {
+        set best $master
+        set best_size $other
+      }
+    }
+  }
+  return $best
+}
+
+set slew_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set pins [slew_violators]
+  if {![llength $pins]} break
+  set drivers [dict create]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      utl::warn FLW 117 "slew at $name, which is no cell pin, is left to the report"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        dict lappend drivers [[$other getInst] getName] $pin
+      }
+    }
+  }
+  dict for {driver_name loads} $drivers {
+    set driver [$block findInst $driver_name]
+    set master [[$driver getMaster] getName]
+    set larger [expr {[$driver isDoNotTouch] || [[$driver getMaster] isBlock] ? "NULL" : [larger_master $master]}]
+    if {$larger ne "NULL"} {
+      $driver swapMaster $larger
+      utl::report "ECO: slew at [join [lmap load $loads {get_full_name $load}] {, }], driver $driver_name from $master to [$larger getName]"
+      continue
+    }
+    foreach load $loads {
+      set iterm [sta::sta_to_db_pin $load]
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found load_x load_y
+      set box [$driver getBBox]
+      set x [expr {([$box xMin] + [$box xMax] + 2 * $load_x) / 4}]
+      set y [expr {([$box yMin] + [$box yMax] + 2 * $load_y) / 4}]
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      if {[catch {insert_buffer -net [get_nets -of_objects $load] -load_pins $load -buffer_cell BUFx4_ASAP7_75t_L \
+          -location $location -buffer_name eco_slew_buf_[incr slew_buffers]} message]} {
+        utl::warn FLW 118 "no buffer at [get_full_name $load], which is left to the report: $message"
+        continue
+      }
+      utl::report "ECO: slew at [get_full_name $load], buffer eco_slew_buf_$slew_buffers after $driver_name ($master)"
+    }
+  }
+}
+eco_report "after slew repair"
+
 # HOLD
 # Hold repair reads the SDC again with reference-pin budgets (budgets.tcl).
 reference_budgets
