@@ -78,7 +78,7 @@ proc tt_slew_ps {pin} {
   return [tcl::mathfunc::max {*}$values]
 }
 set clock_limit_ps 55
-set clock_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 for {set round 1} {$round <= 3} {incr round} {
   set drivers [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
