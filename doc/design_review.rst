@@ -235,7 +235,8 @@ than the RTL.
      - High
      - ``flow/clock_balance.tcl`` after the tree: each SRAM leaf moves 80%
        of the way to its pin, then delay buffers go in front of each subtree
-       that arrives early, from the root down, in three passes.
+       that arrives early, from the root down, in three passes. Replaced
+       after r12 (DR-32).
      - run r09 (110.5 to 48.9 ps at placement on the frozen RTL); run r10
        and ``scripts/clock_tree.tcl``
    * - DR-20
@@ -334,3 +335,51 @@ than the RTL.
        cell's nets and routes again, up to three times.
      - ECO on r10's routed design (the stop). The route of run r11 did not
        stop, so the retry has not yet run.
+   * - DR-30
+     - The ECO timed the nets that it rerouted on placement estimates, with a
+       setup margin of 5 ps. In r11 it read +5.3 ps at SS, and the
+       extraction after its route read -18.9 ps on the bank-read to M1 path.
+     - High
+     - The ECO's setup margin is 25 ps (``ECO_SETUP_MARGIN_PS``), the error
+       seen in r11.
+     - ECO on r11's routed design through legalization: sizing reached
+       +25.6 ps. Run r12: sizing stopped at -1.2 ps (RSZ-0062), and extraction read
+       -85.6 ps, through a buffer of a large net that the ECO had sized up
+       and rerouted. A wider margin does not cover the error on large nets
+       (still open).
+   * - DR-31
+     - ``repair_design`` in the ECO left 12 pins over the 320 ps slew limit
+       at SS, and reported none left. Each was behind an x1 or x2 driver on
+       an extracted net of 35 to 66 um (``u_xbar_wr/aux_q[45]``, D pin,
+       358.3 ps behind an OR3x1 on 25 fF).
+     - Medium
+     - After ``repair_design`` the ECO reads the timer's slew checks with
+       the limit lowered by ``ECO_SLEW_MARGIN`` (10%). The driver of each
+       pin goes one size up, and a register, a macro or a cell with no
+       larger size gets a BUFx4 half way to the pin. Three rounds.
+     - ECO on r11's routed design: 12 pins to 0 after one round (8 drivers
+       up). Run r12: 35 pins after ``repair_design`` to 7, and 2 at sign-off, both
+       at the input of a buffer that the ECO had sized up.
+   * - DR-32
+     - The clock balancer counted a negative number of delay buffers for a
+       subtree that ended after the insertion target, and passed it down as
+       a negative shift. The register tree, whose SRAM leaves came at 353.6
+       ps (r11) and 363.0 ps (r12), then made each of its subtrees look a
+       step or two early, and each got up to two BUFx2. These take 20 to
+       27 ps at SS, not the 14 ps step. In r12 the tree came out at 291.2 to
+       375.8 ps after balancing. The bank-read registers of r11's worst path
+       launched 72 ps after the lane registers that captured it.
+     - High
+     - Buffer counts stop at zero, and the step is 22 ps and then the mean
+       of the buffers placed. The window is fixed in the first pass. Early
+       registers on a net that also drives subtrees get a delay buffer of
+       their own. Each SRAM clock pin gets its own driver beside the pin, fed
+       from its leaf's input, and late leaves move to a copy of their
+       branch's driver placed half way to them. Every change is legalized
+       before it is timed.
+     - ``scripts/clock_tree.tcl`` from r12's placement after the tree's hold
+       repair: skew 86.4 to 33.4 ps and insertion 378.5 to 326.2 ps at SS,
+       setup WNS -100.3 to -67.1 ps, hold buffers 5,838 to 4,369. At global
+       route the estimate reads 95.3 ps of skew (97.5 with the old
+       balancer), late at the bank0 SRAM and twiddle0. Not yet through a
+       routed layout.

@@ -119,6 +119,18 @@ Runs
      -
      - clock skew 48.9 ps at SS after the tree (placement estimates)
 
+   * - r12 ``make signoff`` with the new synthesis, ECO margin 25 ps and
+       the ECO's slew step
+     - ``30315a4`` (RTL ``0c416b0``)
+     - GDS, views and whole sign-off
+     - -85.6 (SS, sign-off)
+     - -2,583 (SS, sign-off)
+     - -4.5 (FF, sign-off)
+     - 0
+     - router 0 after the route and the ECO; sign-off routing, DRC and LVS
+       pass
+     - 11,755 cells and 10,264 macros in a core of 35,033
+
    * - r11 release run, ``make signoff`` with the rerouting ECO
      - ``2927c3b`` (RTL ``0c416b0``)
      - GDS, views and whole sign-off; ``--release``
@@ -157,4 +169,5 @@ decided something: ``r01_first_synthesis.rst``,
 ``r04_bitslice_all_stages.rst``, ``r05_first_full_pass.rst``,
 ``r06_pm_file.rst``, ``r07_timing_correlation.rst``,
 ``r08_handoff_views.rst``, ``r09_clock_hold_repair.rst``,
-``r10_closing_run.rst``, ``r11_release_run.rst``.
+``r10_closing_run.rst``, ``r11_release_run.rst``,
+``r12_eco_margin_run.rst``.
