@@ -341,12 +341,17 @@ than the RTL.
        extraction after its route read -18.9 ps on the bank-read to M1 path.
      - High
      - The ECO's setup margin is 25 ps (``ECO_SETUP_MARGIN_PS``), the error
-       seen in r11.
+       seen in r11. After r12, cells on nets longer than 50 um
+       (``ECO_LONG_NET_UM``) also keep their size during sizing, since r12's
+       error came from a cell at the end of a 149 um net that the ECO sized
+       up.
      - ECO on r11's routed design through legalization: sizing reached
        +25.6 ps. Run r12: sizing stopped at -1.2 ps (RSZ-0062), and extraction read
        -85.6 ps, through a buffer of a large net that the ECO had sized up
-       and rerouted. A wider margin does not cover the error on large nets
-       (still open).
+       and rerouted. A wider margin does not cover the error on long nets
+       (still open). With long nets kept, the ECO on r12's routed design
+       reached -31.1 ps on estimates through legalization (13,138 cells kept,
+       992 nets to route); not yet routed or extracted.
    * - DR-31
      - ``repair_design`` in the ECO left 12 pins over the 320 ps slew limit
        at SS, and reported none left. Each was behind an x1 or x2 driver on

@@ -10,7 +10,7 @@ export DESIGN THREADS CLOCK_PERIOD_PS KEEP_MODULES RTL_FILES
 export CORE_WIDTH CORE_HEIGHT MACRO_AREA CORE_MARGIN LANE_TILES MACRO_HALO CONFIG_BLOCKAGE SAMPLE_PIN_RANGE RESULT_PIN_RANGE
 export TAP_DISTANCE STRAP_M7_PITCH MESH_PITCH MESH_WIDTH MESH_WIDTH_NORTH BUMP_PITCH BUMP_PAD
 export SCAN_CHAINS_CORE SCAN_CHAINS_HCLK PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export HOLD_MARGIN_PS CLOCK_DELAY_CELL CLOCK_DELAY_STEP_PS CLOCK_SKEW_TARGET_PS CLOCK_INSERTION_TARGET_PS LAYER_ADJUSTMENT LAYER_ADJUSTMENT_M2 ANTENNA_ROUNDS ECO_SLEW_MARGIN ECO_SETUP_MARGIN_PS ECO_SETUP_MOVES
+export HOLD_MARGIN_PS CLOCK_DELAY_CELL CLOCK_DELAY_STEP_PS CLOCK_SKEW_TARGET_PS CLOCK_INSERTION_TARGET_PS LAYER_ADJUSTMENT LAYER_ADJUSTMENT_M2 ANTENNA_ROUNDS ECO_SLEW_MARGIN ECO_SETUP_MARGIN_PS ECO_SETUP_MOVES ECO_LONG_NET_UM
 export SLICE_LANE_PATH SLICE_OPERANDS SLICE_PM_PATH SLICE_PM_REGISTERS SLICE_PM_WIDTH SLOT_ROWS SLOT_TOLERANCE
 export SDC := constraints/func.sdc
 export QT_QPA_PLATFORM := offscreen

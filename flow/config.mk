@@ -76,6 +76,7 @@ HOLD_MARGIN_PS    := 5
 ECO_SLEW_MARGIN     := 10
 ECO_SETUP_MARGIN_PS := 25
 ECO_SETUP_MOVES     := vt_swap,sizeup,swap
+ECO_LONG_NET_UM     := 50
 
 # ROUTING
 LAYER_ADJUSTMENT    := 0.25

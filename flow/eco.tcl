@@ -137,15 +137,34 @@ eco_report "after threshold swaps"
 # What the swaps left is sized, with the moves the settings name. Buffer removal stays off, so that the port
 # buffers stay. The margin covers the rerouted nets, which are timed here on placement estimates. The bit-slice
 # registers keep their size, since a wider one would be legalized out of its slot.
-set slotted [slotted_registers]
-foreach inst $slotted {
+# Cells on a net longer than ECO_LONG_NET_UM keep their size too. A resized cell moves and its nets are routed
+# again, and on a long net the placement estimate was far off: in r12 a BUFx12f at the end of a 149 um net, sized
+# up to BUFx16f, loaded that net to 375 ps of slew and took 194 ps once extracted.
+proc long_net_cells {} {
+  set block [ord::get_db_block]
+  set limit [expr {$::env(ECO_LONG_NET_UM) * [$block getDbUnitsPerMicron]}]
+  set cells [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] <= $limit} continue
+    foreach iterm [$net getITerms] {
+      dict set cells [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+  return [dict values $cells]
+}
+
+set kept [concat [slotted_registers] [long_net_cells]]
+utl::report "ECO: [llength $kept] cells keep their size (slotted registers and cells on long nets)"
+foreach inst $kept {
   $inst setDoNotTouch 1
 }
 if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $::env(ECO_SETUP_MARGIN_PS)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence $::env(ECO_SETUP_MOVES) \
     -skip_buffer_removal -max_iterations 200
 }
-foreach inst $slotted {
+foreach inst $kept {
   $inst setDoNotTouch 0
 }
 eco_report "after sizing"

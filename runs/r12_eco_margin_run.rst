@@ -111,9 +111,11 @@ generator's select token across the read crossbar and takes 194 ps after
 extraction. Its resize moved it, so the ECO took the wires off both of its
 nets and routed them again, and it had timed those nets on placement
 estimates. Its input pin also carries the two slew misses that are left
-(375 ps at SS). A wider margin does not cover this: the error of the
-placement estimate grows with the net, and the ECO resized drivers of the
-largest nets of the design.
+(375 ps at SS). The buffer's own output net is short (37 loads within
+12 um), but its input net, driven by ``place6591`` (BUFx5), spans 149 um, and
+the larger input pin on that long, rerouted net cost most of the delay. A
+wider margin does not cover this: the error of the placement estimate grows
+with the net.
 
 A trial after the run swapped thresholds only on the final database, with
 the extracted wires, where no wire changes and the figures are exact. Three
@@ -178,9 +180,13 @@ still r11's.
 Findings
 --------
 
-- The ECO must not resize the drivers of large nets, or must time them on
-  their routed wires before it finishes. The next ECO keeps sizing to
-  drivers whose nets are short and leaves the others to threshold swaps.
+- The ECO must not resize cells on long nets, or must time them on their
+  routed wires before it finishes. After the run, cells on nets longer than
+  50 um keep their size during sizing (``ECO_LONG_NET_UM``); they still get
+  threshold swaps. The ECO with this change, run on r12's routed database
+  through legalization, kept 13,138 cells and reached -31.1 ps on estimates
+  (-1.2 ps without it), with 451 cells legalized and 992 nets to route. It
+  has not been routed or extracted.
 - The clock balancer made the tree worse than it found it (DR-32). With the
   r12 placement it gave the register tree negative delays, and the tree
   came out at 291.2 to 375.8 ps. The fix is in ``flow/clock_balance.tcl``

@@ -30,7 +30,10 @@ Since the release, main has changed the flow only:
 - the clock balancer no longer counts negative delays, and gives the SRAM
   clock pins and late leaves drivers of their own (DR-32). This came after
   r12 and has been run only to global route;
-- the ECO can size clock drivers to BUFx12, which its list lacked in r12.
+- the ECO can size clock drivers to BUFx12, which its list lacked in r12;
+- the ECO keeps the size of cells on nets longer than 50 um, whose reroute
+  its estimates missed in r12 (DR-30). Tried on r12's routed database up to
+  legalization only.
 
 Run r12 (`make signoff` at `30315a4`, `runs/r12_eco_margin_run.rst`) is worse
 than r11 in setup and hold, so the targets below stay those of r11 and r12's
@@ -153,9 +156,10 @@ Open (each stands in `signoff/pending` with its figure and what was tried):
   rerouted nets, and extraction found 24 ps more. With a 25 ps margin, r12's
   ECO stopped at -1.2 ps, sized up the drivers of some of the largest nets,
   and extraction read -85.6 ps on 112 endpoints through one of them
-  (`place6586`, 194 ps). The ECO must keep its sizing off large nets or time
-  them on their routed wires. The register after the read crossbar that
-  would remove the cause was not tried.
+  (`place6586`, 194 ps, at the end of a 149 um net). The ECO now keeps
+  cells on long nets at their size; on r12's routed design it then reads
+  -31.1 ps on estimates, not yet routed. The register after the read
+  crossbar that would remove the cause was not tried.
 - Hold at FF in r12: -4.5 ps on three address pins of `u_twiddle3` (r11
   passes at every corner).
 - Slew: 13 pins at SS in r11 (worst 358.3 ps), which `repair_design` reported
