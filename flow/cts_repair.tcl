@@ -12,11 +12,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 
 # TIMING REPAIR
 # The SDC was read with the tree built, so the port budgets count from the registers' mean arrival. Hold is
-# repaired at both corners with a margin for the difference between estimated and extracted wires. Setup is left
-# to the global-route stage: on this netlist a setup move re-times most of the design (Tag and TagGroup matching
-# in the search), and 25 minutes gave fewer than 400 moves.
+# repaired at both corners with a margin for the difference between estimated and extracted wires. Setup repair
+# runs with CRPR off, as at global route, because with it every launching clock pin has tags of its own.
 estimate_parasitics -placement
 repair_design
+sta::set_crpr_enabled 0
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+sta::set_crpr_enabled 1
 reference_budgets
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
 global_connect

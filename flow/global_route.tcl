@@ -21,8 +21,14 @@ global_route -congestion_report_file $::env(BUILD)/reports/congestion.rpt -allow
 # TIMING REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
 repair_design
-# Setup moves are bounded, since each one re-times most of the design.
+# Setup repair runs with CRPR off. With the tree built, every launching clock pin carries tags of its own (86,472
+# tags in 63,389 groups on r12's tree, against 1,168 in 21 without CRPR), so each move re-timed for seconds. CRPR
+# only gives credit, so without it repair is pessimistic, never optimistic. A second pass starts where the first
+# stopped at its iteration limit.
+sta::set_crpr_enabled 0
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -max_iterations 40
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -max_iterations 40
+sta::set_crpr_enabled 1
 reference_budgets
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
 global_route -start_incremental
