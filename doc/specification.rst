@@ -462,6 +462,15 @@ writes) gathers a row first. The macros have a typical view only, so timing
 carries 10% derate on them, and figures that rest on their models are
 estimates.
 
+A macro's chip enable is low from the first ``core_clk`` edge after the core
+reset is asserted until the synchronizer has released it. After that it is
+asserted only in a cycle in which a read or a write of that macro is
+scheduled, by a running chain (its kernels and descriptor fetches) or by a host
+access to the twiddle or configuration window. A host access to the twiddle
+window enables all four tables. While no chain runs and no host access is open,
+no macro is enabled, and a sample bank is enabled only for words of its own set
+that the running kernel reads or writes.
+
 Sizes and margins
 -----------------
 
