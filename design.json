@@ -63,6 +63,9 @@
       "tb/bcp_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "BCP_TB_MACRO_WATCH"
+    ],
     "data": [
       "tests/cases"
     ],

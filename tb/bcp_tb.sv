@@ -177,12 +177,45 @@ module bcp_tb;
 
   localparam int RING = 8;
 
+  // MACRO ENABLE RULES
+  longint      core_edges;
+  longint      reset_judged_from;
+  longint      reset_judged_until;
+  bit          chain_open;
+  bit          chain_opening;
+  bit          host_window_open[2];
+
+  always @(posedge core_clk) core_edges++;
+
+  // The pin asserts the reset at once, so the wrappers' enable registers clear on the next edge. At power-on the pin
+  // may start low with no falling edge, and the synchronizer then takes one edge more.
+  always @(negedge core_rst_n) begin
+    if (bench_started) reset_judged_from = core_edges + 2;
+    chain_open = 0;
+  end
+
+  // The synchronizer holds the wrappers in reset for two edges after the pin rises
+  always @(posedge core_rst_n) reset_judged_until = core_edges + 3;
+
+  always @(negedge core_clk) begin
+    longint next_edge;
+    next_edge = core_edges + 1;
+    enable_in_reset = next_edge >= reset_judged_from && (core_rst_n !== 1'b1 || next_edge <= reset_judged_until);
+    enable_judged = enable_in_reset || bench_started;
+    enable_due[MEMORY_SAMPLE] = chain_open;
+    enable_due[MEMORY_SURVIVOR] = chain_open;
+    enable_due[MEMORY_TWIDDLE] = chain_open || host_window_open[0];
+    enable_due[MEMORY_CONFIG] = chain_open || host_window_open[1];
+  end
+
   // The procedures form a class because Verilator compiles a method once but inlines a module task at every call,
   // which made the bench take many minutes to compile.
   class procedures_t;
 
     // VERDICT
     task automatic finish_bench();
+      error_count += enable_errors;
+      enable_errors = 0;
       if (error_count == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -372,6 +405,33 @@ module bcp_tb;
       receive_pattern = 0;
     endtask
 
+    // MACRO ENABLE RULES
+    function automatic int memory_window(input logic [12:0] address);
+      if (address >= TWIDDLE_BASE && address < CONFIG_BASE) return 0;
+      if (address >= CONFIG_BASE && address < RESERVED_BASE) return 1;
+      return -1;
+    endfunction
+
+    function automatic void note_address_phase();
+      int window;
+      if (!request_select) return;
+      window = memory_window(request_address);
+      if (window >= 0) host_window_open[window] = 1;
+      chain_opening = request_write && request_address == REG_START && request_size == HSIZE_WORD && !chain_open;
+      if (chain_opening) chain_open = 1;
+    endfunction
+
+    // A chain stays open until a read of STATUS shows it no longer busy
+    function automatic void note_response();
+      int window;
+      if (!request_select) return;
+      window = memory_window(request_address);
+      if (window >= 0) host_window_open[window] = 0;
+      if (chain_opening && response_error) chain_open = 0;
+      chain_opening = 0;
+      if (!request_write && request_address == REG_STATUS && !response_error && response_data[0] === 1'b0) chain_open = 0;
+    endfunction
+
     // AHB-LITE MASTER
     function automatic bit host_reset_quiet();
       return hresetn === 1'b1 && ($realtime - host_reset_edge_time) > 4.0 * hclk_period;
@@ -395,6 +455,7 @@ module bcp_tb;
         hwrite = request_write;
         hsize = request_size;
         hwdata = $urandom;
+        note_address_phase();
         #(hclk_period / 4.0);
         waits = 0;
         while (hreadyout !== 1'b1) begin
@@ -453,6 +514,7 @@ module bcp_tb;
           #(hclk_period / 4.0);
         end
         response_data = hrdata;
+        note_response();
         @(posedge hclk);
         ahb_done_time = $realtime;
         request_pending = 0;
@@ -701,6 +763,8 @@ module bcp_tb;
       #(3.3);
       core_rst_n = 1'b1;
       bench_started = 1;
+      $display("macro enables watched on %0d of %0d macros", enable_watches, MACRO_COUNT);
+      if (enable_watches != MACRO_COUNT) report_error($sformatf("enable watches bound to %0d macros, expected %0d", enable_watches, MACRO_COUNT));
       #(60.0);
       ahb_read_expect(REG_ID, ID_VALUE, "ID");
       ahb_read(REG_LANES, lanes);
@@ -1782,6 +1846,12 @@ module bcp_tb;
     lanes = 0;
     host_reset_edges = 0;
     host_reset_edge_time = 0.0;
+    core_edges = 0;
+    reset_judged_from = 3;
+    reset_judged_until = 0;
+    chain_open = 0;
+    chain_opening = 0;
+    host_window_open = '{0, 0};
     send_valid_percent = 100;
     send_long_gap_percent = 0;
     send_poison = 0;
@@ -1840,6 +1910,46 @@ module bcp_tb;
     endcase
     procedures.core_cycles(20);
     procedures.finish_bench();
+  end
+
+endmodule
+
+
+// The macro models instantiate this watch when BCP_TB_MACRO_WATCH is defined, because the bench itself may not
+// reach inside the design.
+module bcp_tb_enable_watch
+  import bcp_tb_pkg::*;
+#(
+  parameter string MACRO = ""
+) (
+  input logic clk,
+  input logic enable
+);
+
+  string place;
+  int    memory;
+
+  initial begin
+    place = $sformatf("%m");
+    memory = -1;
+    case (MACRO)
+      "fakeram_256x128":    memory = MEMORY_SAMPLE;
+      "fakeram_256x64":     memory = MEMORY_TWIDDLE;
+      "fakeram7_64x256":    memory = MEMORY_CONFIG;
+      "fakeregfile_128x64": memory = MEMORY_SURVIVOR;
+      default:              enable_fault(place, $sformatf("as an unknown macro %s", MACRO));
+    endcase
+    enable_watches++;
+  end
+
+  always @(posedge clk) begin
+    if (enable_judged && enable === 1'b1) begin
+      if (enable_in_reset) begin
+        enable_fault(place, "during core reset");
+      end else if (memory < 0 || !enable_due[memory]) begin
+        enable_fault(place, "with no access due");
+      end
+    end
   end
 
 endmodule

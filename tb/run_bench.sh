@@ -44,9 +44,9 @@ endmodule
 EOF
 
 # BUILD
-defines=()
+defines=(+define+BCP_TB_MACRO_WATCH)
 if [ "$lanes" != default ]; then
-  defines=(+define+BCP_TB_LANES="$lanes")
+  defines+=(+define+BCP_TB_LANES="$lanes")
 fi
 rm -rf "$folder/obj"
 verilator --cc --main --exe --timing --timescale 1ns/1ps \

@@ -20,4 +20,9 @@ module fakeram7_64x256 (
     end
   end
 
+`ifdef BCP_TB_MACRO_WATCH
+  // TESTBENCH ENABLE WATCH
+  bcp_tb_enable_watch #(.MACRO("fakeram7_64x256")) u_enable_watch (.clk(clk), .enable(ce_in));
+`endif
+
 endmodule

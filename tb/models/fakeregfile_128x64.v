@@ -26,4 +26,9 @@ module fakeregfile_128x64 (
     end
   end
 
+`ifdef BCP_TB_MACRO_WATCH
+  // TESTBENCH ENABLE WATCH
+  bcp_tb_enable_watch #(.MACRO("fakeregfile_128x64")) u_enable_watch (.clk(wclk), .enable(wen_in | ren_in));
+`endif
+
 endmodule
