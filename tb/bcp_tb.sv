@@ -183,7 +183,11 @@ module bcp_tb;
   longint      reset_judged_until;
   bit          chain_open;
   bit          chain_opening;
+  int          chain_start;
+  logic [3:0]  chain_banks;
   bit          host_window_open[2];
+  logic [31:0] config_shadow[512];
+  bit          config_known[512];
 
   always @(posedge core_clk) core_edges++;
 
@@ -206,6 +210,7 @@ module bcp_tb;
     enable_due[MEMORY_SURVIVOR] = chain_open;
     enable_due[MEMORY_TWIDDLE] = chain_open || host_window_open[0];
     enable_due[MEMORY_CONFIG] = chain_open || host_window_open[1];
+    enable_banks = chain_banks;
   end
 
   // The procedures form a class because Verilator compiles a method once but inlines a module task at every call,
@@ -412,24 +417,73 @@ module bcp_tb;
       return -1;
     endfunction
 
+    function automatic logic [3:0] word_banks(input int set, input int first, input int count);
+      logic [3:0] banks;
+      banks = '0;
+      for (int m = 0; m < count && m < 512; m++) begin
+        logic [8:0] word;
+        word = 9'((first + m) % 512);
+        banks[2 * set + int'(^word)] = 1'b1;
+      end
+      return banks;
+    endfunction
+
+    // Banks that a chain reads or writes, from the descriptors as the host wrote them
+    function automatic logic [3:0] banks_of_chain(input int start);
+      logic [3:0] banks;
+      int         index;
+      banks = '0;
+      index = start;
+      for (int step = 0; step < 64; step++) begin
+        logic [31:0] words[8];
+        for (int word = 0; word < 8; word++) begin
+          if (!config_known[8 * index + word]) return 4'hF;
+          words[word] = config_shadow[8 * index + word];
+        end
+        case (int'(words[0][3:0]))
+          OP_LOAD:   banks |= word_banks(int'(words[0][13]), int'(words[2][24:16]), int'(words[1][16:0]));
+          OP_UNLOAD: begin
+            if (words[0][16]) banks |= word_banks(int'(words[0][12]), 0, (1 << words[3][3:0]) / 4);
+            else banks |= word_banks(int'(words[0][12]), int'(words[2][8:0]), int'(words[1][16:0]));
+          end
+          OP_FFT, OP_CMAC, OP_BM, OP_ACS, OP_BMU: banks = 4'hF;
+          default: ;
+        endcase
+        if (words[0][3:0] >= 4'(OP_END) || !words[0][5]) break;
+        index = int'(words[0][11:6]);
+      end
+      return banks;
+    endfunction
+
     function automatic void note_address_phase();
       int window;
       if (!request_select) return;
       window = memory_window(request_address);
       if (window >= 0) host_window_open[window] = 1;
       chain_opening = request_write && request_address == REG_START && request_size == HSIZE_WORD && !chain_open;
-      if (chain_opening) chain_open = 1;
+      if (chain_opening) begin
+        chain_start = int'(request_data[5:0]);
+        chain_banks = banks_of_chain(chain_start);
+        chain_open = 1;
+      end
     endfunction
 
     // A chain stays open until a read of STATUS shows it no longer busy
     function automatic void note_response();
       int window;
+      int row_word;
       if (!request_select) return;
       window = memory_window(request_address);
       if (window >= 0) host_window_open[window] = 0;
       if (chain_opening && response_error) chain_open = 0;
       chain_opening = 0;
       if (!request_write && request_address == REG_STATUS && !response_error && response_data[0] === 1'b0) chain_open = 0;
+      if (window == 1 && request_write && !response_error) begin
+        row_word = int'(request_address - CONFIG_BASE) / 4;
+        config_shadow[row_word] = request_data;
+        config_known[row_word] = 1;
+        if (chain_open) chain_banks |= banks_of_chain(chain_start);
+      end
     endfunction
 
     // AHB-LITE MASTER
@@ -1851,7 +1905,10 @@ module bcp_tb;
     reset_judged_until = 0;
     chain_open = 0;
     chain_opening = 0;
+    chain_start = 0;
+    chain_banks = '0;
     host_window_open = '{0, 0};
+    foreach (config_known[i]) config_known[i] = 0;
     send_valid_percent = 100;
     send_long_gap_percent = 0;
     send_poison = 0;
@@ -1928,10 +1985,13 @@ module bcp_tb_enable_watch
 
   string place;
   int    memory;
+  int    bank;
 
+  // A sample bank takes its number from the instance name, which a flattened netlist keeps in the macro's name
   initial begin
     place = $sformatf("%m");
     memory = -1;
+    bank = -1;
     case (MACRO)
       "fakeram_256x128":    memory = MEMORY_SAMPLE;
       "fakeram_256x64":     memory = MEMORY_TWIDDLE;
@@ -1939,6 +1999,12 @@ module bcp_tb_enable_watch
       "fakeregfile_128x64": memory = MEMORY_SURVIVOR;
       default:              enable_fault(place, $sformatf("as an unknown macro %s", MACRO));
     endcase
+    if (memory == MEMORY_SAMPLE) begin
+      for (int k = 0; k < 4; k++) begin
+        if (has_text(place, $sformatf("u_bank%0d", k))) bank = k;
+      end
+      if (bank < 0) $display("no bank number in %s, so its bank rule is not run", place);
+    end
     enable_watches++;
   end
 
@@ -1948,6 +2014,8 @@ module bcp_tb_enable_watch
         enable_fault(place, "during core reset");
       end else if (memory < 0 || !enable_due[memory]) begin
         enable_fault(place, "with no access due");
+      end else if (bank >= 0 && !enable_banks[bank]) begin
+        enable_fault(place, "by a chain that neither reads nor writes that bank");
       end
     end
   end

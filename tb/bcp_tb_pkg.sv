@@ -117,8 +117,16 @@ package bcp_tb_pkg;
   bit         enable_judged;
   bit         enable_in_reset;
   bit         enable_due[4];
+  logic [3:0] enable_banks;
   int         enable_watches;
   int         enable_errors;
+
+  function automatic bit has_text(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1;
+    end
+    return 0;
+  endfunction
 
   function automatic void enable_fault(input string place, input string text);
     enable_errors++;
