@@ -1,6 +1,7 @@
 module bcp_tb;
 
   import bcp_tb_pkg::*;
+  import bcp_macro_watch_pkg::*;
 
   // RUN SETTINGS
   string       test_name;
@@ -1971,53 +1972,3 @@ module bcp_tb;
 
 endmodule
 
-
-// The macro models instantiate this watch when BCP_TB_MACRO_WATCH is defined, because the bench itself may not
-// reach inside the design.
-module bcp_tb_enable_watch
-  import bcp_tb_pkg::*;
-#(
-  parameter string MACRO = ""
-) (
-  input logic clk,
-  input logic enable
-);
-
-  string place;
-  int    memory;
-  int    bank;
-
-  // A sample bank takes its number from the instance name, which a flattened netlist keeps in the macro's name
-  initial begin
-    place = $sformatf("%m");
-    memory = -1;
-    bank = -1;
-    case (MACRO)
-      "fakeram_256x128":    memory = MEMORY_SAMPLE;
-      "fakeram_256x64":     memory = MEMORY_TWIDDLE;
-      "fakeram7_64x256":    memory = MEMORY_CONFIG;
-      "fakeregfile_128x64": memory = MEMORY_SURVIVOR;
-      default:              enable_fault(place, $sformatf("as an unknown macro %s", MACRO));
-    endcase
-    if (memory == MEMORY_SAMPLE) begin
-      for (int k = 0; k < 4; k++) begin
-        if (has_text(place, $sformatf("u_bank%0d", k))) bank = k;
-      end
-      if (bank < 0) $display("no bank number in %s, so its bank rule is not run", place);
-    end
-    enable_watches++;
-  end
-
-  always @(posedge clk) begin
-    if (enable_judged && enable === 1'b1) begin
-      if (enable_in_reset) begin
-        enable_fault(place, "during core reset");
-      end else if (memory < 0 || !enable_due[memory]) begin
-        enable_fault(place, "with no access due");
-      end else if (bank >= 0 && !enable_banks[bank]) begin
-        enable_fault(place, "by a chain that neither reads nor writes that bank");
-      end
-    end
-  end
-
-endmodule

@@ -105,33 +105,4 @@ package bcp_tb_pkg;
     return int'(low_beat[25:17]);
   endfunction
 
-  // MACRO ENABLES
-  // The bench sets, ahead of each core_clk edge, the memories in which an access may be due. The watch in each macro
-  // model compares its enable pin with them on that edge.
-  localparam int MEMORY_SAMPLE   = 0;
-  localparam int MEMORY_TWIDDLE  = 1;
-  localparam int MEMORY_CONFIG   = 2;
-  localparam int MEMORY_SURVIVOR = 3;
-  localparam int MACRO_COUNT     = 10;
-
-  bit         enable_judged;
-  bit         enable_in_reset;
-  bit         enable_due[4];
-  logic [3:0] enable_banks;
-  int         enable_watches;
-  int         enable_errors;
-
-  function automatic bit has_text(input string text, input string part);
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) return 1;
-    end
-    return 0;
-  endfunction
-
-  function automatic void enable_fault(input string place, input string text);
-    enable_errors++;
-    if (enable_errors <= 10) $display("MISMATCH at %0.3f ns: %s enabled %s", $realtime, place, text);
-    if (enable_errors == 10) $display("further enable mismatches are counted, not printed");
-  endfunction
-
 endpackage

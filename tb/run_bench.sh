@@ -53,7 +53,7 @@ verilator --cc --main --exe --timing --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --top-module bcp_tb -o bench --x-initial unique --x-assign unique \
   --output-groups 4 --output-split-cfuncs 1000 --Mdir "$folder/obj" \
-  "${defines[@]}" -Itb \
+  "${defines[@]}" -Itb -Itb/models \
   rtl/*.sv tb/models/*.v "$folder/kit_cells.sv" tb/bcp_tb_pkg.sv tb/bcp_tb.sv \
   > "$folder/build.log" 2>&1 || { grep -m5 "%Error" "$folder/build.log"; echo "build failed, see $folder/build.log"; exit 1; }
 make -s -C "$folder/obj" -f Vbcp_tb.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$folder/build.log" 2>&1 \

@@ -1,4 +1,8 @@
 // Simulation model of the fakeram7_64x256 macro: a write replaces the row, a read returns it on the next edge.
+`ifdef BCP_TB_MACRO_WATCH
+`include "bcp_macro_watch.svh"
+`endif
+
 module fakeram7_64x256 (
   output reg  [255:0] rd_out,
   input  wire [5:0] addr_in,

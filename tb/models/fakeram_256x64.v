@@ -1,4 +1,8 @@
 // Simulation model of the fakeram_256x64 macro: a write replaces the row, a read returns it on the next edge.
+`ifdef BCP_TB_MACRO_WATCH
+`include "bcp_macro_watch.svh"
+`endif
+
 module fakeram_256x64 (
   output reg  [63:0] rd_out,
   input  wire [7:0] addr_in,

@@ -1,4 +1,8 @@
 // Simulation model of the fakeregfile_128x64 macro: one read port and one bit-masked write port.
+`ifdef BCP_TB_MACRO_WATCH
+`include "bcp_macro_watch.svh"
+`endif
+
 module fakeregfile_128x64 (
   input  wire        wclk,
   input  wire        wen_in,
