@@ -128,7 +128,10 @@ Closed:
   banks, a one-hot read select, the shuffle write and a one-cycle
   add-compare-select loop (DR-17).
 - The self-checking testbench (`tb/`, ten runs at LANES = 2 and 4); coverage
-  is part of CI.
+  is part of CI. A watch in each macro model checks that the macro is enabled
+  only for a scheduled access (Amravati-BCP specification, Memories), so the
+  three mutants of run r12 that changed nothing but macro enables are now
+  caught, and the mutants check of sign-off catches 30 of 30 and 20 of 20.
 - The flow's timing agrees with sign-off (DR-18, run r07; r11: setup equal,
   hold within 0.5 ps).
 - The flow from synthesis to the GDS (`flow/`) inside the frozen outline, with
@@ -177,8 +180,7 @@ Open (each stands in `signoff/pending` with its figure and what was tried):
   file after the freeze.
 - Setup repair re-times most of the design after each move on this netlist
   (DR-25, cause not found), so it stays bounded at global route.
-- Hold buffers are 5,627 (r11) and 6,437 (r12) against about 2,500. Three
-  mutants survive that change only idle macro reads.
+- Hold buffers are 5,627 (r11) and 6,437 (r12) against about 2,500.
 - `tests/rtl_row/run.sh`, the one-link case that reproduced the rtl check's
   fault, now ends "not reproduced" on r12's build: the check passes on the
   scan stage and on the linked copy, and the proof shows both equal
