@@ -1,6 +1,7 @@
 module bcp_tb;
 
   import bcp_tb_pkg::*;
+  import bcp_macro_watch_pkg::*;
 
   // RUN SETTINGS
   string       test_name;
@@ -177,12 +178,50 @@ module bcp_tb;
 
   localparam int RING = 8;
 
+  // MACRO ENABLE RULES
+  longint      core_edges;
+  longint      reset_judged_from;
+  longint      reset_judged_until;
+  bit          chain_open;
+  bit          chain_opening;
+  int          chain_start;
+  logic [3:0]  chain_banks;
+  bit          host_window_open[2];
+  logic [31:0] config_shadow[512];
+  bit          config_known[512];
+
+  always @(posedge core_clk) core_edges++;
+
+  // The pin asserts the reset at once, so the wrappers' enable registers clear on the next edge. At power-on the pin
+  // may start low with no falling edge, and the synchronizer then takes one edge more.
+  always @(negedge core_rst_n) begin
+    if (bench_started) reset_judged_from = core_edges + 2;
+    chain_open = 0;
+  end
+
+  // The synchronizer holds the wrappers in reset for two edges after the pin rises
+  always @(posedge core_rst_n) reset_judged_until = core_edges + 3;
+
+  always @(negedge core_clk) begin
+    longint next_edge;
+    next_edge = core_edges + 1;
+    enable_in_reset = next_edge >= reset_judged_from && (core_rst_n !== 1'b1 || next_edge <= reset_judged_until);
+    enable_judged = enable_in_reset || bench_started;
+    enable_due[MEMORY_SAMPLE] = chain_open;
+    enable_due[MEMORY_SURVIVOR] = chain_open;
+    enable_due[MEMORY_TWIDDLE] = chain_open || host_window_open[0];
+    enable_due[MEMORY_CONFIG] = chain_open || host_window_open[1];
+    enable_banks = chain_banks;
+  end
+
   // The procedures form a class because Verilator compiles a method once but inlines a module task at every call,
   // which made the bench take many minutes to compile.
   class procedures_t;
 
     // VERDICT
     task automatic finish_bench();
+      error_count += enable_errors;
+      enable_errors = 0;
       if (error_count == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -372,6 +411,82 @@ module bcp_tb;
       receive_pattern = 0;
     endtask
 
+    // MACRO ENABLE RULES
+    function automatic int memory_window(input logic [12:0] address);
+      if (address >= TWIDDLE_BASE && address < CONFIG_BASE) return 0;
+      if (address >= CONFIG_BASE && address < RESERVED_BASE) return 1;
+      return -1;
+    endfunction
+
+    function automatic logic [3:0] word_banks(input int set, input int first, input int count);
+      logic [3:0] banks;
+      banks = '0;
+      for (int m = 0; m < count && m < 512; m++) begin
+        logic [8:0] word;
+        word = 9'((first + m) % 512);
+        banks[2 * set + int'(^word)] = 1'b1;
+      end
+      return banks;
+    endfunction
+
+    // Banks that a chain reads or writes, from the descriptors as the host wrote them
+    function automatic logic [3:0] banks_of_chain(input int start);
+      logic [3:0] banks;
+      int         index;
+      banks = '0;
+      index = start;
+      for (int step = 0; step < 64; step++) begin
+        logic [31:0] words[8];
+        for (int word = 0; word < 8; word++) begin
+          if (!config_known[8 * index + word]) return 4'hF;
+          words[word] = config_shadow[8 * index + word];
+        end
+        case (int'(words[0][3:0]))
+          OP_LOAD:   banks |= word_banks(int'(words[0][13]), int'(words[2][24:16]), int'(words[1][16:0]));
+          OP_UNLOAD: begin
+            if (words[0][16]) banks |= word_banks(int'(words[0][12]), 0, (1 << words[3][3:0]) / 4);
+            else banks |= word_banks(int'(words[0][12]), int'(words[2][8:0]), int'(words[1][16:0]));
+          end
+          OP_FFT, OP_CMAC, OP_BM, OP_ACS, OP_BMU: banks = 4'hF;
+          default: ;
+        endcase
+        if (words[0][3:0] >= 4'(OP_END) || !words[0][5]) break;
+        index = int'(words[0][11:6]);
+      end
+      return banks;
+    endfunction
+
+    function automatic void note_address_phase();
+      int window;
+      if (!request_select) return;
+      window = memory_window(request_address);
+      if (window >= 0) host_window_open[window] = 1;
+      chain_opening = request_write && request_address == REG_START && request_size == HSIZE_WORD && !chain_open;
+      if (chain_opening) begin
+        chain_start = int'(request_data[5:0]);
+        chain_banks = banks_of_chain(chain_start);
+        chain_open = 1;
+      end
+    endfunction
+
+    // A chain stays open until a read of STATUS shows it no longer busy
+    function automatic void note_response();
+      int window;
+      int row_word;
+      if (!request_select) return;
+      window = memory_window(request_address);
+      if (window >= 0) host_window_open[window] = 0;
+      if (chain_opening && response_error) chain_open = 0;
+      chain_opening = 0;
+      if (!request_write && request_address == REG_STATUS && !response_error && response_data[0] === 1'b0) chain_open = 0;
+      if (window == 1 && request_write && !response_error) begin
+        row_word = int'(request_address - CONFIG_BASE) / 4;
+        config_shadow[row_word] = request_data;
+        config_known[row_word] = 1;
+        if (chain_open) chain_banks |= banks_of_chain(chain_start);
+      end
+    endfunction
+
     // AHB-LITE MASTER
     function automatic bit host_reset_quiet();
       return hresetn === 1'b1 && ($realtime - host_reset_edge_time) > 4.0 * hclk_period;
@@ -395,6 +510,7 @@ module bcp_tb;
         hwrite = request_write;
         hsize = request_size;
         hwdata = $urandom;
+        note_address_phase();
         #(hclk_period / 4.0);
         waits = 0;
         while (hreadyout !== 1'b1) begin
@@ -453,6 +569,7 @@ module bcp_tb;
           #(hclk_period / 4.0);
         end
         response_data = hrdata;
+        note_response();
         @(posedge hclk);
         ahb_done_time = $realtime;
         request_pending = 0;
@@ -701,6 +818,8 @@ module bcp_tb;
       #(3.3);
       core_rst_n = 1'b1;
       bench_started = 1;
+      $display("macro enables watched on %0d of %0d macros", enable_watches, MACRO_COUNT);
+      if (enable_watches != MACRO_COUNT) report_error($sformatf("enable watches bound to %0d macros, expected %0d", enable_watches, MACRO_COUNT));
       #(60.0);
       ahb_read_expect(REG_ID, ID_VALUE, "ID");
       ahb_read(REG_LANES, lanes);
@@ -1782,6 +1901,15 @@ module bcp_tb;
     lanes = 0;
     host_reset_edges = 0;
     host_reset_edge_time = 0.0;
+    core_edges = 0;
+    reset_judged_from = 3;
+    reset_judged_until = 0;
+    chain_open = 0;
+    chain_opening = 0;
+    chain_start = 0;
+    chain_banks = '0;
+    host_window_open = '{0, 0};
+    foreach (config_known[i]) config_known[i] = 0;
     send_valid_percent = 100;
     send_long_gap_percent = 0;
     send_poison = 0;
@@ -1843,3 +1971,4 @@ module bcp_tb;
   end
 
 endmodule
+

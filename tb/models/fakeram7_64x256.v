@@ -1,4 +1,8 @@
 // Simulation model of the fakeram7_64x256 macro: a write replaces the row, a read returns it on the next edge.
+`ifdef BCP_TB_MACRO_WATCH
+`include "bcp_macro_watch.svh"
+`endif
+
 module fakeram7_64x256 (
   output reg  [255:0] rd_out,
   input  wire [5:0] addr_in,
@@ -19,5 +23,10 @@ module fakeram7_64x256 (
       end
     end
   end
+
+`ifdef BCP_TB_MACRO_WATCH
+  // TESTBENCH ENABLE WATCH
+  bcp_tb_enable_watch #(.MACRO("fakeram7_64x256")) u_enable_watch (.clk(clk), .enable(ce_in));
+`endif
 
 endmodule

@@ -1,4 +1,8 @@
 // Simulation model of the fakeregfile_128x64 macro: one read port and one bit-masked write port.
+`ifdef BCP_TB_MACRO_WATCH
+`include "bcp_macro_watch.svh"
+`endif
+
 module fakeregfile_128x64 (
   input  wire        wclk,
   input  wire        wen_in,
@@ -25,5 +29,10 @@ module fakeregfile_128x64 (
       rdata_out <= mem[raddr_in];
     end
   end
+
+`ifdef BCP_TB_MACRO_WATCH
+  // TESTBENCH ENABLE WATCH
+  bcp_tb_enable_watch #(.MACRO("fakeregfile_128x64")) u_enable_watch (.clk(wclk), .enable(wen_in | ren_in));
+`endif
 
 endmodule
