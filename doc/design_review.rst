@@ -288,13 +288,22 @@ than the RTL.
        global route: one pass over 354 endpoints gave fewer than 400 moves in
        25 minutes, against about 1,100 moves in 287 s on the frozen netlist
        at placement. A profile shows the time in the timer's search (tag and
-       tag-group matching), not in the moves.
+       tag-group matching), not in the moves. The cause is common clock path
+       pessimism removal (CRPR) on the propagated tree, under which each
+       launching clock pin carries tags of its own. On r12's tree the timer
+       holds 86,472 tags in 63,389 groups with CRPR and 1,168 in 21 without
+       it, and both read the same worst slack (-100.25 ps). Before the tree
+       the clocks are ideal and CRPR has nothing to track, which is why the
+       frozen netlist repaired fast at placement.
      - High
-     - Setup repair is bounded at global route (40 iterations) and left out
-       of the repair after the tree. The cause inside the timer is not found.
-       In the ECO, where threshold swaps leave a few endpoints, sizing is
-       fast (21 moves in seconds for 7 endpoints on r10's routed design).
-     - run r09 profile; run r10 setup figures; ECO log of run r11
+     - Setup repair after the tree, and at global route in two passes, runs
+       with CRPR off. CRPR only gives credit, so repair without it is
+       pessimistic, never optimistic (1,213 violating endpoints against 598
+       on r12's tree). Hold repair, the ECO and every report keep CRPR on.
+     - ``runs/reports/crpr_tags_probe.txt`` (``scripts/crpr_tags.tcl`` on
+       r12's tree): with CRPR off, 2,100 iterations and a threshold pass in
+       144 s took setup from -100.25 to +0.06 ps; with CRPR on, 90
+       iterations took 8.1 minutes (-80.4 ps). Run r13
    * - DR-26
      - The ECO extracted the routed database in its own session and then
        rerouted the nets it had changed. The router reported 1,041,089
