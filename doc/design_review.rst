@@ -397,3 +397,18 @@ than the RTL.
        route the estimate reads 95.3 ps of skew (97.5 with the old
        balancer), late at the bank0 SRAM and twiddle0. Not yet through a
        routed layout.
+   * - DR-33
+     - Every setup miss of r11 and r12 ends at a lane's M1 register. M1
+       held the read crossbar's select and wire, the Booth rows and all
+       four carry-save levels down to two rows, and M2 held only a 32-bit
+       add. In r12 the lane's share of the worst path was about 490 ps.
+     - High
+     - M1 keeps four rows a product after two carry-save levels
+       (``m1_sum_low``, ``m1_carry_low``, ``m1_sum_high``,
+       ``m1_carry_high``), and M2 does the last two levels and the add. The
+       results and every cycle count are unchanged. The new rows are slotted
+       where the old sum and carry rows were.
+     - Global placement on the flow of r13: worst SS setup -33.5 to +6.1 ps
+       (34 of 480 M1 endpoints failing to 0 of 716), worst M2 endpoint
+       +341.9 ps; synthesized utilization 57.80% to 57.21%; bench at LANES =
+       2 and 4, coverage and mutants pass. Not yet through a routed run
