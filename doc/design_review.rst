@@ -412,3 +412,20 @@ than the RTL.
        (34 of 480 M1 endpoints failing to 0 of 716), worst M2 endpoint
        +341.9 ps; synthesized utilization 57.80% to 57.21%; bench at LANES =
        2 and 4, coverage and mutants pass. Not yet through a routed run
+   * - DR-34
+     - Setup read +0.1 ps on placement estimates after the tree and -279.4
+       ps once global route had run (r13). The crossbar's nets to the lanes
+       were routed around congestion at about twice their length: the net
+       of ``place4164`` into lane 0 went from 19.3 fF on the estimate to
+       39.1 fF, and its load from 57 to 164 ps. The register tree's first
+       branch took 19 ps more on its routed wires, so the bank-read
+       registers launched 62 ps after the lane registers that captured them.
+     - High
+     - Global route takes the worst 10% of nets by slack first
+       (``-critical_nets_percentage 10``) and assigns layers by resistance
+       (``-resistance_aware``).
+     - Global route of r13's tree in a side build: setup after global route
+       -279.4 to -47.8 ps, the stage's end 0.0 ps against -128.7 ps (TNS 0
+       against -14.2 ns), 31 hold buffers against 298, overflow 0, 789 mm
+       of wire against 812 mm. Which of the two options gives how much is
+       not measured. Run r13 (routed)
