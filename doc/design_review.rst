@@ -418,8 +418,9 @@ than the RTL.
        were routed around congestion at about twice their length: the net
        of ``place4164`` into lane 0 went from 19.3 fF on the estimate to
        39.1 fF, and its load from 57 to 164 ps. The register tree's first
-       branch took 19 ps more on its routed wires, so the bank-read
-       registers launched 62 ps after the lane registers that captured them.
+       branch took 19 ps more on its routed wires, and the bank-read
+       registers launched 62 ps after the lane registers that captured them
+       (32 ps on the estimate).
      - High
      - Global route takes the worst 10% of nets by slack first
        (``-critical_nets_percentage 10``) and assigns layers by resistance
