@@ -428,5 +428,6 @@ than the RTL.
      - Global route of r13's tree in a side build: setup after global route
        -279.4 to -47.8 ps, the stage's end 0.0 ps against -128.7 ps (TNS 0
        against -14.2 ns), 31 hold buffers against 298, overflow 0, 789 mm
-       of wire against 812 mm. Which of the two options gives how much is
-       not measured. Run r13 (routed)
+       of wire against 812 mm. With critical nets first alone, the repair
+       read the same figures as without either option, to the last digit, so
+       the gain is the resistance-aware layers. Run r13 (routed)
