@@ -415,9 +415,10 @@ than the RTL.
    * - DR-34
      - Setup read +0.1 ps on placement estimates after the tree and -279.4
        ps once global route had run (r13). The crossbar's nets to the lanes
-       were routed around congestion at about twice their length: the net
-       of ``place4164`` into lane 0 went from 19.3 fF on the estimate to
-       39.1 fF, and its load from 57 to 164 ps. The register tree's first
+       came out at about twice the capacitance of their estimate: the net
+       of ``place4164`` into lane 0 went from 19.3 fF to 39.1 fF, and its
+       load from 57 to 164 ps. Why the routed nets carry that much is not
+       known in detail. The register tree's first
        branch took 19 ps more on its routed wires, and the bank-read
        registers launched 62 ps after the lane registers that captured them
        (32 ps on the estimate).

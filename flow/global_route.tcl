@@ -15,9 +15,9 @@ set_global_routing_layer_adjustment M2 $::env(LAYER_ADJUSTMENT_M2)
 
 # GLOBAL ROUTE
 # Overflow is reported, not fatal, so that its map can be read. The route stage refuses a design with overflow.
-# Layers are assigned by resistance. Without it the crossbar's nets to the lanes took detours of about twice their
-# length (19 to 39 fF on one net of r13), and setup read -279 ps at global route where the placement estimate after
-# the tree had read +0.1 ps. Routing the worst 10% of nets first changed nothing on its own.
+# Layers are assigned by resistance. Without it the crossbar's nets to the lanes came out at about twice the
+# capacitance of their estimate (19 to 39 fF on one net of r13), and setup read -279 ps at global route where the
+# placement estimate after the tree had read +0.1 ps. Routing the worst 10% of nets first changed nothing on its own.
 pin_access
 global_route -congestion_report_file $::env(BUILD)/reports/congestion.rpt -allow_congestion -verbose \
   -critical_nets_percentage 10 -resistance_aware
