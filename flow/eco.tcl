@@ -269,9 +269,11 @@ for {set round 1} {$round <= 3} {incr round} {
 eco_report "after slew repair"
 
 # HOLD
-# Hold repair reads the SDC again with reference-pin budgets (budgets.tcl).
+# Hold repair reads the SDC again with reference-pin budgets (budgets.tcl). Its margin is 12 ps, wider than the
+# earlier stages', because the ECO times its new buffers on placement estimates: in r12 an SRAM address path that
+# the ECO left at +5.0 ps read -4.5 ps at FF once extracted (r11: +5.0 and +4.1 ps).
 reference_budgets
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 2
+repair_timing -hold -hold_margin 12 -max_buffer_percent 2
 eco_report "after hold repair"
 
 # LEGALIZATION
