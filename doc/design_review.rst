@@ -303,7 +303,8 @@ than the RTL.
      - ``runs/reports/crpr_tags_probe.txt`` (``scripts/crpr_tags.tcl`` on
        r12's tree): with CRPR off, 2,100 iterations and a threshold pass in
        144 s took setup from -100.25 to +0.06 ps; with CRPR on, 90
-       iterations took 8.1 minutes (-80.4 ps). Run r13
+       iterations took 8.1 minutes (-80.4 ps). Run r13: after the tree, -67.3
+       to +0.1 ps in a 454 s stage
    * - DR-26
      - The ECO extracted the routed database in its own session and then
        rerouted the nets it had changed. The router reported 1,041,089
@@ -395,8 +396,9 @@ than the RTL.
        repair: skew 86.4 to 33.4 ps and insertion 378.5 to 326.2 ps at SS,
        setup WNS -100.3 to -67.1 ps, hold buffers 5,838 to 4,369. At global
        route the estimate reads 95.3 ps of skew (97.5 with the old
-       balancer), late at the bank0 SRAM and twiddle0. Not yet through a
-       routed layout.
+       balancer), late at the bank0 SRAM and twiddle0. Run r13, routed: our
+       clock script reads core_clk insertion 311 ps and skew 44 ps at SS
+       (183 and 26 ps at FF), and sign-off's clocks check passes.
    * - DR-33
      - Every setup miss of r11 and r12 ends at a lane's M1 register. M1
        held the read crossbar's select and wire, the Booth rows and all
@@ -411,7 +413,9 @@ than the RTL.
      - Global placement on the flow of r13: worst SS setup -33.5 to +6.1 ps
        (34 of 480 M1 endpoints failing to 0 of 716), worst M2 endpoint
        +341.9 ps; synthesized utilization 57.80% to 57.21%; bench at LANES =
-       2 and 4, coverage and mutants pass. Not yet through a routed run
+       2 and 4, coverage and mutants pass. It is kept on the branch
+       ``lanesplit``, not on main, because run r13 met setup without it
+       (+27.0 ps at SS). Not yet through a routed run
    * - DR-34
      - Setup read +0.1 ps on placement estimates after the tree and -279.4
        ps once global route had run (r13). The crossbar's nets to the lanes
@@ -431,4 +435,6 @@ than the RTL.
        against -14.2 ns), 31 hold buffers against 298, overflow 0, 789 mm
        of wire against 812 mm. With critical nets first alone, the repair
        read the same figures as without either option, to the last digit, so
-       the gain is the resistance-aware layers. Run r13 (routed)
+       the gain is the resistance-aware layers. Run r13 routed with it: the
+       ECO started from -11.8 ps at SS after extraction (r12: -173.1 ps), and
+       sign-off read +27.0 ps
