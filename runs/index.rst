@@ -119,6 +119,18 @@ Runs
      -
      - clock skew 48.9 ps at SS after the tree (placement estimates)
 
+   * - r13 ``make signoff`` with setup repair after the tree (CRPR off),
+       resistance-aware global route and the new clock balancer
+     - tag ``r13`` (RTL ``0c416b0``)
+     - GDS, views and whole sign-off; ``--release`` after the views
+     - +27.0 (SS, sign-off)
+     - 0 (SS, sign-off)
+     - +1.6 (FF, sign-off)
+     - 0
+     - router 0 after the route and the ECO; sign-off routing, DRC and LVS
+       pass
+     - 11,678 cells and 10,264 macros in a core of 35,033
+
    * - r12 ``make signoff`` with the new synthesis, ECO margin 25 ps and
        the ECO's slew step
      - ``30315a4`` (RTL ``0c416b0``)
@@ -170,4 +182,4 @@ decided something: ``r01_first_synthesis.rst``,
 ``r06_pm_file.rst``, ``r07_timing_correlation.rst``,
 ``r08_handoff_views.rst``, ``r09_clock_hold_repair.rst``,
 ``r10_closing_run.rst``, ``r11_release_run.rst``,
-``r12_eco_margin_run.rst``.
+``r12_eco_margin_run.rst``, ``r13_route_estimates_run.rst``.

@@ -8,49 +8,53 @@ interleaver), address generators and bank crossbars, a configuration manager
 that runs chains of 256-bit kernel descriptors, and an AHB-Lite target, around
 ten SRAM macros. It is one flat block, `bcp`, in ASAP7 with `core_clk` at
 1.0 GHz at SS and `hclk` at 400 MHz, built with LANES = 2. The block is flat,
-so sign-off has one level. The block is **not signed off**.
+so sign-off has one level.
 
-This is **release 1.0**. Its figures come from run r11: `make signoff` in a
-fresh clone beside the locked limits, from an empty build folder, with the flow
-of commit `2927c3b` on the RTL of `0c416b0`. The release notes
-(`doc/release_1.0.rst`) list what is closed and what is open. Release 1.0 is
-commit `76038a5` (tag `v1.0`), and r11 stays the best routed database: the
-committed views and `runs/signoff.csv` are its own. The RTL was frozen at
-commit `118590b`; the ping-pong path-metric file that the requirements give
-replaced the shift chains after the freeze (`0c416b0`), inside the frozen
-outline.
+The figures below come from run r13 (`runs/r13_route_estimates_run.rst`):
+`make signoff` in a fresh clone from an empty build folder, on the RTL of
+`0c416b0`, with the flow of the commit tagged `r13`. It meets setup, hold,
+slew, capacitance and clock limits at SS, TT and FF in both modes. The
+sign-off command of that run ended SIGNOFF FAIL on one check, rebuilt,
+because the committed views were still those of r11. The views and
+`runs/signoff.csv` are r13's since, and the sign-off command was run again
+with `--release` on the same build (result below). Of our own checks, all but
+utilization pass. Main has the RTL and the flow of r13. After the tag only
+comments in `flow/global_route.tcl`, a timing probe (`scripts/crpr_tags.tcl`),
+the pending list, the documents, and the views and figures changed.
 
-Since the release, main has changed the flow only:
+Release 1.0 (tag `v1.0`, run r11, `doc/release_1.0.rst`) is the previous
+layout. It missed setup by 18.9 ps. Run r12 (`runs/r12_eco_margin_run.rst`)
+was worse than r11. r13 replaces both as the best routed database.
 
-- synthesis maps unpacked arrays to flops before `synth`, so that registers
-  keep the RTL's names. Run r12 took this through the whole layout, and
-  sign-off's rtl check passes there;
-- the ECO's setup margin is 25 ps, and the ECO sizes up the drivers of pins
-  near the slew limit (DR-30, DR-31). Run r12 had both;
-- the clock balancer no longer counts negative delays, and gives the SRAM
-  clock pins and late leaves drivers of their own (DR-32). This came after
-  r12 and has been run only to global route;
-- the ECO can size clock drivers to BUFx12, which its list lacked in r12;
-- the ECO keeps the size of cells on nets longer than 50 um, whose reroute
-  its estimates missed in r12 (DR-30). Tried on r12's routed database up to
-  legalization only.
+What took setup from -18.9 ps (r11) to +27.0 ps:
 
-Run r12 (`make signoff` at `30315a4`, `runs/r12_eco_margin_run.rst`) is worse
-than r11 in setup and hold, so the targets below stay those of r11 and r12's
-figures are given beside them where they differ. Every miss stands in
-`signoff/pending` with the figures of both runs.
+- setup repair after the tree and at global route runs with CRPR off. With
+  the propagated tree, CRPR gave every launching clock pin tags of its own,
+  which made each move take seconds (DR-25). Repair after the tree now takes
+  setup to +0.1 ps on placement estimates in a 454 s stage;
+- global route assigns layers by resistance. Without it the crossbar's nets
+  came out at about twice their estimated capacitance, and setup read
+  -279 ps at global route against +0.1 ps on the estimate (DR-34). With it
+  the stage ends at 0.0 ps, and the ECO starts from -11.8 ps after
+  extraction (r12: -173.1 ps);
+- the clock balancer stops counting negative delays, and gives the SRAM
+  clock pins and late leaves drivers of their own (DR-32). Our clock script
+  now reads 311 ps of insertion and 44 ps of skew at SS;
+- the ECO's threshold swaps then finish setup (+26.1 ps, exact, since a swap
+  changes no wire), and it repairs hold to 12 ps, because its estimates fell
+  10.4 ps short at FF in r13 and 9.5 ps in r12.
 
 ![Routed design](doc/images/routed.png)
 
-The routed design of run r11: sample banks and twiddle tables along the north
-edge with the register channels between them, the configuration memory in the
-south-west corner, the survivor memory on the south edge under the lanes, and
-the AHB, clock, reset and scan pins on the south edge. The picture is written
-by `flow/final.tcl` (`build/flow/reports/routed.png`).
+The routed design of run r13: sample banks and twiddle tables along the north
+edge with bank 3 on the east, the configuration memory in the south-west
+corner, the survivor memory on the south edge under the lanes, and the AHB,
+clock, reset and scan pins on the south edge. The picture is written by
+`flow/final.tcl` (`build/flow/reports/routed.png`).
 
 ![Placement by unit](doc/images/units.png)
 
-The cells of each unit in the final database of run r11, with the ten SRAM
+The cells of each unit in the final database of run r13, with the ten SRAM
 macros outlined and named. Lane 0 takes the west half and lane 1 the east
 half, the path-metric registers form the band across the middle, the read
 crossbar sits between the sample banks of both sets, and the bit-manipulation
@@ -61,55 +65,40 @@ detailed placement).
 
 ## Targets and results
 
-Figures come from run r11 (`runs/r11_release_run.rst`). `flow/`, `rtl/` and
-`constraints/` are unchanged from `2927c3b` to the release commit, apart from
-messages in `flow/Makefile` for a missing final database; after it, only the
-synthesis change above. The sign-off command
-ended SIGNOFF FAIL in that run: 25 checks pass, rtl, slack and electrical are
-open, and rebuilt and clocks failed because the committed views were those of
-an earlier layout and a pending row had nothing left under it. Both were
-corrected in `ff15d39`, and `signoff run --release` then ran once on the same
-build. It ended **SIGNOFF FAIL**: 28 checks pass, rebuilt, clocks and the
-record check (20 of 20 figures within 2% of `runs/signoff.csv`) among them,
-and rtl, slack and electrical fail, since a release allows nothing open
-(`runs/reports/r11_release_verdict.txt`). `runs/signoff.csv` is from r11, and
-`runs/index.rst` holds the table of runs.
-
-Run r12 ended SIGNOFF FAIL as well (`runs/reports/r12_signoff.txt`): 26
-checks pass, rtl among them, slack and electrical are open, rebuilt fails
-because the committed views stay those of r11, and clocks fails on one clock
-pin at TT. Where its figures differ from r11's, they are given in brackets.
+Figures come from run r13 unless the last column says otherwise.
+`runs/index.rst` holds the table of runs. r11's figures are given in
+brackets where they differ.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| core_clk setup at SS, OCV 5%, 30 ps uncertainty | 1.0 ns | WNS -18.9 ps, TNS -98.7 ps, 15 of 22,555 endpoints (r12: -85.6 ps, TNS -2,583 ps, 112 endpoints) | r11 sign-off |
-| hclk | 2.5 ns, 75 ps uncertainty | met | r11 sign-off |
-| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | met: +6.6, +7.3 and +4.1 ps (r12: -4.5 ps at FF on 3 endpoints) | r11 sign-off |
-| Flow report against sign-off | within about 10 ps | setup -18.9 ps in both; hold at FF +4.1 ps in both, at SS +7.1 against +6.6 ps (r12: setup -85.6 ps and FF hold -4.5 ps in both) | r11 |
-| Port budgets | 400 / 450 / 1,250 ps from the mean clock arrival | sdc, constrained pass; every port register within 50 ps of its mean | r11 sign-off |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | 13 pins over 320 ps at SS (worst 358.3 ps), none at TT or FF; capacitance and port buffers pass (r12: 2 pins at every corner, 374.9 ps at SS) | r11 sign-off |
-| Clock-pin slew at TT | at most 60 ps | 54.7 ps (r12: 61.3 ps on one pin) | r11 sign-off |
-| Outline | 1.3:1, 56% utilization at the freeze, fixed since | die 217.728 x 168.480 um (36,682.8 um2, goal 36,683 passes), core 213.408 x 164.160 um; 57.8% of it planned, 63.1% final (r12: 57.8%, 63.2%) | r11 |
-| Clock insertion and skew (our script) | 350 ps, 50 ps at SS | core_clk 352.3 ps, skew 73.8 ps (r12: 379.9, 101.9); hclk 76.8 ps, 8.2 ps | r11 |
-| Bit-slice slots | within 1 um after detailed placement and every ECO | 3,458 registers in 10 groups, worst 0.661 um after every stage | r11 |
-| SLVT share | at most 35% of cells | 9.93% (9,089 of 91,498) (r12: 15.14%) | r11 |
-| Signal layers | M2 to M7, M8 and M9 for power | M2 to M7 | r11 sign-off |
-| Global-route overflow | 0 | 0 (27.2% of resources) | r11 |
-| Router DRC | 0 | 0 after detailed route and after the ECO, 0 antenna violations | r11 |
-| Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | pass | r11 sign-off |
-| Static IR drop | 3% a rail | 2.92% on the workload (r12: 2.92%) | r11 sign-off |
-| Power at TT | workload | 90.1 mW (r12: 90.6 mW) | r11 sign-off |
-| Hold buffers (DR-11) | about 2,500 | 5,627: 1,702 SRAM inputs, 488 scan hops, 48 ports, 3,389 functional (r12: 6,437; r05: 8,750) | r11 |
-| Scan | 16 + 1 chains, every chain flushed | 17 of 17 intact, 10,640 flops | r11 |
-| Floorplan and scan targets (our script) | frozen core, pin sides, keep-outs, macro orientation, chains on one clock, layers | 0 misses | r11 |
-| Four-state reset simulation | no control output unknown | 23 of 23 known, RTL and final netlist | r11 |
-| Functional proof (our script) | final netlist equal to the scan stage | 10,656 registers and every output | r11 |
-| RTL against the final netlist | sign-off's rtl check | open in r11 (registers renamed by synthesis lost their partners); passes in r12, where synthesis keeps the RTL's names | r11, r12 sign-off |
-| FFT of 2,048 points at 4 lanes | at most 2,950 cycles | 2,911 in the bench at LANES = 4; sign-off's goal reads 2,863.5 from 5,727 at LANES = 2, halved | bench, r11 sign-off goals |
-| Trellis step at 4 lanes | at most 4.05 cycles | 4.0 (8.0 at LANES = 2) | r11 sign-off goals |
-| Cells | planned 78,368 at LANES = 2 (measured at freeze; the requirements estimate 53,000), at most 106,000 synthesized | 83,238 at synthesis with the path-metric file, 91,498 final (r12: 83,482 and 92,372) | r11 |
-| Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass (lines 99.6%, branches 99.3%, mutants 93.3% and 95.0%); the bench also at LANES = 4 (`tb/run_bench.sh --lanes 4`) | r11 sign-off |
-| Two blocks on the views | port budgets at SS, TT and FF | 440 pins each, pass | r11 |
+| core_clk setup at SS, OCV 5%, 30 ps uncertainty | 1.0 ns | met: WNS +27.0 ps on `u_bank0/rdata[5]` to lane 0's `m1_sum[3][19]` (r11: -18.9 ps, 15 endpoints) | r13 sign-off |
+| hclk | 2.5 ns, 75 ps uncertainty | met | r13 sign-off |
+| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | met: +23.4, +16.6 and +1.6 ps (r11: +6.6, +7.3 and +4.1 ps) | r13 sign-off |
+| Flow report against sign-off | within about 10 ps | setup +27.0 ps and FF hold +1.6 ps in both | r13 |
+| Port budgets | 400 / 450 / 1,250 ps from the mean clock arrival | sdc, constrained pass; port registers within 14.2 ps of their mean at SS | r13 sign-off |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met: worst slew 286.2 ps at SS, worst load 21.0 fF against 23.0 fF, every port buffered (r11: 13 pins over 320 ps) | r13 sign-off |
+| Clock-pin slew at TT | at most 60 ps | 25.2 ps | r13 sign-off |
+| Outline | 1.3:1, 56% utilization at the freeze, fixed since | die 217.728 x 168.480 um (36,682.8 um2, goal 36,683 passes), core 213.408 x 164.160 um; 57.8% of it planned, 63.0% final | r13 |
+| Clock insertion and skew (our script) | 350 ps, 50 ps at SS | core_clk 311 ps, skew 44 ps (FF 183 and 26 ps); hclk 82 and 9 ps (r11: core_clk 352.3 and 73.8 ps) | r13 |
+| Bit-slice slots | within 1 um after detailed placement and every ECO | 3,458 registers in 10 groups, worst 0.661 um after every stage | r13 |
+| SLVT share | at most 35% of cells | 3.89% (3,556 of 91,479) (r11: 9.93%) | r13 |
+| Signal layers | M2 to M7, M8 and M9 for power | M2 to M7 | r13 sign-off |
+| Global-route overflow | 0 | 0 (26.7% of resources) | r13 |
+| Router DRC | 0 | 0 after detailed route and after the ECO, 0 antenna violations | r13 |
+| Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | pass | r13 sign-off |
+| Static IR drop | 3% a rail | 2.91% VDD, 2.50% VSS on the workload (r11: 2.92%) | r13 sign-off |
+| Power at TT | workload | 89.9 mW (r11: 90.1 mW) | r13 sign-off |
+| Hold buffers (DR-11) | about 2,500 | 5,621: 1,183 SRAM inputs, 585 scan hops, 78 ports, 3,775 functional (r11: 5,627; r05: 8,750) | r13 |
+| Scan | 16 + 1 chains, every chain flushed | 17 of 17 intact, 10,637 flops | r13 |
+| Floorplan and scan targets (our script) | frozen core, pin sides, keep-outs, macro orientation, chains on one clock, layers | 0 misses | r13 |
+| Four-state reset simulation | no control output unknown | 23 of 23 known, RTL and final netlist | r13 |
+| Functional proof (our script) | final netlist equal to the scan stage | 10,653 registers and every output | r13 |
+| RTL against the final netlist | sign-off's rtl check | pass, 7 of 7 items (open in r11) | r13 sign-off |
+| FFT of 2,048 points at 4 lanes | at most 2,950 cycles | 2,911 in the bench at LANES = 4; sign-off's goal reads 2,863.5 from 5,727 at LANES = 2, halved | bench, r13 sign-off goals |
+| Trellis step at 4 lanes | at most 4.05 cycles | 4.0 (8.0 at LANES = 2) | r13 sign-off goals |
+| Cells | planned 78,368 at LANES = 2 (measured at freeze; the requirements estimate 53,000), at most 106,000 synthesized | 83,482 at synthesis with the path-metric file, 91,479 final (r11: 83,238 and 91,498) | r13 |
+| Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass (lines 99.6%, branches 99.3%, mutants 100% and 100%); the bench also at LANES = 4 (`tb/run_bench.sh --lanes 4`) | r13 sign-off |
+| Two blocks on the views | port budgets at SS, TT and FF | 440 pins each, pass | r13 |
 
 ## What is closed and what is open
 
@@ -119,7 +108,7 @@ Closed:
   RTL freeze), the interface (`doc/interface.rst`), the bit-slice placement
   note (`doc/bitslice.rst`), the integration notes for the chip team
   (`doc/integration.rst`), the release notes (`doc/release_1.0.rst`) and the
-  review table (`doc/design_review.rst`, closure findings DR-18 to DR-32),
+  review table (`doc/design_review.rst`, closure findings DR-18 to DR-34),
   with each finding's test or run named.
 - The bit-exact reference model (`model/`), its FFT check and the bench cases
   it generates (`tests/cases/`).
@@ -129,60 +118,40 @@ Closed:
   add-compare-select loop (DR-17).
 - The self-checking testbench (`tb/`, ten runs at LANES = 2 and 4); coverage
   is part of CI. A watch in each macro model checks that the macro is enabled
-  only for a scheduled access (Amravati-BCP specification, Memories), so the
-  three mutants of run r12 that changed nothing but macro enables are now
-  caught, and the mutants check of sign-off catches 30 of 30 and 20 of 20.
-- The flow's timing agrees with sign-off (DR-18, run r07; r11: setup equal,
-  hold within 0.5 ps).
+  only for a scheduled access (Amravati-BCP specification, Memories). It
+  catches the three mutants that survived r12, which changed nothing but macro
+  enables. Sign-off's mutants check catches 30 of 30 and 20 of 20 in r13 and
+  in CI.
+- The flow's timing agrees with sign-off (DR-18, run r07; r13: setup and
+  hold equal to 0.1 ps).
 - The flow from synthesis to the GDS (`flow/`) inside the frozen outline, with
   port buffers, clock balancing after the tree and chains reordered by leaf,
-  hold repair on reference-pin budgets, an ECO on the extracted routed design
-  that swaps, sizes and buffers and then routes the changed nets again to
-  zero violations (DR-26 to DR-29), the slot check after every stage that
-  moves cells, and the hand-off views (`make handoff`, committed under
-  `views/` with `rebuilt` entries).
-- Hold at every corner and mode, capacitance, port buffers and clock-pin slew
-  at TT (run r11).
+  setup and hold repair after the tree and at global route, resistance-aware
+  global route, an ECO on the extracted routed design that swaps, sizes and
+  buffers and then routes the changed nets again to zero violations (DR-26 to
+  DR-29), the slot check after every stage that moves cells, and the hand-off
+  views (`make handoff`, committed under `views/` with `rebuilt` entries).
+- Setup, hold, slew, capacitance, port buffers, port skew and clock-pin slew at
+  every corner and mode (run r13).
+- The clock tree against our 350 ps and 50 ps targets (r13, DR-32).
+- The cause of the slow setup repair (DR-25): CRPR on the propagated tree.
 - `make signoff` with our own checks, each shown to fail on a planted bad
   input (`[[fault]]` entries, `make faults` in CI, eight of them, the ECO's
   route check included).
-- Release 1.0 from run r11: sign-off's lock, routing, DRC, LVS, IR drop,
-  power, crossings, equiv, gatesim, structure, sdc, constrained, exceptions,
-  bench, coverage, mutants, goals and faults pass.
-- Sign-off's rtl check on the routed layout (run r12), now that synthesis
-  keeps the RTL's register names. The `tool:` row is gone.
+- Sign-off's rtl check on the routed layout (runs r12 and r13).
 
 Open (each stands in `signoff/pending` with its figure and what was tried):
 
-- Setup at SS misses by 18.9 ps on 15 endpoints in r11 (TNS -98.7 ps), on the
-  bank-read to M1 path. The ECO read +5.3 ps with placement estimates on the
-  rerouted nets, and extraction found 24 ps more. With a 25 ps margin, r12's
-  ECO stopped at -1.2 ps, sized up the drivers of some of the largest nets,
-  and extraction read -85.6 ps on 112 endpoints through one of them
-  (`place6586`, 194 ps, at the end of a 149 um net). The ECO now keeps
-  cells on long nets at their size; on r12's routed design it then reads
-  -31.1 ps on estimates, not yet routed. The register after the read
-  crossbar that would remove the cause was not tried.
-- Hold at FF in r12: -4.5 ps on three address pins of `u_twiddle3` (r11
-  passes at every corner).
-- Slew: 13 pins at SS in r11 (worst 358.3 ps), which `repair_design` reported
-  as mended. The ECO's slew step of r12 leaves 2 pins at every corner, at the
-  input of a buffer that the ECO sized up.
-- Clock-pin slew at TT in r12: 61.3 ps on one pin, because the ECO's list of
-  clock sizes lacked BUFx12. The size is in the list now, not yet through a
-  run.
-- Our clock script: skew 73.8 ps and insertion 352.3 ps at SS in r11, 101.9
-  and 379.9 ps in r12, against 50 and 350 ps. The balancer's fault behind
-  much of it (DR-32) is fixed on main, and from r12's placement the tree then
-  reads 33.4 and 326.2 ps after its hold repair, but no routed run has been
-  made with it.
-- Utilization: 57.8% of the frozen core against 56%, from the path-metric
-  file after the freeze.
-- Setup repair re-times most of the design after each move on this netlist
-  (DR-25, cause not found), so it stays bounded at global route.
-- Hold buffers are 5,627 (r11) and 6,437 (r12) against about 2,500.
+- Utilization: 57.80% of the frozen core at synthesis against 56% +- 0.5,
+  from the path-metric file after the freeze. The lane M1/M2 split of DR-33,
+  kept on the branch `lanesplit`, lowers it to 57.21% and is not routed. No
+  other attempt has been made.
+- Hold buffers are 5,621 against about 2,500 (no target in sign-off).
+- FF hold passes by 1.6 ps on a sample-bank address pin, and the ECO's
+  estimate of it was 10.4 ps high. A larger estimate error would show there
+  first.
 - `tests/rtl_row/run.sh`, the one-link case that reproduced the rtl check's
-  fault, now ends "not reproduced" on r12's build: the check passes on the
+  fault, ends "not reproduced" on r12's build: the check passes on the
   scan stage and on the linked copy, and the proof shows both equal
   (`runs/reports/r12_rtl_row.txt`). It stays in as a listed miss.
 
@@ -208,9 +177,8 @@ check failing on a planted bad input (`make faults`). It prints
 `signoff run signoff/bcp.toml --record` (every group, both modes, both
 corners) and our own checks beside it. The hand-off views are built ahead of
 the sign-off command, which compares the committed copies with them. It takes
-three and a half hours (r11) to four and a half (r12, with other work on the
-machine) on 8 threads, most of it in detailed routing and the ECO's routing,
-and needs about 34 GB. Its summary names the
+about four hours (r13, counting only the stages it kept) on 8 threads, most
+of it in detailed routing and the ECO's routing, and needs about 34 GB. Its summary names the
 verdict and each own check that passed or missed; the reports are in
 `build/signoff/bcp/` and `build/signoff/own/`.
 
@@ -240,8 +208,8 @@ first stage that reads the changed file. `build/` is not committed.
 The flow's stages, in order: synthesis, floorplan (the frozen outline), grid,
 scan flops, bit-slice slots, global placement, scan chains, detailed placement,
 port buffers and repair, clock trees with balancing and chains reordered by
-leaf (`flow/cts.tcl`, `flow/clock_balance.tcl`), hold repair, global route with
-setup and hold repair, detailed route with antenna rounds, extraction of the
+leaf (`flow/cts.tcl`, `flow/clock_balance.tcl`), setup and hold repair, global
+route with resistance-aware layers and setup and hold repair, detailed route with antenna rounds, extraction of the
 routed design in a session of its own (`flow/extract.tcl`), the ECO on it
 (`flow/eco.tcl`: threshold swaps and sizing on the failing paths, electrical
 and hold repair, clock leaf drivers sized for the TT pin slew, port buffers,
