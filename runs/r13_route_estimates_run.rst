@@ -185,7 +185,9 @@ setup and hold to 0.1 ps.
 
 Of our own checks, every one passes but utilization (57.80% of the frozen
 core at synthesis against 56% +- 0.5), the clock script among them for the
-first time (``reports/r13_own_checks.txt``).
+first time (``reports/r13_own_checks.txt``). The SLVT cells sit mostly in the
+read crossbar (11.5% of its cells) and the lanes (7.1% and 9.2%), and in no
+other unit above 4.4% (``reports/r13_slvt_by_unit.txt``).
 
 The committed views and ``runs/signoff.csv`` were then replaced with those of
 this run (``make refresh-views`` and the figures of the ``--record`` run), and

@@ -19,6 +19,9 @@ masters, _ = kit_views(cannot)
 
 
 # INSTANCES
+unit_masters = collections.defaultdict(collections.Counter)
+
+
 def def_masters(text):
     components = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not components:
@@ -26,6 +29,8 @@ def def_masters(text):
     found = re.findall(r"^\s*- (\S+) (\S+)", components.group(2), re.M)
     if len(found) != int(components.group(1)):
         cannot(f"{args.def_file} declares {components.group(1)} components and {len(found)} were read")
+    for name, master in found:
+        unit_masters[name.replace("\\", "").split("/")[0] if "/" in name else "top"][master] += 1
     return collections.Counter(master for _, master in found)
 
 
@@ -109,6 +114,18 @@ for flavour in ["L", "SL", "R"] + sorted(set(flavour_cells) - {"L", "SL", "R"}):
           f"{flavour_area[flavour]:10.1f} um2 {100.0 * flavour_area[flavour] / area:6.2f}%")
 for kind in ("macros", "taps", "fillers and decaps"):
     print(f"excluded {kind}: {excluded[kind]}")
+
+# BY UNIT
+# Only a DEF names every instance. Cells at the top level (port buffers, clock and repair buffers) count as "top".
+for unit in sorted(unit_masters):
+    logic = collections.Counter()
+    for master, count in unit_masters[unit].items():
+        flavour = re.search(r"_ASAP7_75t_([A-Z]+)$", master)
+        if flavour and not master.startswith(PHYSICAL + ("TAPCELL",)):
+            logic[flavour.group(1)] += count
+    if logic:
+        total = sum(logic.values())
+        print(f"unit {unit}: {total} cells, SLVT {logic['SL']} ({100.0 * logic['SL'] / total:.2f}%)")
 
 share = 100.0 * flavour_cells["SL"] / cells
 area_share = 100.0 * flavour_area["SL"] / area

@@ -81,7 +81,7 @@ brackets where they differ.
 | Outline | 1.3:1, 56% utilization at the freeze, fixed since | die 217.728 x 168.480 um (36,682.8 um2, goal 36,683 passes), core 213.408 x 164.160 um; 57.8% of it planned, 63.0% final | r13 |
 | Clock insertion and skew (our script) | 350 ps, 50 ps at SS | core_clk 311 ps, skew 44 ps (FF 183 and 26 ps); hclk 82 and 9 ps (r11: core_clk 352.3 and 73.8 ps) | r13 |
 | Bit-slice slots | within 1 um after detailed placement and every ECO | 3,458 registers in 10 groups, worst 0.661 um after every stage | r13 |
-| SLVT share | at most 35% of cells | 3.89% (3,556 of 91,479) (r11: 9.93%) | r13 |
+| SLVT share | at most 35% of cells | 3.89% (3,556 of 91,479), most in the read crossbar (11.5%) and the lanes (7.1% and 9.2%); by unit in `runs/reports/r13_slvt_by_unit.txt` (r11: 9.93%) | r13 |
 | Signal layers | M2 to M7, M8 and M9 for power | M2 to M7 | r13 sign-off |
 | Global-route overflow | 0 | 0 (26.7% of resources) | r13 |
 | Router DRC | 0 | 0 after detailed route and after the ECO, 0 antenna violations | r13 |
