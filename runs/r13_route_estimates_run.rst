@@ -192,3 +192,10 @@ other unit above 4.4% (``reports/r13_slvt_by_unit.txt``).
 The committed views and ``runs/signoff.csv`` were then replaced with those of
 this run (``make refresh-views`` and the figures of the ``--record`` run), and
 the sign-off command ran once more with ``--release`` on the same build.
+It ended **SIGNOFF PASS bcp: 31 passed**, with frozen, antenna and levels not
+applicable, rebuilt passing 7 of 7 items and the record check 20 of 20
+figures (``reports/r13_release_verdict.txt``).
+
+Not done in this run: the lane M1/M2 split of DR-33 and any utilization
+attempt. Utilization (57.80% at synthesis against 56% +- 0.5) is our one
+check that misses.

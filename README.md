@@ -8,7 +8,9 @@ interleaver), address generators and bank crossbars, a configuration manager
 that runs chains of 256-bit kernel descriptors, and an AHB-Lite target, around
 ten SRAM macros. It is one flat block, `bcp`, in ASAP7 with `core_clk` at
 1.0 GHz at SS and `hclk` at 400 MHz, built with LANES = 2. The block is flat,
-so sign-off has one level.
+so sign-off has one level. The sign-off command gives **SIGNOFF PASS** on the
+layout of run r13, 31 checks passing, in a `--release` run. One of our own
+checks, utilization, still misses (below).
 
 The figures below come from run r13 (`runs/r13_route_estimates_run.rst`):
 `make signoff` in a fresh clone from an empty build folder, on the RTL of
@@ -16,9 +18,11 @@ The figures below come from run r13 (`runs/r13_route_estimates_run.rst`):
 slew, capacitance and clock limits at SS, TT and FF in both modes. The
 sign-off command of that run ended SIGNOFF FAIL on one check, rebuilt,
 because the committed views were still those of r11. The views and
-`runs/signoff.csv` are r13's since, and the sign-off command was run again
-with `--release` on the same build (result below). Of our own checks, all but
-utilization pass. Main has the RTL and the flow of r13. After the tag only
+`runs/signoff.csv` are r13's since, and `signoff run signoff/bcp.toml
+--release` on the same build ended **SIGNOFF PASS bcp: 31 passed** (frozen,
+antenna and levels not applicable), with rebuilt and the record check (20 of
+20 figures) among them (`runs/reports/r13_release_verdict.txt`). Of our own
+checks, all but utilization pass. Main has the RTL and the flow of r13. After the tag only
 comments in `flow/global_route.tcl`, a timing probe (`scripts/crpr_tags.tcl`),
 the pending list, the documents, and the views and figures changed.
 
@@ -131,6 +135,8 @@ Closed:
   buffers and then routes the changed nets again to zero violations (DR-26 to
   DR-29), the slot check after every stage that moves cells, and the hand-off
   views (`make handoff`, committed under `views/` with `rebuilt` entries).
+- SIGNOFF PASS from the sign-off command on the layout of r13 (`--release`,
+  31 checks).
 - Setup, hold, slew, capacitance, port buffers, port skew and clock-pin slew at
   every corner and mode (run r13).
 - The clock tree against our 350 ps and 50 ps targets (r13, DR-32).
