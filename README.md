@@ -22,9 +22,10 @@ because the committed views were still those of r11. The views and
 --release` on the same build ended **SIGNOFF PASS bcp: 31 passed** (frozen,
 antenna and levels not applicable), with rebuilt and the record check (20 of
 20 figures) among them (`runs/reports/r13_release_verdict.txt`). Of our own
-checks, all but utilization pass. Main has the RTL and the flow of r13. After the tag only
-comments in `flow/global_route.tcl`, a timing probe (`scripts/crpr_tags.tcl`),
-the pending list, the documents, and the views and figures changed.
+checks, all but utilization pass. Main has the RTL and the flow of r13. After
+the tag only comments in `flow/global_route.tcl`, a timing probe
+(`scripts/crpr_tags.tcl`), the SLVT check's report by unit, the pending list,
+the documents, and the views and figures changed.
 
 Release 1.0 (tag `v1.0`, run r11, `doc/release_1.0.rst`) is the previous
 layout. It missed setup by 18.9 ps. Run r12 (`runs/r12_eco_margin_run.rst`)
