@@ -413,9 +413,12 @@ than the RTL.
      - Global placement on the flow of r13: worst SS setup -33.5 to +6.1 ps
        (34 of 480 M1 endpoints failing to 0 of 716), worst M2 endpoint
        +341.9 ps; synthesized utilization 57.80% to 57.21%; bench at LANES =
-       2 and 4, coverage and mutants pass. It is kept on the branch
-       ``lanesplit``, not on main, because run r13 met setup without it
-       (+27.0 ps at SS). Not yet through a routed run
+       2 and 4, coverage and mutants pass. It is not on main, because run
+       r13 met setup without it (+27.0 ps at SS). With the write gates of
+       DR-35 it went through run r14 (``2ffc537``, kept off main like the
+       split): no setup violation after placement and repair, 0 router
+       violations after the detailed route; the run stopped in the ECO
+       (DR-37)
    * - DR-34
      - Setup read +0.1 ps on placement estimates after the tree and -279.4
        ps once global route had run (r13). The crossbar's nets to the lanes
@@ -438,3 +441,58 @@ than the RTL.
        the gain is the resistance-aware layers. Run r13 routed with it: the
        ECO started from -11.8 ps at SS after extraction (r12: -173.1 ps), and
        sign-off read +27.0 ps
+   * - DR-35
+     - The synthesized netlist fills 57.80% of the frozen core against the
+       56% +- 0.5 of the requirements (r13). The ping-pong path-metric file,
+       which came after the freeze, loads each of its 1,536 metric bits
+       through an enable: a NOR2 and an AO21 a bit, 302 um2 of its
+       1,010 um2.
+     - Medium
+     - Each write group of the file (one bank, one cycle of a step) gets a
+       clock gate of its own beside the file's gate, fed from the ungated
+       clock and enabled by the registered write select and the file's run
+       enable, so the metric registers need no multiplexer. With the lane
+       split of DR-33. Both are in ``2ffc537``, not on main (DR-37).
+     - Synthesis of run r14: the file 1,009.9 to 708.3 um2, the netlist
+       57.80% to 56.36% of the core (the lane split alone 57.21%),
+       ``scripts/utilization.py`` passing; bench at LANES = 2 and 4,
+       mutants, coverage and ``tb/unit/core_run.sh`` at LANES = 2 and 4
+       pass on that RTL. Open on main until a routed run signs it off
+   * - DR-36
+     - The final report of r13 counted 5,621 hold buffers against about
+       2,500 planned (DR-11), 3,775 of them as functional. The tree stage
+       of r14 put in 4,925.
+     - Medium
+     - Cause, from r14's tree database before hold repair
+       (``scripts/hold_causes.tcl``): of 1,595 endpoints under the 5 ps
+       margin at FF, 1,242 are SRAM inputs, 285 scan-in pins and 68
+       functional. Every macro input has a flat 50 ps hold time in the
+       macros' one Liberty at every corner, and on the worst pin the
+       macro's clock arrives 49.1 ps after its input register's at FF, on a
+       branch that the balancer had made for late leaves
+       (``runs/reports/r14_hold_sram_path_ff.txt``, slack -44.3 ps). Repair
+       used BUFx2, about 10 ps a stage, and put many buffers in front of
+       the register's QN inverter, which the final report classed as
+       functional. The report now follows buffers and inverters to the far
+       end. Hold repair with the kit's delay cell HB4xp67 is on
+       ``5d9ee41`` (``hold_cells`` in ``flow/budgets.tcl``), not on main.
+     - Tree stage of r14: 4,504 of its 4,925 buffers reach SRAM inputs.
+       With HB4xp67 (run r15), 1,833 buffers mend the same 1,595 endpoints
+       and the area after the stage is 21,146 um2 against 21,318; global
+       route 0 overflow. Not routed: the macro clocks that arrive after
+       their registers are not changed
+   * - DR-37
+     - The ECO of r14 repaired FF hold to its 12 ps margin with 922
+       buffers (r13: 45), legalized 1,463 cells into the routed design,
+       and its route stayed at 505 violations (shorts and spacing on M2
+       and M3, mostly under the BMU and the configuration manager) for
+       the last of its iterations, so the flow stopped.
+     - High
+     - None yet. On r14's extracted route, 1,213 endpoints sit under the
+       12 ps margin at FF (756 SRAM inputs, 358 scan-in pins, 76 ports, 23
+       functional) but only down to -2.8 ps: the buffers serve the margin
+       that covers the ECO's estimate error, not misses. Fewer ECO hold
+       buffers (a bounded hold repair, or the delay cell of DR-36) and a
+       margin applied only to the nets that the ECO reroutes are the next
+       steps.
+     - run r14 (``runs/r14_utilization_run.rst``)

@@ -119,9 +119,32 @@ Runs
      -
      - clock skew 48.9 ps at SS after the tree (placement estimates)
 
+   * - r15 hold repair with the delay cell HB4xp67, from r14's tree to
+       global route (branch ``holdcells``)
+     - ``5d9ee41`` (RTL of r14)
+     - global route; the detailed route was stopped
+     - +1.6 at global route after repair (SS, estimate)
+     - 0 (SS, estimate)
+     - +4.9 after the tree's repair (estimate), 1,833 hold buffers
+     - 0
+     - not routed
+     - 21,161 um2 after global route (r14: 21,327)
+
+   * - r14 ``make signoff`` with the lane split and the path-metric write
+       gates (branch ``area``)
+     - ``2ffc537``, then ``4c99c6e``
+     - ECO; its route left 505 violations and the flow stopped
+     - -31.0 at the ECO's start, +28.4 after its repair (SS, ECO estimate)
+     - -448 at the ECO's start (SS)
+     - +12.0 after the ECO's repair (FF, estimate), 922 ECO hold buffers
+     - 0
+     - router 0 after the detailed route; 505 after the ECO's route
+     - 9,482 um2 of cells at synthesis, 56.36% of the core with the macros
+
    * - r13 ``make signoff`` with setup repair after the tree (CRPR off),
        resistance-aware global route and the new clock balancer
-     - tag ``r13`` (RTL ``0c416b0``)
+     - the run's own commit, not kept in this repository; main has its
+       RTL and flow from ``27b50d2`` on (RTL ``0c416b0``)
      - GDS, views and whole sign-off; ``--release`` after the views
      - +27.0 (SS, sign-off)
      - 0 (SS, sign-off)

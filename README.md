@@ -14,7 +14,8 @@ checks, utilization, still misses (below).
 
 The figures below come from run r13 (`runs/r13_route_estimates_run.rst`):
 `make signoff` in a fresh clone from an empty build folder, on the RTL of
-`0c416b0`, with the flow of the commit tagged `r13`. It meets setup, hold,
+`0c416b0`. The run's last commit is not kept in this repository; main has its
+RTL and flow from `27b50d2` on. It meets setup, hold,
 slew, capacitance and clock limits at SS, TT and FF in both modes. The
 sign-off command of that run ended SIGNOFF FAIL on one check, rebuilt,
 because the committed views were still those of r11. The views and
@@ -22,12 +23,21 @@ because the committed views were still those of r11. The views and
 --release` on the same build ended **SIGNOFF PASS bcp: 31 passed** (frozen,
 antenna and levels not applicable), with rebuilt and the record check (20 of
 20 figures) among them (`runs/reports/r13_release_verdict.txt`). Of our own
-checks, all but utilization pass. Main has the RTL and the flow of r13. After
-the tag only comments in `flow/global_route.tcl`, a timing probe
-(`scripts/crpr_tags.tcl`), the SLVT check's report by unit, the pending list,
-the documents, and the views and figures changed.
+checks, all but utilization pass. Main has the RTL and the flow of r13. Since
+`27b50d2` only the SLVT check's report by unit, the final report's classing of
+hold buffers (`flow/final.tcl`, DR-36), two probes (`scripts/crpr_tags.tcl`,
+`scripts/hold_causes.tcl`), the pending list, the documents, and the views and
+figures changed.
 
-Release 1.0 (tag `v1.0`, run r11, `doc/release_1.0.rst`) is the previous
+Run r14 (`runs/r14_utilization_run.rst`) took the RTL that meets the
+utilization target (56.36% at synthesis, DR-35) through the detailed route
+with 0 violations, and then stopped in the ECO, whose route left 505
+violations after 922 hold buffers (DR-37). That RTL is on `2ffc537` and not on
+main, since no layout of it is signed off. Run r15
+(`runs/r15_hold_cells.rst`) cut the hold buffers of the tree stage from 4,925
+to 1,833 with the kit's delay cell (DR-36), to global route only.
+
+Release 1.0 (`76038a5`, run r11, `doc/release_1.0.rst`) is the previous
 layout. It missed setup by 18.9 ps. Run r12 (`runs/r12_eco_margin_run.rst`)
 was worse than r11. r13 replaces both as the best routed database.
 
@@ -83,7 +93,7 @@ brackets where they differ.
 | Port budgets | 400 / 450 / 1,250 ps from the mean clock arrival | sdc, constrained pass; port registers within 14.2 ps of their mean at SS | r13 sign-off |
 | Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met: worst slew 286.2 ps at SS, worst load 21.0 fF against 23.0 fF, every port buffered (r11: 13 pins over 320 ps) | r13 sign-off |
 | Clock-pin slew at TT | at most 60 ps | 25.2 ps | r13 sign-off |
-| Outline | 1.3:1, 56% utilization at the freeze, fixed since | die 217.728 x 168.480 um (36,682.8 um2, goal 36,683 passes), core 213.408 x 164.160 um; 57.8% of it planned, 63.0% final | r13 |
+| Outline | 1.3:1, 56% utilization at the freeze, fixed since | die 217.728 x 168.480 um (36,682.8 um2, goal 36,683 passes), core 213.408 x 164.160 um; 57.8% of it planned, 63.0% final (56.36% planned on the RTL of r14, not on main) | r13, r14 synthesis |
 | Clock insertion and skew (our script) | 350 ps, 50 ps at SS | core_clk 311 ps, skew 44 ps (FF 183 and 26 ps); hclk 82 and 9 ps (r11: core_clk 352.3 and 73.8 ps) | r13 |
 | Bit-slice slots | within 1 um after detailed placement and every ECO | 3,458 registers in 10 groups, worst 0.661 um after every stage | r13 |
 | SLVT share | at most 35% of cells | 3.89% (3,556 of 91,479), most in the read crossbar (11.5%) and the lanes (7.1% and 9.2%); by unit in `runs/reports/r13_slvt_by_unit.txt` (r11: 9.93%) | r13 |
@@ -93,7 +103,7 @@ brackets where they differ.
 | Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | pass | r13 sign-off |
 | Static IR drop | 3% a rail | 2.91% VDD, 2.50% VSS on the workload (r11: 2.92%) | r13 sign-off |
 | Power at TT | workload | 89.9 mW (r11: 90.1 mW) | r13 sign-off |
-| Hold buffers (DR-11) | about 2,500 | 5,621: 1,183 SRAM inputs, 585 scan hops, 78 ports, 3,775 functional (r11: 5,627; r05: 8,750) | r13 |
+| Hold buffers (DR-11) | about 2,500 | 5,621 as r13's report classed them: 1,183 SRAM inputs, 585 scan hops, 78 ports, 3,775 functional (r11: 5,627; r05: 8,750). Counted through the registers' output inverters, 4,504 of the 4,925 buffers of r14's tree stage reach SRAM inputs, whose Liberty asks 50 ps of hold at every corner (DR-36); with the delay cell HB4xp67 that stage took 1,833 (r15, not routed) | r13, r14, r15 |
 | Scan | 16 + 1 chains, every chain flushed | 17 of 17 intact, 10,637 flops | r13 |
 | Floorplan and scan targets (our script) | frozen core, pin sides, keep-outs, macro orientation, chains on one clock, layers | 0 misses | r13 |
 | Four-state reset simulation | no control output unknown | 23 of 23 known, RTL and final netlist | r13 |
@@ -113,7 +123,7 @@ Closed:
   RTL freeze), the interface (`doc/interface.rst`), the bit-slice placement
   note (`doc/bitslice.rst`), the integration notes for the chip team
   (`doc/integration.rst`), the release notes (`doc/release_1.0.rst`) and the
-  review table (`doc/design_review.rst`, closure findings DR-18 to DR-34),
+  review table (`doc/design_review.rst`, closure findings DR-18 to DR-37),
   with each finding's test or run named.
 - The bit-exact reference model (`model/`), its FFT check and the bench cases
   it generates (`tests/cases/`).
@@ -150,10 +160,19 @@ Closed:
 Open (each stands in `signoff/pending` with its figure and what was tried):
 
 - Utilization: 57.80% of the frozen core at synthesis against 56% +- 0.5,
-  from the path-metric file after the freeze. The lane M1/M2 split of DR-33,
-  kept on the branch `lanesplit`, lowers it to 57.21% and is not routed. No
-  other attempt has been made.
-- Hold buffers are 5,621 against about 2,500 (no target in sign-off).
+  from the path-metric file after the freeze. Two attempts are recorded: the
+  lane M1/M2 split of DR-33 alone (57.21%), and the split with a clock gate
+  for each write group of the path-metric file (56.36%, DR-35, `2ffc537`).
+  The second meets the target, and its run r14 stopped in the ECO (DR-37), so
+  main keeps r13's RTL and the miss.
+- Hold buffers are 5,621 against about 2,500 (no target in sign-off). The
+  cause is found (DR-36): SRAM inputs with a flat 50 ps hold at every corner,
+  macro clocks that arrive after their input registers, and BUFx2 as the only
+  repair cell. The delay cell HB4xp67 cuts the tree stage's buffers from
+  4,925 to 1,833 (r15, `5d9ee41`), not yet routed.
+- The ECO of r14 added 922 hold buffers for its 12 ps margin, where r13's
+  added 45, and its route then stopped at 505 violations (DR-37). The ECO's
+  hold repair has no bound that would keep it routable.
 - FF hold passes by 1.6 ps on a sample-bank address pin, and the ECO's
   estimate of it was 10.4 ps high. A larger estimate error would show there
   first.
