@@ -281,10 +281,10 @@ address at the macro to the edge at which the macro writes the result:
      - read data registered at the macro
    * - 3
      - M1
-     - read crossbar, Booth partial products, compression to two rows
+     - read crossbar, Booth partial products, compression to four rows
    * - 4
      - M2
-     - carry-propagate add, four products
+     - compression to two rows and carry-propagate add, four products
    * - 5
      - CP
      - complex product, two adds
