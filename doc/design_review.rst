@@ -413,9 +413,10 @@ than the RTL.
      - Global placement on the flow of r13: worst SS setup -33.5 to +6.1 ps
        (34 of 480 M1 endpoints failing to 0 of 716), worst M2 endpoint
        +341.9 ps; synthesized utilization 57.80% to 57.21%; bench at LANES =
-       2 and 4, coverage and mutants pass. It is kept on the branch
-       ``lanesplit``, not on main, because run r13 met setup without it
-       (+27.0 ps at SS). Not yet through a routed run
+       2 and 4, coverage and mutants pass. Run r13 met setup without it
+       (+27.0 ps at SS); it came to main for run r14, as one of the two
+       changes that bring synthesized utilization inside its target (DR-35).
+       Run r14, placement and repair: no setup violation at SS
    * - DR-34
      - Setup read +0.1 ps on placement estimates after the tree and -279.4
        ps once global route had run (r13). The crossbar's nets to the lanes

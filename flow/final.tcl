@@ -53,7 +53,10 @@ foreach corner $corners {
 
 # CELLS AND HOLD BUFFERS
 # Repair names its hold buffers hold<n>, inside the hierarchy of the pin it mends. A chain of them is classed by the
-# pins at its far end: an SRAM input, a scan-in pin, or else by its source, an input port or a functional path.
+# pins at its far end: an SRAM input, a scan-in pin, or else by its source, an input port or a functional path. The
+# far end is found through buffers and inverters too: a register's QN reaches its macro pin through an inverter, and
+# repair often put the hold buffers in front of that inverter. Counted up to the inverter, 2,948 of the 4,925 buffers
+# of run r14's tree stage were functional, where 4,504 of them reach SRAM inputs.
 proc is_hold_buffer {inst} {
   regexp {(^|/)hold[0-9]+$} [$inst getName]
 }
@@ -63,7 +66,7 @@ proc hold_sinks {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[is_hold_buffer $inst]} {
+    if {[is_hold_buffer $inst] || [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend sinks {*}[hold_sinks [$output getNet]]
