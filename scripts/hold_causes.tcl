@@ -1,10 +1,8 @@
 # Hold misses by cause, on a database with the tree built and no hold repair yet (the tree stage's output).
 # Run as a flow stage (CLOCK_TREE_BUILT=placement), with the budgets that hold repair reads. For each corner it
 # counts the endpoints that hold repair would buffer (slack under HOLD_MARGIN_PS), by class as the final report
-# counts hold buffers (SRAM inputs, scan-in pins, paths from input ports, functional paths), and splits every
-# functional miss into its terms: the launch clock's arrival, the capture clock's arrival, the common-path credit,
-# the data path, the hold time with the uncertainty, as the timer reports them. It writes a few expanded paths of
-# each class to the report folder.
+# counts hold buffers (SRAM inputs, scan-in pins, paths from input ports, functional paths), counts the functional
+# misses by launching and capturing unit, and writes a few expanded paths of each class to the report folder.
 source $::env(FLOW)/load.tcl
 source $::env(FLOW)/budgets.tcl
 estimate_parasitics -placement
@@ -24,17 +22,12 @@ proc unit_of {name} {
   return [regsub {\[[0-9]+\]$} [lindex $parts 0] {}]
 }
 
-proc ps {value} {
-  return $value
-}
-
 foreach corner {ss ff} {
   set ends [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $margin]
   set classes [dict create sram 0 scan 0 port 0 functional 0]
   set samples [dict create sram {} scan {} port {} functional {}]
   set by_pair [dict create]
-  set terms {}
   foreach end $ends {
     set end_pin [get_property $end endpoint]
     set start_pin [get_property $end startpoint]
@@ -58,29 +51,12 @@ foreach corner {ss ff} {
     if {$class ne "functional"} continue
     set pair "[unit_of $start_name] -> [unit_of $end_name]"
     dict incr by_pair $pair
-    # Terms of the check: the first point is the launch clock pin, its arrival the launch clock's latency.
-    set points [get_property $end points]
-    set launch [get_property [lindex $points 0] arrival]
-    set arrival [get_property [lindex $points end] arrival]
-    set required [get_property [lindex $points end] required]
-    lappend terms [list [ps [get_property $end slack]] [ps [expr {$arrival - $launch}]] [ps [expr {$required - $launch}]]]
   }
-  puts "HOLD $corner: [llength $ends] endpoints under [ps $margin] ps: SRAM inputs [dict get $classes sram],\
+  puts "HOLD $corner: [llength $ends] endpoints under $margin ps: SRAM inputs [dict get $classes sram],\
  scan-in pins [dict get $classes scan], input ports [dict get $classes port], functional [dict get $classes functional]"
   puts "HOLD $corner functional, by launching and capturing unit (top 15):"
   foreach {pair count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $by_pair] 0 29] {
     puts [format "  %6d  %s" $count $pair]
-  }
-  # The data path against what the check asks of it: required minus the launch clock's arrival holds the skew,
-  # the common-path credit, the hold time and the uncertainty.
-  if {[llength $terms]} {
-    set data [lsort -real [lmap term $terms {lindex $term 1}]]
-    set need [lsort -real [lmap term $terms {lindex $term 2}]]
-    set count [llength $terms]
-    puts [format "HOLD %s functional: data path after the launch clock, median %.1f ps (10%% %.1f, 90%% %.1f)" $corner \
-      [lindex $data [expr {$count / 2}]] [lindex $data [expr {$count / 10}]] [lindex $data [expr {$count * 9 / 10}]]]
-    puts [format "HOLD %s functional: required after the launch clock, median %.1f ps (10%% %.1f, 90%% %.1f)" $corner \
-      [lindex $need [expr {$count / 2}]] [lindex $need [expr {$count / 10}]] [lindex $need [expr {$count * 9 / 10}]]]
   }
   set file $report_folder/hold_causes_$corner.txt
   close [open $file w]
