@@ -439,3 +439,38 @@ than the RTL.
        the gain is the resistance-aware layers. Run r13 routed with it: the
        ECO started from -11.8 ps at SS after extraction (r12: -173.1 ps), and
        sign-off read +27.0 ps
+   * - DR-35
+     - The synthesized netlist filled 57.80% of the frozen core against the
+       56% +- 0.5 of the requirements (r13). The ping-pong path-metric file,
+       which came after the freeze, loaded each of its 1,536 metric bits
+       through an enable, a NOR2 and an AO21 a bit, 302 um2 of its 1,010.
+     - Medium
+     - Each write group of the file (one bank, one cycle of a step) has a
+       clock gate of its own beside the file's gate, fed from the ungated
+       clock and enabled by the registered write select and the file's run
+       enable, so the metric registers need no multiplexer. Together with
+       the lane split of DR-33.
+     - Synthesis of run r14: the file 1,009.9 to 708.3 um2, the netlist
+       57.80% to 56.36% of the core (lane split alone 57.21%),
+       ``scripts/utilization.py`` passing; bench at LANES = 2 and 4,
+       mutants and coverage pass, and the unit benches of
+       ``tb/unit/core_run.sh`` pass at LANES = 2 and 4
+   * - DR-36
+     - Hold repair put 4,925 buffers into the tree stage of r14 and the
+       final report of r13 counted 5,621, against about 2,500 planned
+       (DR-11). The report classed 3,775 of them as functional.
+     - Medium
+     - Cause, from the tree stage's database (``scripts/hold_causes.tcl``):
+       of 1,595 endpoints under the 5 ps margin at FF, 1,242 are SRAM
+       inputs, 285 scan-in pins and 68 functional. Every macro input has a
+       flat 50 ps hold time in the macros' one Liberty at every corner, and
+       on the worst pin the macro's clock also arrived 49 ps after its input
+       register's at FF, on a branch that the balancer had moved for late
+       leaves. The BUFx2 that repair used gives about 10 ps a stage, and
+       many buffers sat in front of the register's QN inverter, where the
+       final report counted them as functional. The report now follows
+       buffers and inverters to the far end. Hold repair may use the kit's
+       delay cell HB4xp67 (``hold_cells`` in ``flow/budgets.tcl``).
+     - Tree stage of r14: 4,504 of 4,925 buffers reach SRAM inputs; with
+       HB4xp67, 1,833 buffers mend the same 1,595 endpoints and the area
+       after the stage is 21,146 um2 against 21,318 (run r15)
