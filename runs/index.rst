@@ -120,7 +120,7 @@ Runs
      - clock skew 48.9 ps at SS after the tree (placement estimates)
 
    * - r15 hold repair with the delay cell HB4xp67, from r14's tree to
-       global route (branch ``holdcells``)
+       global route (off main)
      - ``5d9ee41`` (RTL of r14)
      - global route; the detailed route was stopped
      - +1.6 at global route after repair (SS, estimate)
@@ -131,7 +131,7 @@ Runs
      - 21,161 um2 after global route (r14: 21,327)
 
    * - r14 ``make signoff`` with the lane split and the path-metric write
-       gates (branch ``area``)
+       gates (off main)
      - ``2ffc537``, then ``4c99c6e``
      - ECO; its route left 505 violations and the flow stopped
      - -31.0 at the ECO's start, +28.4 after its repair (SS, ECO estimate)

@@ -2,12 +2,12 @@ r14: full run on the RTL with the lane split and the path-metric write gates
 ============================================================================
 
 ``make signoff`` in a fresh clone from an empty build folder on 8 threads, on
-branch ``area`` at ``2ffc537``: the flow of r13 (main at ``3a8ce68``) with two
-RTL changes that bring synthesized utilization inside its target, the lane
-M1/M2 split of DR-33 and a clock gate for each write group of the
-path-metric file (DR-35). Before the final stage would have started, the clone
-took ``4c99c6e`` (the final report's hold-buffer classing and documents, no
-stage that had run). The run stopped in the ECO: its detailed route left 505
+commit ``2ffc537`` (off main, in its history through the merge ``f1d1aa0``):
+the flow of r13 (main at ``3a8ce68``) with two RTL changes that bring
+synthesized utilization inside its target, the lane M1/M2 split of DR-33 and
+a clock gate for each write group of the path-metric file (DR-35). During the
+detailed route the clone took ``4c99c6e`` (the final report's hold-buffer
+classing and documents), which changes no stage that had started. The run stopped in the ECO: its detailed route left 505
 violations, and the flow stops on any. There is no final database, no
 sign-off verdict and no hand-off view of this run.
 

@@ -1,10 +1,10 @@
 r15: hold repair with the kit's delay cell, to global route
 ===========================================================
 
-The flow of run r14 with one change (branch ``holdcells``, ``5d9ee41``): hold
-repair after the tree, at global route and in the ECO may use the kit's delay
-cell HB4xp67, which the flow's dont-use list otherwise keeps out with the other
-xp cells (``hold_cells`` in ``flow/budgets.tcl``, DR-36). Synthesis, placement
+The flow of run r14 with one change (``5d9ee41``, off main, in its history
+through the merge ``f1d1aa0``): hold repair after the tree, at global route
+and in the ECO may use the kit's delay cell HB4xp67, which the flow's dont-use
+list otherwise keeps out with the other xp cells (``hold_cells`` in ``flow/budgets.tcl``, DR-36). Synthesis, placement
 and the clock tree are r14's: the build folder took r14's databases up to the
 tree stage, and make, which compares content, ran from the repair after the
 tree on, 8 threads.
@@ -116,4 +116,4 @@ which a watchdog was set to stop first, was stopped 12.5 minutes into its first
 iteration. It was not started again, because r14's ECO route took the time
 that was left. Whether the delay cell routes clean in this design, and what
 the ECO and sign-off make of it, is therefore not known, and the change stays
-on its branch.
+off main.
