@@ -494,5 +494,7 @@ than the RTL.
        that covers the ECO's estimate error, not misses. Fewer ECO hold
        buffers (a bounded hold repair, or the delay cell of DR-36) and a
        margin applied only to the nets that the ECO reroutes are the next
-       steps.
+       steps. A side ECO bounded at 101 hold buffers still began its route
+       with 7,005 violations (8,227 with 922), so the buffers are not the
+       whole cause; its end is not known.
      - run r14 (``runs/r14_utilization_run.rst``)

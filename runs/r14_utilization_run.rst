@@ -101,6 +101,17 @@ functional. Nearly all sit between 0 and 12 ps, so nearly all of the 922
 buffers serve the margin that covers the ECO's estimate error (10.4 ps in
 r13) rather than a miss.
 
+A side ECO on r14's routed database, with the stage's script changed only
+to bound hold repair at 0.1% of the cells (a ``catch`` around it, since repair
+stops with RSZ-0060 at the bound), added 101 hold buffers and left FF hold at
++1.2 ps on its estimates; it legalized 207 cells and routed 422 nets again.
+Its route's first iteration ended at 7,005 violations, against 8,227 with
+922 buffers, so most of the first iteration's violations do not come from
+the hold buffers. The side run was still in its second iteration when this
+record was written; whether it ends clean is not known, and with FF hold at
++1.2 ps on estimates that fell about 10 ps short in r12 and r13 it would not
+be a sign-off candidate anyway.
+
 Not done in this run: the final stage, the hand-off views, the sign-off
 command and our own checks after the tree. The clock script was not run, so
 the insertion of 358.5 ps that the balancer's estimate reads is not judged
