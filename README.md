@@ -171,8 +171,9 @@ Open (each stands in `signoff/pending` with its figure and what was tried):
   repair cell. The delay cell HB4xp67 cuts the tree stage's buffers from
   4,925 to 1,833 (r15, `5d9ee41`), not yet routed.
 - The ECO of r14 added 922 hold buffers for its 12 ps margin, where r13's
-  added 45, and its route then stopped at 505 violations (DR-37). The ECO's
-  hold repair has no bound that would keep it routable.
+  added 45, and its route then stopped at 505 violations (DR-37). A side ECO
+  bounded at 101 buffers still began its route at 7,005 violations (8,227
+  with 922), so the buffers are not the whole cause; the cause is not found.
 - FF hold passes by 1.6 ps on a sample-bank address pin, and the ECO's
   estimate of it was 10.4 ps high. A larger estimate error would show there
   first.
