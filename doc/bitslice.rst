@@ -27,9 +27,10 @@ or feed the survivor memory.
      - Registers
      - Per lane at LANES = 2
    * - 0 (M1)
-     - ``m1_a``, ``m1_sum``, ``m1_carry``, the clipped soft values
-       ``bm_soft_q`` and the stage's one-bit controls
-     - 297
+     - ``m1_a``, the partial-product rows ``m1_sum_low``,
+       ``m1_carry_low``, ``m1_sum_high`` and ``m1_carry_high``, the clipped
+       soft values ``bm_soft_q`` and the stage's one-bit controls
+     - 415
    * - 1 (M2)
      - ``m2_a``, ``m2_prod`` and the one-bit controls
      - 163

@@ -413,12 +413,13 @@ than the RTL.
      - Global placement on the flow of r13: worst SS setup -33.5 to +6.1 ps
        (34 of 480 M1 endpoints failing to 0 of 716), worst M2 endpoint
        +341.9 ps; synthesized utilization 57.80% to 57.21%; bench at LANES =
-       2 and 4, coverage and mutants pass. It is not on main, because run
+       2 and 4, coverage and mutants pass. It stayed off main at first, because run
        r13 met setup without it (+27.0 ps at SS). With the write gates of
-       DR-35 it went through run r14 (``2ffc537``, kept off main like the
-       split): no setup violation after placement and repair, 0 router
+       DR-35 it went through run r14 (``2ffc537``, kept off main with the
+       write gates): no setup violation after placement and repair, 0 router
        violations after the detailed route; the run stopped in the ECO
-       (DR-37)
+       (DR-37). Run r16 finished that layout and signed it off (setup
+       +6.9 ps at SS), and the split is on main since
    * - DR-34
      - Setup read +0.1 ps on placement estimates after the tree and -279.4
        ps once global route had run (r13). The crossbar's nets to the lanes
@@ -452,12 +453,15 @@ than the RTL.
        clock gate of its own beside the file's gate, fed from the ungated
        clock and enabled by the registered write select and the file's run
        enable, so the metric registers need no multiplexer. With the lane
-       split of DR-33. Both are in ``2ffc537``, not on main (DR-37).
+       split of DR-33. Both came from ``2ffc537`` and are on main since run
+       r16 signed them off.
      - Synthesis of run r14: the file 1,009.9 to 708.3 um2, the netlist
        57.80% to 56.36% of the core (the lane split alone 57.21%),
        ``scripts/utilization.py`` passing; bench at LANES = 2 and 4,
        mutants, coverage and ``tb/unit/core_run.sh`` at LANES = 2 and 4
-       pass on that RTL. Open on main until a routed run signs it off
+       pass on that RTL. Run r16 routed it and signed it off (sign-off
+       command PASS with ``--release``); ``scripts/utilization.py`` on its
+       final database: 56.36% at synthesis, 61.21% final
    * - DR-36
      - The final report of r13 counted 5,621 hold buffers against about
        2,500 planned (DR-11), 3,775 of them as functional. The tree stage
@@ -483,18 +487,60 @@ than the RTL.
        their registers are not changed
    * - DR-37
      - The ECO of r14 repaired FF hold to its 12 ps margin with 922
-       buffers (r13: 45), legalized 1,463 cells into the routed design,
-       and its route stayed at 505 violations (shorts and spacing on M2
-       and M3, mostly under the BMU and the configuration manager) for
-       the last of its iterations, so the flow stopped.
+       buffers (r13: 45), legalized 1,463 cells into the routed design and
+       routed the 2,925 nets on them again. That route went from 8,227 to
+       558 violations and then stopped in its third iteration on a pin
+       without an access point (DRT-1231, ``u_bmu/u_fifo/entry_q[3][121]``
+       pin D). The stage cleared that cell's nets and routed again from
+       the wires that the stopped attempt had left: the second attempt read
+       505 violations where the first had read 0, and held exactly 505 from
+       its fifth iteration to its 65th, so the flow stopped.
      - High
-     - None yet. On r14's extracted route, 1,213 endpoints sit under the
-       12 ps margin at FF (756 SRAM inputs, 358 scan-in pins, 76 ports, 23
-       functional) but only down to -2.8 ps: the buffers serve the margin
-       that covers the ECO's estimate error, not misses. Fewer ECO hold
-       buffers (a bounded hold repair, or the delay cell of DR-36) and a
-       margin applied only to the nets that the ECO reroutes are the next
-       steps. A side ECO bounded at 101 hold buffers still began its route
-       with 7,005 violations (8,227 with 922), so the buffers are not the
-       whole cause; its end is not known.
-     - run r14 (``runs/r14_utilization_run.rst``)
+     - After its edits the ECO clears the wires of every signal net and
+       routes the design again in full from the global route's guides, as
+       the route stage does, so that no attempt starts from another's
+       wires. If the router stops on a pin without access, every wire is
+       cleared again and the route runs once more; a second stop ends the
+       stage. Why the router found no access point on that pin in the
+       incremental route is not known. A full route changes the wires of
+       every net, so the ECO's own figures after it are estimates: in r16
+       setup at SS came out 21.5 ps below the ECO's estimate.
+     - Run r16 (``runs/r16_full_route_eco.rst``) on r14's routed database:
+       the same edits (922 hold buffers, 1,463 cells legalized), 77,670
+       nets routed again, 17,876, 2,246, 1,233, 60, 3, 1, 1 and 0
+       violations, 0 antenna violations; after extraction setup +6.9 ps at
+       SS and FF hold +3.4 ps (ECO estimates +28.4 and +12.0 ps)
+   * - DR-38
+     - Our clock script reads 61.2 ps of core_clk skew at SS on run r16
+       against 50 ps (r13: 44 ps). The latest sink is the clock pin of
+       ``u_bank0``'s macro, 12.0 ps after the latest register: its clock
+       passes the balancer's branch for late leaves (``clkbranch_26``,
+       64.3 ps) and then a driver of its own (``clkmacro_1``, 52.6 ps),
+       where the register leaf behind the same branch takes 42.0 ps.
+       Without that pin the skew is 49.2 ps. The same late macro clock is
+       a cause of the SRAM hold buffers of DR-36.
+     - Medium
+     - None yet. A macro clock pin should hang on the branch's parent when
+       the branch is there only to delay registers, or get a driver sized
+       to the register leaves behind the same branch; either needs the
+       back end again from the tree.
+     - Run r16 (``runs/reports/r16_macro_clock_ss.txt``); the script on
+       r14's routed database before the ECO reads 61.8 ps, so the tree
+       makes it, not the ECO's full route
+   * - DR-39
+     - The flow reruns a stage when the content of its inputs changes, but
+       the clock stage did not list ``flow/clock_balance.tcl``, which
+       ``flow/cts.tcl`` sources, and the stages from the grid to the
+       clock tree and from the detailed route to fill did not list the
+       SDC, which ``flow/load.tcl`` reads in every stage. A change to
+       either would have left those stages' databases in place. Found
+       while preparing a change to the balancer after run r16.
+     - Medium
+     - Both are inputs of every stage that reads them
+       (``flow/Makefile``). Still open: the clock stage rewrites
+       ``scan_chains.txt``, the list that the chain stage wrote and that
+       it reads, so a clock stage run again without the chain stage reads
+       the reordered list.
+     - Read in ``flow/Makefile`` against the ``source`` and ``read_sdc``
+       lines of every stage script; no run yet rebuilt from a change to
+       either file

@@ -281,10 +281,10 @@ address at the macro to the edge at which the macro writes the result:
      - read data registered at the macro
    * - 3
      - M1
-     - read crossbar, Booth partial products, compression to two rows
+     - read crossbar, Booth partial products, compression to four rows
    * - 4
      - M2
-     - carry-propagate add, four products
+     - compression to two rows and carry-propagate add, four products
    * - 5
      - CP
      - complex product, two adds
@@ -318,11 +318,17 @@ bank and cycle selects are decoded a cycle early and registered one-hot, so
 the read select is a single AND-OR of 8 registers at LANES = 4 (16 at
 LANES = 2) with no decoder in the loop. The branch metrics and their difference are registered in M1, a cycle
 ahead of the loop (``acs_bmx_q``, ``acs_bmy_q``, ``acs_ndx_q``). Each group of
-registers written in one cycle of a step is loaded through an enable from the
-registered write select, which adds one multiplexer at the end of the loop.
-A clock gate for each group was tried first. Nested under the file's own gate
-it took the clock tree to 420 ps of insertion against 350 ps (run r10), so the
-groups share the file's gated clock. The file's registers are:
+registers written in one cycle of a step, one bank's WRITES metrics, has a
+clock gate of its own (``gen_write_gate[g].u_write_gate``, 16 at LANES = 2 and
+8 at LANES = 4). The gates sit beside the file's own gate on the ungated
+``core_clk``, not under it, and their enable is the registered write select
+ANDed with the file's run enable, so a group is loaded on the same edge as
+through an enable and only while the file's gate is open. The metric registers
+therefore need no enable multiplexer, and the loop ends at the register's D pin.
+Group gates nested under the file's gate took the clock tree to 420 ps of
+insertion against 350 ps (run r10); the file then loaded its groups through
+enables on its gated clock, which cost a NOR2 and an AO21 for each of the 1,536
+metric bits. The file's registers are:
 
 .. list-table::
    :header-rows: 1
@@ -343,8 +349,11 @@ groups share the file's gated clock. The file's registers are:
      - 1
      - bank read in the current step
 
-Synthesis at LANES = 2 gives the file 4,226 cells, 1,606 of them flip-flops,
-against 3,185 for the shift chains that it replaced (run r06).
+Synthesis at LANES = 2 gives the file 4,215 cells and 708.3 um2, 1,606 of
+them flip-flops and 16 of them group gates (run r14). The same synthesis gives
+the file with enables, on the RTL of run r13, 7,698 cells and 1,009.9 um2. In
+run r06 that file had 4,226 cells, against 3,185 for the shift chains that it
+replaced.
 
 Throughput
 ----------
@@ -418,7 +427,8 @@ the only other users of a reset pin.
 
 Clock gates (``bcp_clock_gate``, the kit's ICG with its test enable on
 ``scan_en``) stop each lane, the path-metric file, the traceback and the BMU
-when their kernel is not running. They are open while their domain's reset is
+when their kernel is not running. The path-metric file's write groups have
+gates of their own beside the file's gate (see the trellis section). They are open while their domain's reset is
 asserted (enable = run or reset), so every gated unit sees its synchronous
 reset. The path-metric registers have no reset, since the warm-up step writes
 all of them.

@@ -19,7 +19,9 @@ B := $(ROOT)/$(BUILD)
 OPENROAD := openroad -no_init -no_splash -exit
 
 # Stages depend on the content of their scripts, settings and sources, not on their dates: each input has a
-# hash file under hash/ that is rewritten only when the input's content changes.
+# hash file under hash/ that is rewritten only when the input's content changes. Every stage that sources load.tcl
+# reads the SDC, so the SDC is an input of each; a stage's inputs include the scripts it sources (cts.tcl sources
+# clock_balance.tcl).
 hash = $(addprefix $(B)/hash/,$(addsuffix .sha,$(1)))
 
 $(B)/hash/%.sha: $(ROOT)/% FORCE
@@ -77,29 +79,29 @@ $(B)/synth.v: $(B)/setup.tcl $(call hash,flow/synth.tcl flow/abc.script $(RTL_FI
 $(B)/1_floorplan.odb: $(B)/synth.v $(call hash,flow/floorplan.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,floorplan.tcl,$(BUILD)/synth.v,$(BUILD)/1_floorplan.odb,1_floorplan)
 
-$(B)/2_pdn.odb: $(B)/1_floorplan.odb $(call hash,flow/pdn.tcl flow/load.tcl flow/config.mk)
+$(B)/2_pdn.odb: $(B)/1_floorplan.odb $(call hash,flow/pdn.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,pdn.tcl,$(BUILD)/1_floorplan.odb,$(BUILD)/2_pdn.odb,2_pdn)
 
-$(B)/3_scan.odb: $(B)/2_pdn.odb $(call hash,flow/scan.tcl flow/load.tcl flow/config.mk)
+$(B)/3_scan.odb: $(B)/2_pdn.odb $(call hash,flow/scan.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,scan.tcl,$(BUILD)/2_pdn.odb,$(BUILD)/3_scan.odb,3_scan)
 
 # PLACEMENT
 # The bit-slice registers are slotted and locked before global placement, so that the placer arranges their logic
 # around them. Slotted after it, they left their logic behind (WNS -743 ps against -31 ps on the full design).
-$(B)/4_1_bitslice.odb: $(B)/3_scan.odb $(call hash,flow/bitslice.tcl flow/load.tcl flow/config.mk)
+$(B)/4_1_bitslice.odb: $(B)/3_scan.odb $(call hash,flow/bitslice.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,bitslice.tcl,$(BUILD)/3_scan.odb,$(BUILD)/4_1_bitslice.odb,4_1_bitslice)
 
-$(B)/4_2_global.odb: $(B)/4_1_bitslice.odb $(call hash,flow/global_place.tcl flow/load.tcl flow/config.mk)
+$(B)/4_2_global.odb: $(B)/4_1_bitslice.odb $(call hash,flow/global_place.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,global_place.tcl,$(BUILD)/4_1_bitslice.odb,$(BUILD)/4_2_global.odb,4_2_global)
 
 # Scan chains are stitched by location once the cells have their global positions.
-$(B)/4_3_chains.odb: $(B)/4_2_global.odb $(call hash,flow/scan_stitch.tcl flow/load.tcl flow/config.mk)
+$(B)/4_3_chains.odb: $(B)/4_2_global.odb $(call hash,flow/scan_stitch.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,scan_stitch.tcl,$(BUILD)/4_2_global.odb,$(BUILD)/4_3_chains.odb,4_3_chains)
 
-$(B)/4_4_detail.odb: $(B)/4_3_chains.odb $(call hash,flow/detail_place.tcl flow/load.tcl flow/config.mk)
+$(B)/4_4_detail.odb: $(B)/4_3_chains.odb $(call hash,flow/detail_place.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,detail_place.tcl,$(BUILD)/4_3_chains.odb,$(BUILD)/4_4_detail.odb,4_4_detail)
 
-$(B)/4_5_repair.odb: $(B)/4_4_detail.odb $(B)/reports/slots_4_4_detail.txt $(call hash,flow/repair.tcl flow/load.tcl flow/config.mk)
+$(B)/4_5_repair.odb: $(B)/4_4_detail.odb $(B)/reports/slots_4_4_detail.txt $(call hash,flow/repair.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,repair.tcl,$(BUILD)/4_4_detail.odb,$(BUILD)/4_5_repair.odb,4_5_repair)
 
 # SLOT CHECKS
@@ -111,7 +113,7 @@ $(B)/reports/slots_%.txt: $(B)/%.odb $(call hash,scripts/check_slots.py)
 	  [ $$status -eq 0 ] && mv $(BUILD)/reports/slots_$*.log $@
 
 # CLOCK TREES
-$(B)/5_1_cts.odb: $(B)/4_5_repair.odb $(B)/reports/slots_4_5_repair.txt $(call hash,flow/cts.tcl flow/load.tcl flow/config.mk)
+$(B)/5_1_cts.odb: $(B)/4_5_repair.odb $(B)/reports/slots_4_5_repair.txt $(call hash,flow/cts.tcl flow/clock_balance.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,cts.tcl,$(BUILD)/4_5_repair.odb,$(BUILD)/5_1_cts.odb,5_1_cts)
 
 # From here on the SDC is read with the tree built.
@@ -122,18 +124,18 @@ $(B)/5_2_cts_repair.odb: $(B)/5_1_cts.odb $(B)/reports/slots_5_1_cts.txt $(call 
 $(B)/6_1_global_route.odb: $(B)/5_2_cts_repair.odb $(B)/reports/slots_5_2_cts_repair.txt $(call hash,flow/global_route.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
 	export CLOCK_TREE_BUILT=placement && $(call stage,global_route.tcl,$(BUILD)/5_2_cts_repair.odb,$(BUILD)/6_1_global_route.odb,6_1_global_route)
 
-$(B)/6_2_route.odb: $(B)/6_1_global_route.odb $(B)/reports/slots_6_1_global_route.txt $(call hash,flow/detail_route.tcl flow/load.tcl flow/config.mk)
+$(B)/6_2_route.odb: $(B)/6_1_global_route.odb $(B)/reports/slots_6_1_global_route.txt $(call hash,flow/detail_route.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,detail_route.tcl,$(BUILD)/6_1_global_route.odb,$(BUILD)/6_2_route.odb,6_2_route)
 
 # ECO
 # Timing and electrical repair on the extracted wires, which are extracted in a session of their own. Fill waits for the slot check on its placement.
-$(B)/6_2_route.spef: $(B)/6_2_route.odb $(call hash,flow/extract.tcl flow/load.tcl flow/config.mk)
+$(B)/6_2_route.spef: $(B)/6_2_route.odb $(call hash,flow/extract.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,extract.tcl,$(BUILD)/6_2_route.odb,$(BUILD)/6_2_route.spef,6_2_extract)
 
 $(B)/6_3_eco.odb: $(B)/6_2_route.odb $(B)/6_2_route.spef $(call hash,flow/eco.tcl flow/route_check.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
 	export CLOCK_TREE_BUILT=placement SPEF=$(BUILD)/6_2_route.spef && $(call stage,eco.tcl,$(BUILD)/6_2_route.odb,$(BUILD)/6_3_eco.odb,6_3_eco)
 
-$(B)/6_4_fill.odb: $(B)/6_3_eco.odb $(B)/reports/slots_6_3_eco.txt $(call hash,flow/fill.tcl flow/load.tcl flow/config.mk)
+$(B)/6_4_fill.odb: $(B)/6_3_eco.odb $(B)/reports/slots_6_3_eco.txt $(call hash,flow/fill.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,fill.tcl,$(BUILD)/6_3_eco.odb,$(BUILD)/6_4_fill.odb,6_4_fill)
 
 # FINAL DATABASE, NETLIST, ABSTRACT AND GDS
@@ -169,7 +171,7 @@ ci-check: $(B)/4_2_global.odb
 	  --synth $(BUILD)/synth.v | tee $(BUILD)/reports/floorplan_global.txt
 
 # REPORTS
-$(B)/reports/timing_ss.txt: $(B)/4_5_repair.odb $(call hash,flow/report.tcl flow/load.tcl flow/config.mk)
+$(B)/reports/timing_ss.txt: $(B)/4_5_repair.odb $(call hash,flow/report.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,report.tcl,$(BUILD)/4_5_repair.odb,$(BUILD)/reports/timing_ss.txt,5_report)
 	cd $(ROOT) && grep -E "All shapes on net|Supply voltage|Worstcase IR drop|Average IR drop|Percentage drop" \
 	  $(BUILD)/logs/5_report.log > $(BUILD)/reports/ir.txt

@@ -48,7 +48,10 @@ PLACE_DENSITY    := 0.60
 # path-metric banks (state, bit) follow in the band below them. Synthesis keeps the RTL's array entries, so an
 # accumulator's two partial sums are acc_re[0] and acc_re[1].
 SLICE_LANE_PATH    := gen_lane[*].u_lane
-SLICE_OPERANDS     := m1_a m1_sum[0] m1_carry[0] m1_sum[1] m1_carry[1] m1_sum[2] m1_carry[2] m1_sum[3] m1_carry[3] \
+SLICE_OPERANDS     := m1_a m1_sum_low[0] m1_carry_low[0] m1_sum_high[0] m1_carry_high[0] \
+                      m1_sum_low[1] m1_carry_low[1] m1_sum_high[1] m1_carry_high[1] \
+                      m1_sum_low[2] m1_carry_low[2] m1_sum_high[2] m1_carry_high[2] \
+                      m1_sum_low[3] m1_carry_low[3] m1_sum_high[3] m1_carry_high[3] \
                       bm_soft_q[0] bm_soft_q[1] bm_soft_q[2] m1_rot_q m1_half_q m1_cmac_q m1_bm_q | \
                       m2_a m2_prod[0] m2_prod[1] m2_prod[2] m2_prod[3] m2_rot_q m2_half_q m2_cmac_q | \
                       cp_a cp_re cp_im cp_rot_q cp_half_q cp_cmac_q bf_ur bf_ui bf_vr bf_vi bf_sticky_re bf_sticky_im \

@@ -554,6 +554,9 @@ module bcp #(
     .LANES (LANES)
   ) u_pm_file (
     .clk           (pm_clk),
+    .free_clk      (core_clk),
+    .run           (pm_run | core_in_reset),
+    .test_enable   (scan_en),
     .rst_n         (core_rst_sync_n),
     .init          (pm_init),
     .known_start   (kernel_desc[17]),

@@ -31,8 +31,8 @@ module bcp_lane #(
 
   localparam logic [31:0] BOOTH_BIAS = 32'hAAAB0000;  // minus the sum of the sign-extension weights
 
-  // Radix-4 Booth partial products of x * y, reduced to a sum and a carry row.
-  function automatic logic [63:0] booth_rows(input logic [15:0] x, input logic [15:0] y);
+  // Radix-4 Booth partial products of x * y, reduced to two sum and two carry rows in two carry-save levels.
+  function automatic logic [127:0] booth_rows(input logic [15:0] x, input logic [15:0] y);
     logic [31:0] rows [9];
     logic [31:0] negs;
     logic [16:0] y_ext;
@@ -46,10 +46,6 @@ module bcp_lane #(
     logic [31:0] c1 [3];
     logic [31:0] s2 [2];
     logic [31:0] c2 [2];
-    logic [31:0] s3;
-    logic [31:0] c3;
-    logic [31:0] s4;
-    logic [31:0] c4;
     y_ext = {y, 1'b0};
     x_ext = {x[15], x};
     negs  = '0;
@@ -71,11 +67,21 @@ module bcp_lane #(
     c2[0] = ((s1[0] & c1[0]) | (s1[0] & s1[1]) | (c1[0] & s1[1])) << 1;
     s2[1] = c1[1] ^ s1[2] ^ c1[2];
     c2[1] = ((c1[1] & s1[2]) | (c1[1] & c1[2]) | (s1[2] & c1[2])) << 1;
-    s3 = s2[0] ^ c2[0] ^ s2[1];
-    c3 = ((s2[0] & c2[0]) | (s2[0] & s2[1]) | (c2[0] & s2[1])) << 1;
-    s4 = s3 ^ c3 ^ c2[1];
-    c4 = ((s3 & c3) | (s3 & c2[1]) | (c3 & c2[1])) << 1;
-    return {c4, s4};
+    return {c2[1], s2[1], c2[0], s2[0]};
+  endfunction
+
+  // Sum of the four rows: two more carry-save levels and the carry-propagate add.
+  function automatic logic [31:0] rows_sum(input logic [31:0] sum_low, input logic [31:0] carry_low,
+                                           input logic [31:0] sum_high, input logic [31:0] carry_high);
+    logic [31:0] s3;
+    logic [31:0] c3;
+    logic [31:0] s4;
+    logic [31:0] c4;
+    s3 = sum_low ^ carry_low ^ sum_high;
+    c3 = ((sum_low & carry_low) | (sum_low & sum_high) | (carry_low & sum_high)) << 1;
+    s4 = s3 ^ c3 ^ carry_high;
+    c4 = ((s3 & c3) | (s3 & carry_high) | (c3 & carry_high)) << 1;
+    return s4 + c4;
   endfunction
 
   // Division by 2^16 with round-half-to-even and saturation to Q1.15, from bits 33:15 and a sticky bit.
@@ -106,25 +112,25 @@ module bcp_lane #(
   endfunction
 
   // M1 STAGE
-  logic [15:0] w_re;
-  logic [15:0] w_im;
-  logic [31:0] w_sel;
-  logic [63:0] rows_rr;
-  logic [63:0] rows_ii;
-  logic [63:0] rows_ri;
-  logic [63:0] rows_ir;
+  logic [15:0]  w_re;
+  logic [15:0]  w_im;
+  logic [31:0]  w_sel;
+  logic [127:0] product_rows [4];
 
   assign w_sel = m1_fft ? (m1_tw_odd ? tw_rdata[63:32] : tw_rdata[31:0]) : opnd_a;
   assign w_re  = w_sel[15:0];
   assign w_im  = w_sel[31:16];
 
-  assign rows_rr = booth_rows(w_re, opnd_b[15:0]);
-  assign rows_ii = booth_rows(w_im, opnd_b[31:16]);
-  assign rows_ri = booth_rows(w_re, opnd_b[31:16]);
-  assign rows_ir = booth_rows(w_im, opnd_b[15:0]);
+  assign product_rows[0] = booth_rows(w_re, opnd_b[15:0]);
+  assign product_rows[1] = booth_rows(w_im, opnd_b[31:16]);
+  assign product_rows[2] = booth_rows(w_re, opnd_b[31:16]);
+  assign product_rows[3] = booth_rows(w_im, opnd_b[15:0]);
 
-  logic [31:0] m1_sum [4];
-  logic [31:0] m1_carry [4];
+  // The low pair compresses rows 0 to 2 and the sum of rows 3 to 5, the high pair their carry and rows 6 to 8.
+  logic [31:0] m1_sum_low [4];
+  logic [31:0] m1_carry_low [4];
+  logic [31:0] m1_sum_high [4];
+  logic [31:0] m1_carry_high [4];
   logic [31:0] m1_a;
   logic        m1_rot_q;
   logic        m1_cmac_q;
@@ -132,17 +138,15 @@ module bcp_lane #(
   logic        m1_half_q;
 
   always_ff @(posedge clk) begin
-    m1_sum[0]   <= rows_rr[31:0];
-    m1_carry[0] <= rows_rr[63:32];
-    m1_sum[1]   <= rows_ii[31:0];
-    m1_carry[1] <= rows_ii[63:32];
-    m1_sum[2]   <= rows_ri[31:0];
-    m1_carry[2] <= rows_ri[63:32];
-    m1_sum[3]   <= rows_ir[31:0];
-    m1_carry[3] <= rows_ir[63:32];
-    m1_a        <= opnd_a;
-    m1_rot_q    <= m1_tw_rot;
-    m1_half_q   <= m1_half;
+    for (int p = 0; p < 4; p++) begin
+      m1_sum_low[p]    <= product_rows[p][31:0];
+      m1_carry_low[p]  <= product_rows[p][63:32];
+      m1_sum_high[p]   <= product_rows[p][95:64];
+      m1_carry_high[p] <= product_rows[p][127:96];
+    end
+    m1_a      <= opnd_a;
+    m1_rot_q  <= m1_tw_rot;
+    m1_half_q <= m1_half;
   end
 
   always_ff @(posedge clk) begin
@@ -164,7 +168,7 @@ module bcp_lane #(
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      m2_prod[p] <= m1_sum[p] + m1_carry[p];
+      m2_prod[p] <= rows_sum(m1_sum_low[p], m1_carry_low[p], m1_sum_high[p], m1_carry_high[p]);
     end
     m2_a      <= m1_a;
     m2_rot_q  <= m1_rot_q;

@@ -3,6 +3,9 @@ module bcp_pm_file #(
   parameter int LANES = 4
 ) (
   input  logic                  clk,
+  input  logic                  free_clk,
+  input  logic                  run,
+  input  logic                  test_enable,
   input  logic                  rst_n,
   input  logic                  init,
   input  logic                  known_start,
@@ -119,19 +122,30 @@ module bcp_pm_file #(
 
   // SHUFFLE WRITE
   // In cycle c output i of the lanes (lane i / 4, butterfly i / 2 mod 2, input bit i mod 2) is new state WRITES*c + i.
-  // The groups are written through enables on the file's own gated clock. A gate a group nested a second level of
-  // gating under the file's gate and took the tree past its insertion limit.
+  // Each group of WRITES metrics, one bank and one cycle, has a clock gate of its own, fed from the ungated clock
+  // beside the file's gate, so that the metric registers need no enable multiplexer and no gate sits under
+  // another. The gate opens in the cycle after write_select_q is set, on the same edge at which the enable
+  // multiplexers of the earlier file loaded the group, and only while the file's own gate would be open.
+  logic [2*CYCLES-1:0] write_clk;
+
+  for (genvar g = 0; g < 2 * CYCLES; g++) begin : gen_write_gate
+    bcp_clock_gate u_write_gate (
+      .clk         (free_clk),
+      .enable      (run & write_select_q[g]),
+      .test_enable (test_enable),
+      .gated_clk   (write_clk[g])
+    );
+  end
+
   for (genvar c = 0; c < CYCLES; c++) begin : gen_write
-    always_ff @(posedge clk) begin
-      if (write_select_q[c]) begin
-        for (int i = 0; i < WRITES; i++) begin
-          pm_bank0_q[WRITES*c + i] <= new_metric[i];
-        end
+    always_ff @(posedge write_clk[c]) begin
+      for (int i = 0; i < WRITES; i++) begin
+        pm_bank0_q[WRITES*c + i] <= new_metric[i];
       end
-      if (write_select_q[CYCLES + c]) begin
-        for (int i = 0; i < WRITES; i++) begin
-          pm_bank1_q[WRITES*c + i] <= new_metric[i];
-        end
+    end
+    always_ff @(posedge write_clk[CYCLES + c]) begin
+      for (int i = 0; i < WRITES; i++) begin
+        pm_bank1_q[WRITES*c + i] <= new_metric[i];
       end
     end
   end

@@ -119,6 +119,19 @@ Runs
      -
      - clock skew 48.9 ps at SS after the tree (placement estimates)
 
+   * - r16 ``make signoff`` on r14's routed database with the ECO's full
+       route
+     - ``d02bbfe`` (RTL of ``2ffc537``); views and figures ``ee41fce``
+     - GDS, views and whole sign-off; ``--release`` after the views
+     - +6.9 (SS, sign-off)
+     - 0 (SS, sign-off)
+     - +3.4 (FF, sign-off)
+     - 0 (r14)
+     - router 0 after the ECO's full route; sign-off routing, DRC and LVS
+       pass
+     - 11,046 cells and 10,264 macros in a core of 35,033; 56.36% at
+       synthesis
+
    * - r15 hold repair with the delay cell HB4xp67, from r14's tree to
        global route (off main)
      - ``5d9ee41`` (RTL of r14)
@@ -205,4 +218,6 @@ decided something: ``r01_first_synthesis.rst``,
 ``r06_pm_file.rst``, ``r07_timing_correlation.rst``,
 ``r08_handoff_views.rst``, ``r09_clock_hold_repair.rst``,
 ``r10_closing_run.rst``, ``r11_release_run.rst``,
-``r12_eco_margin_run.rst``, ``r13_route_estimates_run.rst``.
+``r12_eco_margin_run.rst``, ``r13_route_estimates_run.rst``,
+``r14_utilization_run.rst``, ``r15_hold_cells.rst``,
+``r16_full_route_eco.rst``.

@@ -85,9 +85,18 @@ ECO
        endpoints, 45 buffers); FF hold +12.0 ps on estimates
    * - route
      -
-     - 1,463 cells legalized, 2,925 nets routed again; 8,227, 558, 8,740,
-       1,062, 900, 517 and then 505 violations in each of the remaining
-       iterations; the stage stops (FLW)
+     - 1,463 cells legalized, 2,925 nets routed again; 8,227 and 558
+       violations after the first two iterations; in the third the router
+       stopped on ``u_bmu/u_fifo/entry_q[3][121]`` pin D without an access
+       point (DRT-1231). The stage cleared that cell's 5 nets and routed
+       again: 8,740, 1,062, 900, 517 and then 505 violations in each of the
+       remaining iterations; the stage stops (FLW)
+
+The second attempt began from the wires that the stopped one had left in the
+database: its first iteration read 505 violations at 10% of the die, where
+the first attempt read 0, and it ended at exactly 505 from its fifth
+iteration to its 65th, so the router fixed none of them (read again from the stage's log for run r16,
+``runs/r16_full_route_eco.rst``).
 
 The 505 violations are 243 metal spacing, 93 shorts, 72 end-of-line
 keep-outs, 40 cut spacing, 16 end-of-line spacing and 41 rechecks, on M2 and
