@@ -1,7 +1,7 @@
 # ECO ON THE ROUTED DATABASE
 # One round on the detailed route: threshold swaps, then sizing, then buffers, each judged on the extracted wires;
-# the changed cells are legalized with every other cell locked, their nets are routed again incrementally, and the
-# route must come out free of violations. TT is loaded beside SS and FF for the clock pins' slew limit.
+# the changed cells are legalized with every other cell locked, the design is routed again in full from the global
+# route's guides, and the route must come out free of violations. TT is loaded beside SS and FF for the clock pins' slew limit.
 set corners {ss tt ff}
 source $::env(FLOW)/load.tcl
 source $::env(FLOW)/budgets.tcl
@@ -309,8 +309,13 @@ global_connect
 check_supply_pins
 
 # NETS TO ROUTE AGAIN
-# Every signal net on a new, resized or moved cell loses its wires and is routed again.
-set rerouted [dict create]
+# The nets on new, resized or moved cells are counted, and the global route takes their new guides. Then every
+# signal net loses its wires and the detailed route starts over from the guides, as in the route stage.
+# In run r14 the route of the changed nets alone converged (8,227, then 558 violations) until the router stopped
+# on a pin without an access point (DRT-1231) in its third pass. Its second attempt began from the wires that the
+# stopped attempt had written (505 violations at its start) and held exactly 505 violations for 60 passes: it did
+# not change them. A full route begins from no wires, so no attempt inherits another's.
+set changed_nets 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -320,21 +325,29 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    dict set rerouted [$net getName] $net
+    incr changed_nets
   }
 }
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::report "ECO: [dict size $rerouted] nets to route again"
+utl::report "ECO: $changed_nets pins of new, resized or moved cells on signal nets"
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco.rpt
 
+proc clear_signal_wires {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+utl::report "ECO: [clear_signal_wires] signal nets lose their wires; the detailed route starts over"
+
 # DETAILED ROUTE
-# The router can stop on a pin without an access point (DRT-1231) on a cell that the ECO did not touch. That
-# cell's nets lose their wires too and the route is run again.
+# If the router stops on a pin without an access point (DRT-1231), every signal net loses its wires again and the
+# route is run once more from none; a second stop ends the stage.
 set route_args [list -output_drc $::env(BUILD)/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -342,27 +355,10 @@ for {set attempt 1} {1} {incr attempt} {
   set log [utl::teeStringEnd]
   if {!$failed} break
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt >= 3 || ![llength $pins]} {
+  if {$attempt >= 2 || ![llength $pins]} {
     utl::error FLW 110 "the ECO's detailed route stopped: $message"
   }
-  set cleared 0
-  foreach {match pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 111 "the router named a pin without access on no cell of the design: $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  utl::warn FLW 112 "detailed route stopped on [expr {[llength $pins] / 2}] pins without access; $cleared more nets lose their wires"
+  utl::warn FLW 112 "detailed route stopped on [expr {[llength $pins] / 2}] pins without access; [clear_signal_wires] nets lose their wires and the route starts over"
 }
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   if {![check_antennas -report_file $::env(BUILD)/reports/eco_antenna_$round.rpt]} break
