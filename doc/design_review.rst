@@ -520,13 +520,20 @@ than the RTL.
        Without that pin the skew is 49.2 ps. The same late macro clock is
        a cause of the SRAM hold buffers of DR-36.
      - Medium
-     - None yet. A macro clock pin should hang on the branch's parent when
-       the branch is there only to delay registers, or get a driver sized
-       to the register leaves behind the same branch; either needs the
-       back end again from the tree.
+     - Not on main. First attempt (``e02f6aa``, branch ``clockfix``): the
+       balancer feeds each macro pin's own driver one level above the
+       leaf, so that it starts early and the subtree passes can delay it.
+       The macro pins then came earliest instead of latest. The next
+       attempt sizes or delays each macro driver against the registers
+       of its own branch.
      - Run r16 (``runs/reports/r16_macro_clock_ss.txt``); the script on
        r14's routed database before the ECO reads 61.8 ps, so the tree
-       makes it, not the ECO's full route
+       makes it, not the ECO's full route. Run r17 (first attempt, from
+       r16's placement): 48.0 ps at global route, 50.0 ps routed and
+       49.9 ps final, on the limit; tree-stage hold buffers 4,925 to 2,941; setup before
+       the ECO -27.7 ps (r14: -31.0 ps); final stage setup +21.2 ps at
+       SS and FF hold +7.1 ps, not signed off
+       (``runs/r17_macro_clock_drivers.rst``)
    * - DR-39
      - The flow reruns a stage when the content of its inputs changes, but
        the clock stage did not list ``flow/clock_balance.tcl``, which

@@ -119,6 +119,19 @@ Runs
      -
      - clock skew 48.9 ps at SS after the tree (placement estimates)
 
+   * - r17 macro clock drivers fed above the leaf, from r16's placement
+       (off main)
+     - ``e02f6aa`` (RTL of ``2ffc537``)
+     - final database (flow report); GDS, views and sign-off not run
+     - -28.6 at global route's end (SS, estimate); -27.7 routed before the
+       ECO; +21.2 final (SS, flow report)
+     - -327 routed before the ECO; 0 final (SS)
+     - +7.1 final (FF, flow report); 2,941 tree-stage hold buffers, 4,340
+       final
+     - 0
+     - router 0 after the detailed route and the ECO's route
+     - clock skew 49.9 ps at SS final (our script; r16: 61.2 ps)
+
    * - r16 ``make signoff`` on r14's routed database with the ECO's full
        route
      - ``d02bbfe`` (RTL of ``2ffc537``); views and figures ``ee41fce``
@@ -220,4 +233,4 @@ decided something: ``r01_first_synthesis.rst``,
 ``r10_closing_run.rst``, ``r11_release_run.rst``,
 ``r12_eco_margin_run.rst``, ``r13_route_estimates_run.rst``,
 ``r14_utilization_run.rst``, ``r15_hold_cells.rst``,
-``r16_full_route_eco.rst``.
+``r16_full_route_eco.rst``, ``r17_macro_clock_drivers.rst``.

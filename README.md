@@ -174,18 +174,25 @@ Open:
   `u_bank0`'s macro comes 12 ps after the latest register, behind the
   balancer's branch for late leaves and a driver of its own; without it the
   skew is 49.2 ps (DR-38). The tree of r14 already read 61.8 ps before the
-  ECO. No fix has been tried: the balancer has to place macro clock pins
-  against the register leaves of their branch, and the back end has to run
-  again from the tree.
+  ECO. A first attempt (run r17, `runs/r17_macro_clock_drivers.rst`,
+  `e02f6aa` off main) feeds each macro clock driver one level above the leaf:
+  48.0 ps at global route, 50.0 ps routed and 49.9 ps on its final database, on the limit, with the macro
+  pins now the earliest sinks; it also took the tree stage's hold buffers
+  from 4,925 to 2,941, and its final stage reads setup +21.2 ps at SS and FF
+  hold +7.1 ps (r16: +6.9 and +3.4 ps). Its layout has no views or sign-off
+  run yet, and main keeps r16's balancer. Two more attempts are owed before
+  the miss may stand.
 - Setup at SS passes by 6.9 ps. The ECO's full route cost 21.5 ps against
   the ECO's estimate (+28.4 ps), so an ECO that leaves less than about 25 ps
   on its estimate would miss after the route.
 - Hold buffers are 6,322 against about 2,500 (no target in sign-off). The
   cause is found (DR-36): SRAM inputs with a flat 50 ps hold at every corner,
   macro clocks that arrive after their input registers (DR-38), and BUFx2 as
-  the only repair cell; the ECO adds 922 for its 12 ps margin. The delay cell
-  HB4xp67 cuts the tree stage's buffers from 4,925 to 1,833 (r15,
-  `5d9ee41`), not yet routed.
+  the only repair cell; the ECO adds 922 for its 12 ps margin. Run r17's
+  early macro clocks took repair's count from 5,887 to 3,293 (2,941 at the
+  tree stage, 317 in the ECO), not yet signed off. The delay cell HB4xp67
+  cuts the tree stage's buffers from 4,925 to 1,833 (r15, `5d9ee41`), not
+  yet routed.
 - Why the router found no access point on `u_bmu/u_fifo/entry_q[3][121]` pin
   D in r14's incremental route is not known; the full route of r16 did not
   stop (DR-37).
@@ -193,7 +200,8 @@ Open:
   that the chain stage wrote and that the clock stage reads, so a clock stage
   run again without the chain stage starts from the reordered list (DR-39).
   Stage inputs that the Makefile did not list (the balancer's script and the
-  SDC) are listed since r16's commit; no run has rebuilt from them yet.
+  SDC) are listed since `8acd78e`; no stage has yet been rebuilt because of
+  them.
 - FF hold passes by 3.4 ps on a sample-bank address pin (`u_bank3/addr_q[7]`
   to the macro), where the ECO's estimate read 12.0 ps.
 - `tests/rtl_row/run.sh`, the one-link case that reproduced the rtl check's
