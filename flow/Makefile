@@ -111,7 +111,7 @@ $(B)/reports/slots_%.txt: $(B)/%.odb $(call hash,scripts/check_slots.py)
 	  [ $$status -eq 0 ] && mv $(BUILD)/reports/slots_$*.log $@
 
 # CLOCK TREES
-$(B)/5_1_cts.odb: $(B)/4_5_repair.odb $(B)/reports/slots_4_5_repair.txt $(call hash,flow/cts.tcl flow/load.tcl flow/config.mk)
+$(B)/5_1_cts.odb: $(B)/4_5_repair.odb $(B)/reports/slots_4_5_repair.txt $(call hash,flow/cts.tcl flow/clock_balance.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,cts.tcl,$(BUILD)/4_5_repair.odb,$(BUILD)/5_1_cts.odb,5_1_cts)
 
 # From here on the SDC is read with the tree built.
