@@ -205,9 +205,11 @@ unset_timing_derate
 estimate_parasitics -placement
 
 # MACRO PINS
-# Each macro clock pin gets a driver of its own, of the leaf's size and fed from the leaf's input, just outside the
-# macro's halo beside the pin. On the leaf itself the pin's 25 fF made the pin and the registers beside it the latest
-# sinks of the tree.
+# Each macro clock pin gets a driver of its own, of the leaf's size, just outside the macro's halo beside the pin. On
+# the leaf itself the pin's 25 fF made the pin and the registers beside it the latest sinks of the tree. The driver is
+# fed one level above the leaf, from the input of the buffer that drives the leaf, so that it starts early and the
+# subtree passes below delay it into the window: fed from the leaf's input, u_bank0's macro pin was the latest sink
+# of core_clk in run r16, 12 ps after the latest register (61.2 ps of skew at SS against 49.2 ps without it).
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -215,6 +217,10 @@ foreach inst [$block getInsts] {
     set leaf_driver [buffer_driver [$iterm getNet]]
     if {$leaf_driver eq ""} continue
     set branch [[$leaf_driver findITerm A] getNet]
+    set parent_driver [buffer_driver $branch]
+    if {$parent_driver ne ""} {
+      set branch [[$parent_driver findITerm A] getNet]
+    }
     set name "clkmacro_[incr balance_added]"
     set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
     set macro_net [odb::dbNet_create $block "${name}_net"]
@@ -235,7 +241,7 @@ foreach inst [$block getInsts] {
     lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    utl::report "[$inst getName]/[[$iterm getMTerm] getName]: own driver $name beside [$leaf_driver getName]"
+    utl::report "[$inst getName]/[[$iterm getMTerm] getName]: own driver $name on [$branch getName], above [$leaf_driver getName]"
   }
 }
 legalize

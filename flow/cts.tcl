@@ -125,7 +125,7 @@ proc leaf_serpentine {items upward} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lrange $item 2 end}]
 }
 
-set chain_file [open $::env(BUILD)/scan_chains.txt]
+set chain_file [open $::env(BUILD)/scan_chains_stitched.txt]
 set chain_members [dict create]
 foreach line [split [read $chain_file] \n] {
   set fields [regexp -all -inline {\S+} $line]
@@ -136,6 +136,57 @@ foreach line [split [read $chain_file] \n] {
   }
 }
 close $chain_file
+
+# The list must describe the chains of the database: each flop's scan input is fed, through buffers and inverters,
+# by the flop before it, and the first flop's by its scan_in port. The reorder below starts each chain from the net
+# that feeds the listed first flop, so a list that does not match the database would join a chain into a loop and
+# leave its port unconnected, as a clock stage run on its own once did with the reordered list.
+proc chain_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return "port [$bterm getName]"
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return "undriven net [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return "flop [$inst getName]"
+    }
+    set inputs {}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend inputs $input
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return "cell [$inst getName]"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return "no source"
+}
+set chain_mismatches 0
+dict for {chain names} $chain_members {
+  set expected "port scan_in\[$chain\]"
+  foreach name $names {
+    set source [chain_source [[$block findInst $name] findITerm SI]]
+    if {$source ne $expected && [incr chain_mismatches] <= 10} {
+      utl::warn FLW 93 "chain $chain: $name is fed by $source, where the list gives $expected"
+    }
+    set expected "flop $name"
+  }
+}
+if {$chain_mismatches} {
+  utl::error FLW 94 "the chain list does not match the database's chains at $chain_mismatches scan inputs"
+}
 set scan_enable [[$block findBTerm scan_en] getNet]
 set reordered [dict create]
 set leaf_hops 0

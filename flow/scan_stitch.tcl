@@ -379,7 +379,9 @@ while {[llength $removable]} {
 utl::report "removed $removed tie cells and buffers left without loads, kept [llength $removable] that drive logic"
 
 # CHAIN LIST AND REPORT
-set list_file [open $::env(BUILD)/scan_chains.txt w]
+# The stitched list is this stage's own file. The clock stage reads it and writes the chains it reorders by leaf to
+# scan_chains.txt, so that a clock stage run again reads the chains of the database it starts from.
+set list_file [open $::env(BUILD)/scan_chains_stitched.txt w]
 set total_hops 0
 set total_ports 0
 utl::report [format "%-5s %-8s %6s %10s %9s %10s" chain clock flops "hops (um)" "max (um)" "ports (um)"]
