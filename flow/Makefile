@@ -138,10 +138,19 @@ $(B)/6_3_eco.odb: $(B)/6_2_route.odb $(B)/6_2_route.spef $(call hash,flow/eco.tc
 $(B)/6_4_fill.odb: $(B)/6_3_eco.odb $(B)/reports/slots_6_3_eco.txt $(call hash,flow/fill.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,fill.tcl,$(BUILD)/6_3_eco.odb,$(BUILD)/6_4_fill.odb,6_4_fill)
 
+# THRESHOLD SWAPS
+# Clock skew and slew on the extraction of the filled design, by swaps that move no cell and change no wire, so that
+# the extraction stays exact (route_swaps.tcl). Fill adds no signal wire.
+$(B)/6_4_fill.spef: $(B)/6_4_fill.odb $(call hash,flow/extract.tcl flow/load.tcl flow/config.mk $(SDC))
+	$(call stage,extract.tcl,$(BUILD)/6_4_fill.odb,$(BUILD)/6_4_fill.spef,6_4_extract)
+
+$(B)/6_5_swaps.odb: $(B)/6_4_fill.odb $(B)/6_4_fill.spef $(call hash,flow/route_swaps.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
+	export CLOCK_TREE_BUILT=placement SPEF=$(BUILD)/6_4_fill.spef && $(call stage,route_swaps.tcl,$(BUILD)/6_4_fill.odb,$(BUILD)/6_5_swaps.odb,6_5_swaps)
+
 # FINAL DATABASE, NETLIST, ABSTRACT AND GDS
 # Routing and fill need no timing, so they read the SDC without the tree.
-$(B)/final.odb: $(B)/6_4_fill.odb $(call hash,flow/final.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
-	$(call stage,final.tcl,$(BUILD)/6_4_fill.odb,$(BUILD)/final.odb,7_final)
+$(B)/final.odb: $(B)/6_5_swaps.odb $(call hash,flow/final.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
+	$(call stage,final.tcl,$(BUILD)/6_5_swaps.odb,$(BUILD)/final.odb,7_final)
 
 # Liberty views in functional mode, one session a corner, on the final stage's extraction.
 views: $(B)/views/bcp_ss.lib $(B)/views/bcp_tt.lib $(B)/views/bcp_ff.lib
