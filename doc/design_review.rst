@@ -544,10 +544,22 @@ than the RTL.
        while preparing a change to the balancer after run r16.
      - Medium
      - Both are inputs of every stage that reads them
-       (``flow/Makefile``). Still open: the clock stage rewrites
-       ``scan_chains.txt``, the list that the chain stage wrote and that
-       it reads, so a clock stage run again without the chain stage reads
-       the reordered list.
+       (``flow/Makefile``). The clock stage also rewrote
+       ``scan_chains.txt``, the list that the chain stage wrote and that it
+       read, so a clock stage run again without the chain stage read the
+       reordered list. Run r17 did that: its clock stage started from the
+       reordered list on a database whose chains were still stitched by
+       location, started each chain from the net that fed the listed first
+       flop, and so joined 12 of 17 chains into loops and left their
+       scan_in ports without a load. The chain stage now writes its own
+       list, ``scan_chains_stitched.txt``; the clock stage reads it, checks
+       that every listed flop is fed, through buffers and inverters, by the
+       flop before it and the first by its scan_in port (FLW-0094 if not),
+       and writes the reordered chains to ``scan_chains.txt``.
      - Read in ``flow/Makefile`` against the ``source`` and ``read_sdc``
-       lines of every stage script; no run yet rebuilt from a change to
-       either file
+       lines of every stage script. The check fails on r17's list against
+       the repaired placement (8,443 scan inputs fed by another flop than
+       the list says) and passes in run r18 on the chain stage's list,
+       where every chain starts from its port buffer
+       (``runs/reports/r18_chain_list_check.txt``). Run r17's layout keeps
+       its broken chains and was never signed off

@@ -148,3 +148,19 @@ skew (r16: 61.2 ps), and 38.7 ps at FF (``reports/r17_clock.txt``).
 Not done in this run: the GDS, the views, our own checks on the final database
 and the sign-off command. No layout of this tree is signed off, and main keeps
 the balancer of r16.
+
+Broken scan chains
+------------------
+
+A probe of r17's clock stage database, read before its sign-off run, found
+its scan chains broken (DR-39). The clock stage had read r16's
+``scan_chains.txt``, which r14's clock stage had already reordered by leaf,
+while the database it started from still had the chains stitched by
+location. The reorder starts each chain from the net that feeds the listed
+first flop; in 12 of 17 chains that flop was fed by another flop of the same
+chain, so those chains became loops and their scan_in port buffers lost their
+load (``reports/r18_chain_list_check.txt``). The figures above are of that
+netlist: the scan-in hop class of the hold buffers and the paths through the
+scan inputs are not those of a correct layout. Its sign-off run was stopped
+during the views, and run r18 repeats the run from the same placement with the
+chain stage's own list.
