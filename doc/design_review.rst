@@ -520,20 +520,25 @@ than the RTL.
        Without that pin the skew is 49.2 ps. The same late macro clock is
        a cause of the SRAM hold buffers of DR-36.
      - Medium
-     - Not on main. First attempt (``e02f6aa``, branch ``clockfix``): the
-       balancer feeds each macro pin's own driver one level above the
-       leaf, so that it starts early and the subtree passes can delay it.
-       The macro pins then came earliest instead of latest. The next
-       attempt sizes or delays each macro driver against the registers
-       of its own branch.
-     - Run r16 (``runs/reports/r16_macro_clock_ss.txt``); the script on
-       r14's routed database before the ECO reads 61.8 ps, so the tree
-       makes it, not the ECO's full route. Run r17 (first attempt, from
-       r16's placement): 48.0 ps at global route, 50.0 ps routed and
-       49.9 ps final, on the limit; tree-stage hold buffers 4,925 to 2,941; setup before
-       the ECO -27.7 ps (r14: -31.0 ps); final stage setup +21.2 ps at
-       SS and FF hold +7.1 ps, not signed off
-       (``runs/r17_macro_clock_drivers.rst``)
+     - Three attempts, all on main since run r18. First (``e02f6aa``, in
+       ``c0a6076``): the balancer feeds each macro pin's own driver one
+       level above the leaf, so that the macro pins come early; they became
+       the earliest sinks, and the skew sat at the limit (49.2 to 50.0 ps
+       routed). Second (``c4aec10``): the ECO sizes the clock buffers of the
+       latest sinks against the skew on the extracted wires; its gain was
+       undone by the ECO's own full route, since a resized buffer moves and
+       its nets are routed again (DR-40). Third (``f239970``): a stage after
+       fill swaps buffers and clock gates on the latest sinks' clock paths
+       to SLVT on the extraction of the filled design; a swap moves no cell
+       and changes no wire, so the stage's figure is the final one.
+     - Run r16 (``runs/reports/r16_macro_clock_ss.txt``). Run r17, first
+       attempt alone: 48.0 ps at global route, 50.0 ps routed, 49.9 ps
+       final, with broken scan chains (DR-39). Run r18
+       (``runs/r18_chains_clock_swaps.rst``, ``runs/reports/r18_clock.txt``):
+       49.4 ps at global route, 49.2 ps routed, 45.5 ps after the ECO's
+       trim on the old wires, 54.2 ps on the first final database, and
+       **37.1 ps** after the threshold-swap stage (8 swaps), on the final
+       database that sign-off passed; FF 30.2 ps, insertion 310.5 ps
    * - DR-39
      - The flow reruns a stage when the content of its inputs changes, but
        the clock stage did not list ``flow/clock_balance.tcl``, which
@@ -563,3 +568,31 @@ than the RTL.
        where every chain starts from its port buffer
        (``runs/reports/r18_chain_list_check.txt``). Run r17's layout keeps
        its broken chains and was never signed off
+   * - DR-40
+     - The ECO's full route changes the wires of every net, so what the ECO
+       decides on the extracted wires before its edits holds only for edits
+       that move no cell. In run r18 the ECO's clock trim read 45.5 ps of
+       skew after resizing two clock buffers; on the final database the
+       resized ``clkbuf_0_u_pm_file/write_clk[2]`` took 5.9 ps less, its
+       clock gate 3.4 ps more, and the next buffer 7.1 ps more once its net
+       was legalized and routed again, and the skew read 54.2 ps. The same
+       route left four pins 0.4 to 3.9 ps over the 320 ps slew limit, which
+       the ECO had repaired to a 10% margin on estimates, and sign-off's
+       electrical group failed.
+     - High
+     - A stage after fill (``flow/route_swaps.tcl``, stage ``6_5_swaps``)
+       reads the extraction of the filled design, made in a session of its
+       own, and swaps cells to their SLVT twins: on the latest sinks'
+       clock paths against the skew, and at the drivers of pins within 2%
+       of the slew limit. Each swap is timed on that extraction and kept
+       only if it gains and costs no WNS beyond the stage's floors. The
+       final stage and sign-off read the same wires. Still open: the ECO's
+       sizing trim stays in ``flow/eco.tcl`` (removing it means running the
+       ECO again), and FF slew passes by 0.8 ps on one pin, whose driver's
+       inputs the stage tried and did not keep.
+     - Run r18: the first final database failed sign-off's electrical
+       group (4 pins) and our clock script (54.2 ps); after the stage,
+       SIGNOFF PASS with 30 checks, worst slew 319.2 ps at FF and 298.7 ps
+       at SS, skew 37.1 ps, setup +13.4 ps at SS (+18.6 ps before the
+       clock swaps), hold unchanged (``runs/reports/r18_clock.txt``,
+       ``runs/reports/r18_flow.txt``)

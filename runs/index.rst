@@ -119,8 +119,22 @@ Runs
      -
      - clock skew 48.9 ps at SS after the tree (placement estimates)
 
+   * - r18 r17's placement with correct chains, the ECO's clock trim and
+       the threshold-swap stage; ``make signoff``
+     - ``f239970`` (RTL of ``2ffc537``); views and figures ``5fa4949``
+     - GDS, views and whole sign-off; ``--release`` after the views
+     - 0.0 at global route's end (SS, estimate); -25.9 routed before the
+       ECO; +13.4 (SS, sign-off)
+     - 0 (SS, sign-off)
+     - +3.2 (FF, sign-off); 2,960 tree-stage hold buffers, 4,360 final
+     - 0
+     - router 0 after the detailed route and the ECO's full route;
+       sign-off routing, DRC and LVS pass
+     - 10,908 cells and 10,264 macros in a core of 35,033; clock skew
+       37.1 ps at SS (our script)
+
    * - r17 macro clock drivers fed above the leaf, from r16's placement
-       (off main)
+       (off main; 12 of 17 scan chains broken, see r18)
      - ``e02f6aa`` (RTL of ``2ffc537``)
      - final database (flow report); GDS, views and sign-off not run
      - -28.6 at global route's end (SS, estimate); -27.7 routed before the
@@ -233,4 +247,5 @@ decided something: ``r01_first_synthesis.rst``,
 ``r10_closing_run.rst``, ``r11_release_run.rst``,
 ``r12_eco_margin_run.rst``, ``r13_route_estimates_run.rst``,
 ``r14_utilization_run.rst``, ``r15_hold_cells.rst``,
-``r16_full_route_eco.rst``, ``r17_macro_clock_drivers.rst``.
+``r16_full_route_eco.rst``, ``r17_macro_clock_drivers.rst``,
+``r18_chains_clock_swaps.rst``.
