@@ -113,7 +113,7 @@ $(B)/reports/slots_%.txt: $(B)/%.odb $(call hash,scripts/check_slots.py)
 	  [ $$status -eq 0 ] && mv $(BUILD)/reports/slots_$*.log $@
 
 # CLOCK TREES
-$(B)/5_1_cts.odb: $(B)/4_5_repair.odb $(B)/reports/slots_4_5_repair.txt $(call hash,flow/cts.tcl flow/clock_balance.tcl flow/load.tcl flow/config.mk $(SDC))
+$(B)/5_1_cts.odb: $(B)/4_5_repair.odb $(B)/reports/slots_4_5_repair.txt $(call hash,flow/cts.tcl flow/clock_balance.tcl flow/clock_sinks.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,cts.tcl,$(BUILD)/4_5_repair.odb,$(BUILD)/5_1_cts.odb,5_1_cts)
 
 # From here on the SDC is read with the tree built.
@@ -132,7 +132,7 @@ $(B)/6_2_route.odb: $(B)/6_1_global_route.odb $(B)/reports/slots_6_1_global_rout
 $(B)/6_2_route.spef: $(B)/6_2_route.odb $(call hash,flow/extract.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,extract.tcl,$(BUILD)/6_2_route.odb,$(BUILD)/6_2_route.spef,6_2_extract)
 
-$(B)/6_3_eco.odb: $(B)/6_2_route.odb $(B)/6_2_route.spef $(call hash,flow/eco.tcl flow/clock_trim.tcl flow/route_check.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
+$(B)/6_3_eco.odb: $(B)/6_2_route.odb $(B)/6_2_route.spef $(call hash,flow/eco.tcl flow/route_check.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
 	export CLOCK_TREE_BUILT=placement SPEF=$(BUILD)/6_2_route.spef && $(call stage,eco.tcl,$(BUILD)/6_2_route.odb,$(BUILD)/6_3_eco.odb,6_3_eco)
 
 $(B)/6_4_fill.odb: $(B)/6_3_eco.odb $(B)/reports/slots_6_3_eco.txt $(call hash,flow/fill.tcl flow/load.tcl flow/config.mk $(SDC))
@@ -144,7 +144,7 @@ $(B)/6_4_fill.odb: $(B)/6_3_eco.odb $(B)/reports/slots_6_3_eco.txt $(call hash,f
 $(B)/6_4_fill.spef: $(B)/6_4_fill.odb $(call hash,flow/extract.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,extract.tcl,$(BUILD)/6_4_fill.odb,$(BUILD)/6_4_fill.spef,6_4_extract)
 
-$(B)/6_5_swaps.odb: $(B)/6_4_fill.odb $(B)/6_4_fill.spef $(call hash,flow/route_swaps.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
+$(B)/6_5_swaps.odb: $(B)/6_4_fill.odb $(B)/6_4_fill.spef $(call hash,flow/route_swaps.tcl flow/clock_sinks.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
 	export CLOCK_TREE_BUILT=placement SPEF=$(BUILD)/6_4_fill.spef && $(call stage,route_swaps.tcl,$(BUILD)/6_4_fill.odb,$(BUILD)/6_5_swaps.odb,6_5_swaps)
 
 # FINAL DATABASE, NETLIST, ABSTRACT AND GDS
@@ -227,3 +227,10 @@ ir: $(B)/4_5_repair.odb
 	  $(OPENROAD) $(FLOW)/ir_placed.tcl 2>&1 | tee $(BUILD)/logs/ir.log
 	cd $(ROOT) && grep -E "^(vcd|user|unannotated) |Supply voltage|Worstcase IR drop|Average IR drop|Percentage drop" \
 	  $(BUILD)/logs/ir.log > $(IR)/ir.txt
+
+# REPEATABILITY
+# One stage run again from the flow's own input database, in build/repeat/NAME, and compared with the flow's output
+# (scripts/repeat_stage.sh): make -f flow/Makefile repeat NAME=route_b STAGE=6_2_route [MODE=setarch]
+.PHONY: repeat
+repeat:
+	cd $(ROOT) && bash scripts/repeat_stage.sh $(NAME) $(STAGE) $(MODE)

@@ -8,28 +8,15 @@
 set balance_cell [get_lib_cells */$::env(CLOCK_DELAY_CELL)]
 set balance_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
 
+source $::env(FLOW)/clock_sinks.tcl
+
+# Latest arrival at SS of each sink, keyed by its instance and pin name, as {clock arrival}.
 proc sink_latencies {} {
-  sta::worst_slack_cmd max
   set latency [dict create]
-  set sinks [all_registers -clock_pins]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-      if {[sta::is_clock $pin]} {
-        lappend sinks $pin
-      }
-    }
-  }
-  foreach pin $sinks {
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ ss \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
-        set iterm [sta::sta_to_db_pin $pin]
-        dict set latency "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [list $clock [expr {[$path arrival] * 1e12}]]
-      }
-    }
-    $paths finish
+  foreach entry [clock_sink_arrivals [clock_sink_pins]] {
+    lassign $entry pin clock value
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set latency "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [list $clock $value]
   }
   return $latency
 }
@@ -60,16 +47,6 @@ proc delay_step {step} {
     return $step
   }
   return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
-}
-
-# The buffer that drives a net, if a buffer does.
-proc buffer_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
 }
 
 # Sinks below a clock net, through buffers, inverters and clock gates, as {net pins} of each leaf.
@@ -214,10 +191,10 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
-    set leaf_driver [buffer_driver [$iterm getNet]]
+    set leaf_driver [clock_buffer_driver [$iterm getNet]]
     if {$leaf_driver eq ""} continue
     set branch [[$leaf_driver findITerm A] getNet]
-    set parent_driver [buffer_driver $branch]
+    set parent_driver [clock_buffer_driver $branch]
     if {$parent_driver ne ""} {
       set branch [[$parent_driver findITerm A] getNet]
     }
@@ -257,9 +234,9 @@ foreach round {1 2} {
   set late_leaf_set [dict create]
   dict for {sink entry} $latency {
     if {[lindex $entry 1] <= $::env(CLOCK_INSERTION_TARGET_PS)} continue
-    set leaf_driver [buffer_driver [[$block findITerm $sink] getNet]]
+    set leaf_driver [clock_buffer_driver [[$block findITerm $sink] getNet]]
     if {$leaf_driver eq ""} continue
-    set branch_driver [buffer_driver [[$leaf_driver findITerm A] getNet]]
+    set branch_driver [clock_buffer_driver [[$leaf_driver findITerm A] getNet]]
     if {$branch_driver ne "" && ![dict exists $late_leaf_set $leaf_driver]} {
       dict set late_leaf_set $leaf_driver 1
       dict lappend late_leaves $branch_driver $leaf_driver

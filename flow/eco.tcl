@@ -1,6 +1,5 @@
 # ECO ON THE ROUTED DATABASE
-# One round on the detailed route: clock buffer sizing for skew, threshold swaps, then sizing, then buffers, each
-# judged on the extracted wires;
+# One round on the detailed route: threshold swaps, then sizing, then buffers, each judged on the extracted wires;
 # the changed cells are legalized with every other cell locked, the design is routed again in full from the global
 # route's guides, and the route must come out free of violations. TT is loaded beside SS and FF for the clock pins' slew limit.
 set corners {ss tt ff}
@@ -105,11 +104,6 @@ for {set round 1} {$round <= 3} {incr round} {
     utl::report "ECO: clock driver $name to [lindex $clock_sizes [expr {$size + 1}]]"
   }
 }
-
-# CLOCK SKEW
-# The tree's buffers are sized against core_clk skew on the extracted wires before any data path is repaired, so
-# that setup and hold repair see the final clock (flow/clock_trim.tcl).
-source $::env(FLOW)/clock_trim.tcl
 
 # THRESHOLD SWAPS
 # An SLVT cell has the footprint and pins of its LVT twin, so a swap changes no wire. Each round swaps every LVT

@@ -2,9 +2,9 @@
 # A threshold swap keeps a cell's footprint and pins, so no cell moves and no wire changes, and the extraction of the
 # filled design, made in a session of its own, stays exact for every swap: what is timed here is what the final stage
 # and sign-off time. Two parts:
-# - Clock skew. The ECO's own trim sizes clock buffers, and sizing moves them: in run r18 it read 45.5 ps of core_clk
-#   skew at SS before its full route, and the final extraction read 54.2 ps, the resized buffer's wire to the next
-#   stage 7 ps slower once routed again. Here the buffers and clock gates on the latest sink's path go to their SLVT
+# - Clock skew. Sizing a clock buffer moves it: in run r18 the ECO's sizing trim (since removed) read 45.5 ps of
+#   core_clk skew at SS before its full route, and the final extraction read 54.2 ps, the resized buffer's wire to the
+#   next stage 7 ps slower once routed again. Here the buffers and clock gates on the latest sink's path go to their SLVT
 #   twins, one at a time, each kept only if it lowers our clock script's skew (latest rising arrival of each core_clk
 #   sink at SS, derates scale all alike) by at least trim_min_gain_ps, keeps setup WNS at every corner at or above the
 #   lower of its start and setup_floor_ps, and hold WNS at or above the lower of its start and hold_floor_ps.
@@ -17,6 +17,7 @@
 # What is left over is reported, not hidden.
 source $::env(FLOW)/load.tcl
 source $::env(FLOW)/budgets.tcl
+source $::env(FLOW)/clock_sinks.tcl
 
 set block [ord::get_db_block]
 set swap_margin_percent 2
@@ -134,38 +135,13 @@ set setup_floor_ps 10.0
 set hold_floor_ps 2.0
 set clock_derate 1.05
 
-proc clock_sinks {} {
-  set sinks [all_registers -clock_pins]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-      if {[sta::is_clock $pin]} {
-        lappend sinks $pin
-      }
-    }
-  }
-  return $sinks
-}
-
 # Earliest and latest core_clk sink at SS, each as {pin arrival}.
 proc clock_range {sinks} {
-  sta::worst_slack_cmd max
   set low ""
   set high ""
-  foreach pin $sinks {
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    set latest ""
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ ss \S+ core_clk \^ \(clock prop\)} [$path tag]]} {
-        set value [expr {[$path arrival] * 1e12}]
-        if {$latest eq "" || $value > $latest} {
-          set latest $value
-        }
-      }
-    }
-    $paths finish
-    if {$latest eq ""} continue
+  foreach entry [clock_sink_arrivals $sinks] {
+    lassign $entry pin clock latest
+    if {$clock ne "core_clk"} continue
     if {$low eq "" || $latest < [lindex $low 1]} {
       set low [list $pin $latest]
     }
@@ -224,7 +200,7 @@ proc clock_guard {start slacks} {
 }
 
 swap_report "before the clock part"
-set sinks [clock_sinks]
+set sinks [clock_sink_pins]
 lassign [swap_state] clock_start clock_slews clock_caps
 lassign [clock_range $sinks] low high
 set skew [expr {[lindex $high 1] - [lindex $low 1]}]

@@ -1,0 +1,9 @@
+# Writes the DEF of a database, for comparing two runs of one stage (scripts/repeat_stage.sh).
+foreach name {INPUT OUTPUT} {
+  if {![info exists ::env($name)]} {
+    puts stderr "db_def: $name is not set"
+    exit 1
+  }
+}
+read_db $::env(INPUT)
+write_def $::env(OUTPUT)
