@@ -1,6 +1,5 @@
 SIGNOFF_CONFIG := signoff/bcp.toml
 PYTHON ?= python3
-THREADS ?= 8
 
 .PHONY: ci cases check-cases model-test fft-check bench mutants faults place early floorplan-check signoff handoff refresh-views two-instances clean
 
@@ -40,7 +39,7 @@ signoff:
 
 # PHYSICAL FLOW
 place:
-	$(MAKE) -C flow place THREADS=$(THREADS)
+	$(MAKE) -C flow place
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/4_2_global.odb --out build/signoff/early
@@ -52,7 +51,7 @@ floorplan-check:
 # The views for the chip team, from the closed layout, in build/handoff.
 handoff:
 	@test -f build/flow/final.odb || { echo "handoff: build/flow/final.odb is missing; make -f flow/Makefile final gds builds it, which takes hours"; exit 1; }
-	$(MAKE) -f flow/Makefile handoff THREADS=$(THREADS)
+	$(MAKE) -f flow/Makefile handoff
 
 # After a run that changed the layout, the built views replace the committed ones.
 refresh-views:

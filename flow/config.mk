@@ -2,7 +2,9 @@
 PLATFORM_DIR     := $(FLOW_HOME)/platforms/asap7
 VT_BASE          := L
 VT_FAST          := SL
-THREADS          := 8
+# Every stage runs on this many threads, fixed, so that a build repeats: the result of a stage may depend on the count.
+# At 8 the detailed route took 7,532 s on the 15-core build machine, which put a clean build at about six and a half hours.
+THREADS          := 12
 
 # SYNTHESIS
 DESIGN           := bcp

@@ -1,0 +1,43 @@
+# HOLD BUFFER LEDGER
+# Counts the cells named as hold buffers (hold<n>, the name that repair_timing -hold gives) in each database of the
+# flow, from the tree stage on, so that each stage's change can be set beside the count that its repair reported.
+# Run from the project's root: openroad -no_init -no_splash -exit scripts/hold_ledger.tcl, with BUILD set to the
+# flow's folder (default build/flow). A stage's database that is missing is an error.
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
+set stages {5_1_cts 5_2_cts_repair 6_1_global_route 6_2_route 6_3_eco 6_4_fill 6_5_swaps final}
+set previous ""
+foreach stage $stages {
+  set file $build/$stage.odb
+  if {![file exists $file]} {
+    puts stderr "hold_ledger: $file is missing"
+    exit 1
+  }
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $file
+  set names [dict create]
+  set masters [dict create]
+  foreach inst [[[$db getChip] getBlock] getInsts] {
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+      dict set names [$inst getName] [[$inst getMaster] getName]
+      dict incr masters [[$inst getMaster] getName]
+    }
+  }
+  set added 0
+  set removed 0
+  if {$previous ne ""} {
+    foreach name [dict keys $names] {
+      if {![dict exists $previous $name]} {
+        incr added
+      }
+    }
+    foreach name [dict keys $previous] {
+      if {![dict exists $names $name]} {
+        incr removed
+      }
+    }
+  }
+  puts [format "%-17s hold buffers %5d, new %5d, gone %5d, masters: %s" $stage [dict size $names] $added $removed \
+    [join [lmap {master count} [lsort -stride 2 -index 0 $masters] {format "%s %d" $master $count}] ", "]]
+  set previous $names
+  odb::dbDatabase_destroy $db
+}
