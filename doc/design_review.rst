@@ -586,9 +586,8 @@ than the RTL.
        clock paths against the skew, and at the drivers of pins within 2%
        of the slew limit. Each swap is timed on that extraction and kept
        only if it gains and costs no WNS beyond the stage's floors. The
-       final stage and sign-off read the same wires. Still open: the ECO's
-       sizing trim stays in ``flow/eco.tcl`` (removing it means running the
-       ECO again), and FF slew passes by 0.8 ps on one pin, whose driver's
+       final stage and sign-off read the same wires. The ECO's sizing
+       trim was removed afterwards (DR-42). Still open: FF slew passes by 0.8 ps on one pin, whose driver's
        inputs the stage tried and did not keep.
      - Run r18: the first final database failed sign-off's electrical
        group (4 pins) and our clock script (54.2 ps); after the stage,
@@ -596,3 +595,60 @@ than the RTL.
        at SS, skew 37.1 ps, setup +13.4 ps at SS (+18.6 ps before the
        clock swaps), hold unchanged (``runs/reports/r18_clock.txt``,
        ``runs/reports/r18_flow.txt``)
+   * - DR-41
+     - A clean build cannot rebuild the committed views. The views on main
+       came from run r18, which began from synthesis and placement
+       databases of earlier sessions; ``make signoff`` on a clean build of
+       ``eeec885`` failed ``rebuilt`` with 370 to 404 Liberty entries of
+       each view outside 1%. Its detailed route differed from r18's from
+       the first iteration on.
+     - High
+     - The views are to come from a clean build of the commit that carries
+       them, and a second clean build must reproduce them. The flow's
+       threads are pinned (12, ``flow/config.mk``), and
+       ``scripts/stage_hashes.sh`` gives each stage's digest so that two
+       builds can be compared stage by stage. Until then ``signoff/pending``
+       holds ``bcp:rebuilt``.
+     - Run r19 (``runs/r19_repeatability.rst``): the tree stage twice on one
+       placement, byte-equal; a clean route at 8 threads with the same
+       violation count after each of 8 iterations as the clean build of
+       ``eeec885``. Open: the byte comparison of the second build and the
+       release build
+   * - DR-42
+     - The ECO's sizing trim (``flow/clock_trim.tcl``) sized clock buffers
+       against skew on the extracted wires, and its full route then moved
+       the resized buffers' wires: in r18 the trim read 45.5 ps and the
+       final database 54.2 ps (DR-40). A stage whose effect does not last
+       costs time and makes the ECO's log claim a gain that the layout
+       does not have.
+     - Low
+     - Removed (``96da50e``). The threshold-swap stage after fill does the
+       clock work on the final wires.
+     - Run r19's second build and the release build (the ECO without the
+       trim); r18 for the trim's lost gain
+   * - DR-43
+     - The procedures that list core_clk's sinks and read their arrivals
+       stood in three copies (the balancer, the ECO's trim, the
+       threshold-swap stage), which could drift apart. The balancer's copy
+       kept the last arrival that the path iterator gave, the others the
+       latest.
+     - Low
+     - One copy, ``flow/clock_sinks.tcl``, sourced by the balancer and the
+       threshold-swap stage; the trim is gone (DR-42). Our clock script
+       keeps a measurement of its own, as a check on the flow.
+     - Run r19: the tree stage with the shared copy and with the old
+       scripts gave byte-equal databases on one placement
+       (``runs/reports/r19_cts_twice.txt``)
+   * - DR-44
+     - The hold-buffer count of the final report (4,360 in r18) and the sum
+       of repair's messages (3,159) disagreed, and the record left the
+       difference untraced.
+     - Low
+     - ``scripts/hold_ledger.tcl`` counts the cells named ``hold<n>`` in
+       each stage's database. The messages of the tree stage and of global
+       route equal the database's change; the ECO's hold repair message
+       counts 199 where the database gains 1,311 cells (its own area
+       column, +0.5%, matches 1,311 BUFx2). The final report's count
+       stands; the cause inside the resizer was not traced, and the count
+       itself is not cut here.
+     - Run r19 (``runs/reports/r19_hold_ledger.txt``)

@@ -119,6 +119,21 @@ Runs
      -
      - clock skew 48.9 ps at SS after the tree (placement estimates)
 
+   * - r19 repeatability from a clean build folder; first build at 8
+       threads to the detailed route, second build at 12 threads for the
+       next views
+     - ``96da50e`` (8 threads), ``c99526f`` (12 threads); RTL of
+       ``2ffc537``
+     - detailed route (first build); the second build was running when
+       the record was written
+     - 0.0 at global route's end (SS, estimate)
+     - 0 (same)
+     - 2,960 tree-stage and 43 global-route hold buffers
+     - 0
+     - router 0 after 8 iterations, the same count after each as a clean
+       build of ``eeec885``
+     - tree stage twice on one placement, byte-equal
+
    * - r18 r17's placement with correct chains, the ECO's clock trim and
        the threshold-swap stage; ``make signoff``
      - ``f239970`` (RTL of ``2ffc537``); views and figures ``5fa4949``
@@ -248,4 +263,4 @@ decided something: ``r01_first_synthesis.rst``,
 ``r12_eco_margin_run.rst``, ``r13_route_estimates_run.rst``,
 ``r14_utilization_run.rst``, ``r15_hold_cells.rst``,
 ``r16_full_route_eco.rst``, ``r17_macro_clock_drivers.rst``,
-``r18_chains_clock_swaps.rst``.
+``r18_chains_clock_swaps.rst``, ``r19_repeatability.rst``.

@@ -6,6 +6,7 @@
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
 set stages {5_1_cts 5_2_cts_repair 6_1_global_route 6_2_route 6_3_eco 6_4_fill 6_5_swaps final}
 set previous ""
+set first 1
 foreach stage $stages {
   set file $build/$stage.odb
   if {![file exists $file]} {
@@ -24,7 +25,7 @@ foreach stage $stages {
   }
   set added 0
   set removed 0
-  if {$previous ne ""} {
+  if {!$first} {
     foreach name [dict keys $names] {
       if {![dict exists $previous $name]} {
         incr added
@@ -39,5 +40,6 @@ foreach stage $stages {
   puts [format "%-17s hold buffers %5d, new %5d, gone %5d, masters: %s" $stage [dict size $names] $added $removed \
     [join [lmap {master count} [lsort -stride 2 -index 0 $masters] {format "%s %d" $master $count}] ", "]]
   set previous $names
+  set first 0
   odb::dbDatabase_destroy $db
 }

@@ -5,11 +5,47 @@
 # each, and, for the routing stages, the router's violation count after each iteration as the two logs give them.
 # Usage, from the project's root, after the flow has run the stage:
 #   scripts/repeat_stage.sh NAME STAGE [setarch]
+#   scripts/repeat_stage.sh compare A.odb B.odb     (the comparison alone, of two databases at hand)
 # STAGE is one of 6_2_route, 6_3_eco, 6_4_fill, 6_5_swaps; with "setarch" the stage runs with address space
 # randomization off (setarch -R). The settings come from flow/config.mk through make (make -f flow/Makefile repeat).
 # The exit status is 0 only if both outputs are equal; a missing input or a failed run is an error (status 2).
 set -uo pipefail
 cd "$(dirname "$0")/.."
+
+# DATABASES
+# Byte for byte, then by the DEF of each, written into the folder given.
+compare() {
+  local first=$1 second=$2 folder=$3 status=0
+  local a b
+  a=$(sha256sum < "$first" | cut -c1-16)
+  b=$(sha256sum < "$second" | cut -c1-16)
+  echo "database sha256: $first $a, $second $b"
+  mkdir -p "$folder/logs"
+  INPUT=$first OUTPUT=$folder/first.def openroad -no_init -no_splash -exit scripts/db_def.tcl > "$folder/logs/def_first.log" 2>&1 \
+    && [ -s "$folder/first.def" ] || { echo "repeat_stage: no DEF written for $first"; return 2; }
+  INPUT=$second OUTPUT=$folder/second.def openroad -no_init -no_splash -exit scripts/db_def.tcl > "$folder/logs/def_second.log" 2>&1 \
+    && [ -s "$folder/second.def" ] || { echo "repeat_stage: no DEF written for $second"; return 2; }
+  if cmp -s "$folder/first.def" "$folder/second.def"; then
+    echo "DEF: equal ($(wc -l < "$folder/first.def") lines)"
+  else
+    local lines
+    lines=$(diff "$folder/first.def" "$folder/second.def" | grep -c '^[<>]')
+    echo "DEF: differ, $lines lines of $(wc -l < "$folder/first.def") changed; first difference:"
+    diff "$folder/first.def" "$folder/second.def" | head -6
+    status=1
+  fi
+  [ "$a" = "$b" ] || { echo "the database files differ byte for byte"; status=1; }
+  return $status
+}
+
+if [ "${1:-}" = compare ]; then
+  for file in "${2:?usage: repeat_stage.sh compare A.odb B.odb}" "${3:?usage: repeat_stage.sh compare A.odb B.odb}"; do
+    [ -s "$file" ] || { echo "repeat_stage: $file is missing"; exit 2; }
+  done
+  compare "$2" "$3" build/repeat/compare
+  exit $?
+fi
+
 name=${1:?usage: repeat_stage.sh NAME STAGE [setarch]}
 stage=${2:?usage: repeat_stage.sh NAME STAGE [setarch]}
 mode=${3:-}
@@ -52,23 +88,5 @@ flow_log=$flow/logs/$stage.log
 echo "violations by iteration, flow:   $(iterations "$flow_log")"
 echo "violations by iteration, repeat: $(iterations "$out/logs/$stage.log")"
 
-# DATABASES
-a=$(sha256sum < "$reference" | cut -c1-16)
-b=$(sha256sum < "$out/$stage.odb" | cut -c1-16)
-echo "database sha256: flow $a, repeat $b"
-status=0
-for side in flow repeat; do
-  db=$reference; [ $side = repeat ] && db=$out/$stage.odb
-  INPUT=$db OUTPUT=$out/$side.def openroad -no_init -no_splash -exit scripts/db_def.tcl > "$out/logs/def_$side.log" 2>&1 \
-    && [ -s "$out/$side.def" ] || { echo "repeat_stage: no DEF written for the $side database"; exit 2; }
-done
-if cmp -s "$out/flow.def" "$out/repeat.def"; then
-  echo "DEF: equal ($(wc -l < "$out/flow.def") lines)"
-else
-  lines=$(diff "$out/flow.def" "$out/repeat.def" | grep -c '^[<>]')
-  echo "DEF: differ, $lines lines of $(wc -l < "$out/flow.def") changed; first difference:"
-  diff "$out/flow.def" "$out/repeat.def" | head -6
-  status=1
-fi
-[ "$a" = "$b" ] || echo "note: the database files differ byte for byte"
-exit $status
+compare "$reference" "$out/$stage.odb" "$out"
+exit $?

@@ -8,9 +8,23 @@ interleaver), address generators and bank crossbars, a configuration manager
 that runs chains of 256-bit kernel descriptors, and an AHB-Lite target, around
 ten SRAM macros. It is one flat block, `bcp`, in ASAP7 with `core_clk` at
 1.0 GHz at SS and `hclk` at 400 MHz, built with LANES = 2. The block is flat,
-so sign-off has one level. The sign-off command gives **SIGNOFF PASS** on the
+so sign-off has one level. The sign-off command gave **SIGNOFF PASS** on the
 layout of run r18, 31 checks passing in a `--release` run, and every one of our
-own checks passes.
+own checks passed.
+
+That layout was not built from committed files alone: r18 began from
+synthesis and placement databases of earlier sessions. A clean build of
+`eeec885` with `make signoff` failed sign-off's `rebuilt` check, since its
+views differ from the committed ones (DR-41). Main's flow has also changed
+since r18: the ECO's sizing trim is removed, the clock procedures are shared,
+and the flow runs on 12 threads (`96da50e`, `c99526f`). So `make signoff` on
+main is expected to end **SIGNOFF OPEN** with `rebuilt` on the pending list,
+and no clean build of main has yet run to the end. Run r19
+(`runs/r19_repeatability.rst`) is the work on this: the tree stage gives the
+same database twice from one placement, and a clean route at 8 threads gave
+the same violation count after each of its eight iterations as the clean
+build of `eeec885`. A clean build of main at 12 threads gives the next views,
+and a second clean build must reproduce them before a release.
 
 The figures below come from run r18 (`runs/r18_chains_clock_swaps.rst`) unless
 a row names another run. Run r18 took r17's repaired placement (r14's stages
@@ -122,7 +136,7 @@ given in brackets where they differ. `runs/index.rst` holds the table of runs.
 | Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | pass | r18 sign-off |
 | Static IR drop | 3% a rail | 2.89% VDD, 2.49% VSS on the workload (r16: 2.90% VDD) | r18 sign-off |
 | Power at TT | workload | 88.7 mW (r16: 89.0 mW) | r18 sign-off |
-| Hold buffers (DR-11) | about 2,500 | **4,360**, counted through the registers' output inverters: 3,353 reach SRAM inputs, 873 scan hops, 70 ports, 64 functional (r16: 6,322). Repair reported 2,960 at the tree stage, 43 at global route and 156 in the ECO, 3,159 in all; the difference between the two counts was not traced. The SRAM inputs ask 50 ps of hold at every corner (DR-36); with the delay cell HB4xp67 the tree stage of r15 took 1,833 where r16's tree took 4,925 (not routed) | r18, r15 |
+| Hold buffers (DR-11) | about 2,500 | **4,360**, counted through the registers' output inverters: 3,353 reach SRAM inputs, 873 scan hops, 70 ports, 64 functional (r16: 6,322). Repair's messages summed to 3,159 (2,960 + 43 + 156); the ECO's hold repair makes about 6.6 cells for each buffer its message counts (r19: 199 in the message, 1,311 cells in the database, DR-44), and the database's count stands. The SRAM inputs ask 50 ps of hold at every corner (DR-36); with the delay cell HB4xp67 the tree stage of r15 took 1,833 where r16's tree took 4,925 (not routed) | r18, r15, r19 |
 | Scan | 16 + 1 chains, every chain flushed | 17 of 17 intact, 10,873 flops | r18 |
 | Floorplan and scan targets (our script) | frozen core, pin sides, keep-outs, macro orientation, chains on one clock, layers | 0 misses | r18 |
 | Four-state reset simulation | no control output unknown | 23 of 23 known, RTL and final netlist | r18 |
@@ -173,11 +187,12 @@ Closed:
   handoff`, committed under `views/` with `rebuilt` entries).
 - SIGNOFF PASS from the sign-off command on the layout of r18 (`make
   signoff`, 30 checks; `--release`, 31 checks,
-  `runs/reports/r18_release_verdict.txt`).
+  `runs/reports/r18_release_verdict.txt`), on a build that began from
+  earlier sessions' databases (see Open).
 - Every own check on the layout of r18: the clock script (core_clk skew 37.1
   ps at SS, DR-38, after three attempts), scan flush, functional proof, reset
   simulation, slots, utilization, SLVT share, floorplan, two blocks on the
-  views and the layout faults. `signoff/pending` has no rows.
+  views and the layout faults. `signoff/pending` had no rows for r18; it now holds `bcp:rebuilt` (see Open).
 - Setup, hold, slew, capacitance, port buffers, port skew and clock-pin slew at
   every corner and mode (run r18).
 - The cause of the slow setup repair (DR-25): CRPR on the propagated tree.
@@ -191,9 +206,24 @@ Closed:
   input (`[[fault]]` entries, `make faults` in CI, eight of them, the ECO's
   route check included).
 - Sign-off's rtl check on the routed layout (runs r12, r13, r16 and r18).
+- The ECO's sizing trim, whose gain the ECO's full route undid, is removed
+  (DR-42), and the clock procedures that list the sinks and read their
+  arrivals stand in one file, `flow/clock_sinks.tcl` (DR-43); the tree stage
+  gives a byte-equal database with it (run r19).
+- The hold-buffer counts: the final report counts the database's cells, and
+  the ECO's hold-repair message counts about one in 6.6 of the cells it makes
+  (DR-44, `scripts/hold_ledger.tcl`, run r19).
 
 Open:
 
+- Release 1.1 (DR-41): a clean build must reproduce the committed views.
+  `signoff/pending` holds `bcp:rebuilt`: the committed views are r18's, and
+  a clean build's differ. A clean build of main at 12 threads (run r19's
+  second build, `c99526f`) gives the next views; a second clean build must
+  then give the same databases stage by stage (`scripts/stage_hashes.sh`)
+  and pass `rebuilt`. No two clean builds have yet been compared byte for
+  byte beyond the tree stage; a second route from one global-route database
+  was not run (a route at 8 threads took two hours and 28 GB).
 - Hold buffers are 4,360 against about 2,500 (no target in sign-off). 3,353
   of them serve SRAM inputs, whose macros ask a flat 50 ps of hold at every
   corner (DR-36), and BUFx2 is the only repair cell. The delay cell HB4xp67
@@ -205,13 +235,8 @@ Open:
     threshold-swap stage swapped the net's BUFx24 and did not keep swaps of
     its input drivers.
   - Setup at SS passes by 13.4 ps. The clock swaps cost 5.2 ps of it.
-- The ECO's own clock trim (`flow/clock_trim.tcl`) stays in the ECO, though
-  its gain is undone by the ECO's full route (DR-40). Removing it means
-  running the ECO again. The threshold-swap stage does the clock work.
-- The three clock scripts (`flow/clock_balance.tcl`, `flow/clock_trim.tcl`,
-  `flow/route_swaps.tcl`) each carry their own procedures to list core_clk's
-  sinks and read their arrivals. Sharing one copy changes the scripts of the
-  clock stage and the ECO, so those stages would have to run again.
+- The figures of this README are r18's, made with the ECO's trim and on
+  8 threads. Main's flow has not yet given a final database of its own.
 - Why the router found no access point on `u_bmu/u_fifo/entry_q[3][121]` pin
   D in r14's incremental route is not known; the full routes of r16 and r18
   did not stop (DR-37).
@@ -242,11 +267,14 @@ check failing on a planted bad input (`make faults`). It prints
 `signoff run signoff/bcp.toml --record` (every group, both modes, both
 corners) and our own checks beside it. The hand-off views are built ahead of
 the sign-off command, which compares the committed copies with them. It takes
-about four and a half hours on 8 threads, most of it in the two detailed
-routes, and needs about 34 GB. In r18, the stages from the chain stage to
-extraction took 3,770 s after r14's synthesis and placement, the ECO 3,750 s,
-the threshold swaps 383 s, and the final stage, GDS, views and checks about 30
-minutes. Its summary names the
+several hours on the flow's 12 threads, most of it in the two detailed
+routes, and needs about 34 GB. On this machine at 8 threads, run r19's clean
+build took 3,160 s from synthesis to global route and 7,532 s for the
+detailed route, which put a whole build at about six and a half hours; that
+is why the flow now runs on 12. A clean build at 12 threads has not yet been
+timed to the end. In r18 (8 threads, a session whose route took 2,753 s) the ECO took
+3,750 s, the threshold swaps 383 s, and the final stage, GDS, views and
+checks about 30 minutes. Its summary names the
 verdict and each own check that passed or missed; the reports are in
 `build/signoff/bcp/` and `build/signoff/own/`.
 
@@ -264,6 +292,9 @@ Other targets:
 | `make -f flow/Makefile bumps` | the bump feed points for `[power]` in `signoff/bcp.toml` |
 | `make -f flow/Makefile units` | the placement picture by unit, after detailed placement (`units-final` for the final database) |
 | `make faults` | the faults group of sign-off alone: each own check fed a planted bad input |
+| `make -f flow/Makefile repeat NAME=x STAGE=6_2_route` | runs a routing stage (6_2_route, 6_3_eco, 6_4_fill or 6_5_swaps) again from the flow's own input in `build/repeat/x` and compares the two databases (`scripts/repeat_stage.sh`) |
+| `bash scripts/stage_hashes.sh` | the digest of each stage's database and of the hand-off views, for comparing two builds |
+| `openroad -no_init -no_splash -exit scripts/hold_ledger.tcl` | the hold buffers in each stage's database, from the tree stage to the final one |
 | `bash tests/rtl_row/stages.sh` | the rtl check on the floorplan, the scan stage and a stitched copy of one build, and the difference between the first two (about 20 minutes) |
 | `bash tests/rtl_row/run.sh` | the one-link case of the rtl check's fault; on r12's build it ends "not reproduced", since synthesis keeps the registers' names (a listed miss) |
 
@@ -281,8 +312,7 @@ against the database (`flow/cts.tcl`, `flow/clock_balance.tcl`), setup and
 hold repair, global route with resistance-aware layers and setup and hold
 repair, detailed route with antenna rounds, extraction of the routed design in
 a session of its own (`flow/extract.tcl`), the ECO on it (`flow/eco.tcl`:
-clock leaf drivers sized for the TT pin slew and clock buffers sized against
-skew (`flow/clock_trim.tcl`), threshold swaps and sizing on the failing paths,
+clock leaf drivers sized for the TT pin slew, threshold swaps and sizing on the failing paths,
 electrical and hold repair, port buffers, then legalization of the changed
 cells and a full detailed route from the global route's guides that must end
 clean), fill, extraction of the filled design and threshold swaps on it for
