@@ -1,4 +1,3 @@
-# Writes the DEF of a database, for comparing two runs of one stage (scripts/repeat_stage.sh).
 foreach name {INPUT OUTPUT} {
   if {![info exists ::env($name)]} {
     puts stderr "db_def: $name is not set"

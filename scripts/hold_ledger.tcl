@@ -1,8 +1,4 @@
-# HOLD BUFFER LEDGER
-# Counts the cells named as hold buffers (hold<n>, the name that repair_timing -hold gives) in each database of the
-# flow, from the tree stage on, so that each stage's change can be set beside the count that its repair reported.
-# Run from the project's root: openroad -no_init -no_splash -exit scripts/hold_ledger.tcl, with BUILD set to the
-# flow's folder (default build/flow). A stage's database that is missing is an error.
+# Repair names each hold buffer hold<n>.
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
 set stages {5_1_cts 5_2_cts_repair 6_1_global_route 6_2_route 6_3_eco 6_4_fill 6_5_swaps final}
 set previous ""

@@ -1,19 +1,10 @@
 #!/usr/bin/env bash
-# REPEATABILITY OF A FLOW STAGE
-# Runs one stage of the flow again, from the same input database as the flow's own run, in a folder of its own
-# (build/repeat/NAME), and compares its output with the flow's: the database files byte for byte, then the DEF of
-# each, and, for the routing stages, the router's violation count after each iteration as the two logs give them.
-# Usage, from the project's root, after the flow has run the stage:
-#   scripts/repeat_stage.sh NAME STAGE [setarch]
-#   scripts/repeat_stage.sh compare A.odb B.odb     (the comparison alone, of two databases at hand)
-# STAGE is one of 6_2_route, 6_3_eco, 6_4_fill, 6_5_swaps; with "setarch" the stage runs with address space
-# randomization off (setarch -R). The settings come from flow/config.mk through make (make -f flow/Makefile repeat).
-# The exit status is 0 only if both outputs are equal; a missing input or a failed run is an error (status 2).
+# One routing stage run again from the flow's own input in build/repeat/NAME, or two databases compared.
+# Exit 0 if equal, 1 if not, 2 if a file is missing or the run fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # DATABASES
-# Byte for byte, then by the DEF of each, written into the folder given.
 compare() {
   local first=$1 second=$2 folder=$3 status=0
   local a b
