@@ -148,6 +148,32 @@ messages was not a count. Why the resizer's message counts fewer cells in
 the ECO than it makes was not traced into the resizer. The count itself is
 not cut in this run.
 
+Second build, 12 threads
+------------------------
+
+The second build gave the same netlist and the same global placement as the
+first, byte for byte, and the same figures at the tree stage (2,960 hold
+buffers) and at global route (769,030 um, 43 hold buffers). Its databases
+differ from the chain stage on. The DEF of detailed placement is still equal,
+and the DEF after port buffers and repair differs in the orientation of two
+cells of ``u_traceback`` (an inverter and a scan flop, flipped about the
+vertical axis), which then carries into every later stage. The two builds' inputs differ
+only in the thread count, and short reruns settle which stage follows it
+(``reports/r19_thread_count.txt``):
+
+- the chain stage, run three times on the same global placement, wrote the
+  same database twice at 12 threads and another one at 8, equal to each
+  build's own. Its chain list is the same at both counts, so the difference
+  lies in what the database holds beyond the chains and the DEF of the next
+  stage;
+- the repair stage, run at 12 and at 8 threads on the second build's
+  detailed placement, wrote the same database at both counts, equal to the
+  second build's. The flipped cells come from its input.
+
+So each of these stages repeats at a fixed thread count, and the chain stage's
+database follows the count. Global
+route took 1,543 s beside a CI run (1,182 s at 8 threads alone).
+
 Status
 ------
 
