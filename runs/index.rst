@@ -124,14 +124,14 @@ Runs
        next views
      - ``96da50e`` (8 threads), ``c99526f`` (12 threads); RTL of
        ``2ffc537``
-     - detailed route (first build); the second build was running when
-       the record was written
+     - detailed route in both builds; the second build stopped in its
+       ECO
      - 0.0 at global route's end (SS, estimate)
      - 0 (same)
      - 2,960 tree-stage and 43 global-route hold buffers
      - 0
-     - router 0 after 8 iterations, the same count after each as a clean
-       build of ``eeec885``
+     - router 0 after 8 iterations at 8 threads, the same count after each
+       as a clean build of ``eeec885``; 0 after 7 at 12 threads (4,606 s)
      - tree stage twice on one placement, byte-equal
 
    * - r18 r17's placement with correct chains, the ECO's clock trim and

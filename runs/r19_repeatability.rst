@@ -174,11 +174,25 @@ So each of these stages repeats at a fixed thread count, and the chain stage's
 database follows the count. Global
 route took 1,543 s beside a CI run (1,182 s at 8 threads alone).
 
+The second build's detailed route took 4,606 s (7,532 s at 8 threads), with
+17,747, 2,104, 1,210, 22, 2, 2 and 0 violations and no antenna violation, and
+a peak of 31.7 GB (``reports/r19_route_t12.txt``; digests to the route's
+extraction in ``reports/r19_stage_hashes_t12.txt``). Global route and the
+route together took 6,149 s at 12 threads against 8,714 s at 8.
+
 Status
 ------
 
-At the time of writing, the second build (``c99526f``, 12 threads) had
-passed global placement (910 s, against 1,005 s at 8 threads beside a probe).
-Its views, its stage digests and the release build are the next steps;
+The second build's ECO had started when this record was written, and the
+build was stopped with the session, so it has no final database and no views.
+Its stages up to the route's extraction are saved in its build folder. Next:
+
+- run the second build's ECO, fill, swaps, final stage and views, and commit
+  its views and its stage digests;
+- build that commit again from an empty build folder with ``make signoff``
+  at 12 threads, and compare the digests stage by stage. That is the byte
+  comparison of the route, the ECO's full route and the later stages that
+  this run did not make.
+
 ``signoff/pending`` holds ``bcp:rebuilt`` until a clean build reproduces the
 committed views.

@@ -271,8 +271,9 @@ several hours on the flow's 12 threads, most of it in the two detailed
 routes, and needs about 34 GB. On this machine at 8 threads, run r19's clean
 build took 3,160 s from synthesis to global route and 7,532 s for the
 detailed route, which put a whole build at about six and a half hours; that
-is why the flow now runs on 12. A clean build at 12 threads has not yet been
-timed to the end. In r18 (8 threads, a session whose route took 2,753 s) the ECO took
+is why the flow now runs on 12, where the detailed route took 4,606 s (run
+r19's second build). A clean build at 12 threads has not yet been timed to
+the end. In r18 (8 threads, a session whose route took 2,753 s) the ECO took
 3,750 s, the threshold swaps 383 s, and the final stage, GDS, views and
 checks about 30 minutes. Its summary names the
 verdict and each own check that passed or missed; the reports are in
