@@ -598,7 +598,7 @@ than the RTL.
    * - DR-41
      - A clean build cannot rebuild the committed views. The views on main
        came from run r18, which began from synthesis and placement
-       databases of earlier sessions; ``make signoff`` on a clean build of
+       databases of earlier runs; ``make signoff`` on a clean build of
        ``eeec885`` failed ``rebuilt`` with 370 to 404 Liberty entries of
        each view outside 1%. Its detailed route differed from r18's from
        the first iteration on.

@@ -5,7 +5,7 @@ Run r19 asks whether the flow gives the same databases twice from committed
 files alone, which the hand-off views need: sign-off's ``rebuilt`` check
 compares the views committed under ``views/`` with the views that the run
 under judgement builds. The views on main come from run r18, which began from
-synthesis and placement databases of earlier sessions (r14's stages), and a
+synthesis and placement databases of earlier runs (r14's stages), and a
 clean build of ``eeec885`` with ``make signoff`` at 8 threads failed
 ``rebuilt``: every committed Liberty file had 370 to 404 entries outside 1%
 (SS ``core_clk`` to an output, cell_rise 288.0 ps committed against 294.8 ps
@@ -85,23 +85,23 @@ change nothing in the tree, and the tree stage repeats from one placement.
 
 The detailed route of the first build gave the same violation count after
 each of its eight iterations as the clean build of ``eeec885``. The two ran
-in different sessions from build folders that were empty at their start, on
+at different times from build folders that were empty at their start, on
 scripts that give the same tree (above) and differ otherwise only in files
 that the stages after the route read. Equal counts at every iteration are what
 a repeating router gives; they are not a byte comparison, since the other
 build's databases were not kept. r18's route differs from the first
 iteration on. r18's global-route database came from placement databases that
-an earlier session had written, which were not kept either, so where its
+an earlier run had written, which were not kept either, so where its
 input first differed from a clean build's is not known.
 
 ``scripts/repeat_stage.sh compare`` was tried on an equal pair (the tree
 stage twice: exit 0), an unequal pair (the tree stage against its repair:
 exit 1, 12,414 DEF lines differ) and a missing file (exit 2)
 (``reports/r19_repeat_compare_check.txt``). Its stage mode, which runs a
-routing stage again, was not run in this session.
+routing stage again, was not run.
 
 What was not done: a second detailed route from the first build's
-global-route database in this session. A route at 8 threads held 28 GB and
+global-route database. A route at 8 threads held 28 GB and
 took two hours, and the machine holds one at a time. The byte comparison of
 every stage, the route and the ECO's full route among them, is made between
 the second build and the release build instead: ``scripts/stage_hashes.sh``
@@ -184,7 +184,7 @@ Status
 ------
 
 The second build's ECO had started when this record was written, and the
-build was stopped with the session, so it has no final database and no views.
+build was stopped there, so it has no final database and no views.
 Its stages up to the route's extraction are saved in its build folder. Next:
 
 - run the second build's ECO, fill, swaps, final stage and views, and commit

@@ -13,7 +13,7 @@ layout of run r18, 31 checks passing in a `--release` run, and every one of our
 own checks passed.
 
 That layout was not built from committed files alone: r18 began from
-synthesis and placement databases of earlier sessions. A clean build of
+synthesis and placement databases of earlier runs. A clean build of
 `eeec885` with `make signoff` failed sign-off's `rebuilt` check, since its
 views differ from the committed ones (DR-41). Main's flow has also changed
 since r18: the ECO's sizing trim is removed, the clock procedures are shared,
@@ -188,7 +188,7 @@ Closed:
 - SIGNOFF PASS from the sign-off command on the layout of r18 (`make
   signoff`, 30 checks; `--release`, 31 checks,
   `runs/reports/r18_release_verdict.txt`), on a build that began from
-  earlier sessions' databases (see Open).
+  earlier runs' databases (see Open).
 - Every own check on the layout of r18: the clock script (core_clk skew 37.1
   ps at SS, DR-38, after three attempts), scan flush, functional proof, reset
   simulation, slots, utilization, SLVT share, floorplan, two blocks on the
@@ -273,7 +273,7 @@ build took 3,160 s from synthesis to global route and 7,532 s for the
 detailed route, which put a whole build at about six and a half hours; that
 is why the flow now runs on 12, where the detailed route took 4,606 s (run
 r19's second build). A clean build at 12 threads has not yet been timed to
-the end. In r18 (8 threads, a session whose route took 2,753 s) the ECO took
+the end. In r18 (8 threads, a build whose route took 2,753 s) the ECO took
 3,750 s, the threshold swaps 383 s, and the final stage, GDS, views and
 checks about 30 minutes. Its summary names the
 verdict and each own check that passed or missed; the reports are in
