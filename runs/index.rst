@@ -119,6 +119,19 @@ Runs
      -
      - clock skew 48.9 ps at SS after the tree (placement estimates)
 
+   * - r20 the candidate build: run r19's second build (clean, 12
+       threads) through the ECO, fill, swaps, final stage, GDS and views;
+       the checks of ``make signoff``
+     - ``c99526f``, resumed on ``8b1c971`` (same flow inputs); views and
+       figures ``8dd029c``
+     - GDS, views and whole sign-off (SIGNOFF PASS, 30 checks)
+     - +23.2 (SS, sign-off)
+     - 0
+     - +3.1 (FF, sign-off)
+     - 0
+     - 0 router, 0 sign-off (75 of 374 windows)
+     - 36,683 die; 60.80% final utilization
+
    * - r19 repeatability from a clean build folder; first build at 8
        threads to the detailed route, second build at 12 threads for the
        next views
@@ -263,4 +276,5 @@ decided something: ``r01_first_synthesis.rst``,
 ``r12_eco_margin_run.rst``, ``r13_route_estimates_run.rst``,
 ``r14_utilization_run.rst``, ``r15_hold_cells.rst``,
 ``r16_full_route_eco.rst``, ``r17_macro_clock_drivers.rst``,
-``r18_chains_clock_swaps.rst``, ``r19_repeatability.rst``.
+``r18_chains_clock_swaps.rst``, ``r19_repeatability.rst``,
+``r20_candidate_build.rst``.
