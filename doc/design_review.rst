@@ -607,13 +607,18 @@ than the RTL.
        them, and a second clean build must reproduce them. The flow's
        threads are pinned (12, ``flow/config.mk``), and
        ``scripts/stage_hashes.sh`` gives each stage's digest so that two
-       builds can be compared stage by stage. Until then ``signoff/pending``
-       holds ``bcp:rebuilt``.
+       builds can be compared stage by stage. ``signoff/pending`` held
+       ``bcp:rebuilt`` until the views of run r20 were committed
+       (``8dd029c``).
      - Run r19 (``runs/r19_repeatability.rst``): the tree stage twice on one
        placement, byte-equal; a clean route at 8 threads with the same
        violation count after each of 8 iterations as the clean build of
-       ``eeec885``. Open: the byte comparison of the second build and the
-       release build
+       ``eeec885``. Run r20 (``runs/r20_candidate_build.rst``): the views of
+       a clean 12-thread build, committed in ``8dd029c``. Run r21
+       (``runs/r21_release_run.rst``): ``make signoff`` on a clean checkout
+       of ``8dd029c`` with an empty build folder gave SIGNOFF PASS with
+       ``rebuilt`` passing, and wrote the seven views byte-equal to r20's.
+       Closed
    * - DR-42
      - The ECO's sizing trim (``flow/clock_trim.tcl``) sized clock buffers
        against skew on the extracted wires, and its full route then moved
@@ -652,3 +657,47 @@ than the RTL.
        stands; the cause inside the resizer was not traced, and the count
        itself is not cut here.
      - Run r19 (``runs/reports/r19_hold_ledger.txt``)
+   * - DR-45
+     - The hand-off documents disagreed with the README and with each other.
+       The integration notes opened by saying that the block was not signed
+       off and gave figures of older runs, while the README named run r18's
+       SIGNOFF PASS; neither named a build that a clean checkout could
+       repeat.
+     - Medium
+     - The README, the integration notes and the release notes of 1.1 take
+       their figures from the release run alone, and each figure names it.
+       The pin, macro and strap tables of the integration notes were
+       compared with ``scripts/pin_map.tcl`` on the release build's grid
+       database, and the bump points with ``flow/bump_sources.py`` on its
+       placement.
+     - Run r21 (``runs/r21_release_run.rst``, ``doc/release_1.1.rst``,
+       ``doc/integration.rst``)
+   * - DR-46
+     - Sign-off's DRC judges a sample of the die's windows in each run (75
+       of 374 in r18 and r20), so a rule broken in a window outside the
+       sample would pass unseen.
+     - Medium
+     - Six further draws (``--seed 1`` to ``6``) on the release build, each
+       with its own output folder; every judged window and its verdict are
+       listed by ``scripts/drc_windows.py``. The draws favour windows with logic: 155 windows, 91 of
+       them at least half over a macro, were judged by none of seven draws.
+     - Run r21 (``runs/reports/r21_drc_seeds.txt``): seven draws of 75 windows (the sign-off
+       run and seeds 1 to 6) judged 219 distinct windows of 374, each with no
+       judged marker; the seed-1 folder with one window removed fails the
+       script (``runs/reports/r21_drc_windows_check.txt``)
+   * - DR-47
+     - The stage digests could not show that two builds are equal from
+       global route on. The global-route stage, run twice from one input on
+       one machine, wrote database files that differ in 625 bytes while
+       their DEF, guides and logs are equal; and a SPEF's digest included
+       its ``*DATE`` line. So the digests of run r20 that the release build
+       was to match (``8dd029c``) could never match from that stage on.
+     - Low
+     - ``scripts/stage_hashes.sh`` leaves the ``*DATE`` line out of a SPEF's
+       digest and, with ``DEF=1``, prints each database's DEF digest beside
+       the file's; ``scripts/db_guides.tcl`` writes the guides. Two builds
+       are compared by DEF, guides, netlist, views and logs. Which field of
+       the database holds the differing bytes was not found.
+     - Run r21 (``runs/reports/r21_global_route_repeat.txt``,
+       ``runs/reports/r21_stage_hashes.txt``): views, final netlist and
+       every flow and sign-off figure equal to r20's

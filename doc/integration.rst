@@ -11,25 +11,20 @@ north edge has no pins.
 Status
 ------
 
-The layout of run r18 passed sign-off. ``signoff run signoff/bcp.toml
---release`` on its build ended SIGNOFF PASS with 31 checks (frozen, antenna
-and levels not applicable), and every one of our own checks passed. The views
-committed under ``views/`` are those of r18.
+The block is signed off. Run r21, the release run of release 1.1
+(Amravati-BCP release 1.1), built the layout with ``make signoff`` from a
+fresh clone of commit ``8dd029c`` and an empty build folder. It ended SIGNOFF
+PASS with 30 checks passing (frozen, antenna, levels and record not
+applicable), with ``rebuilt`` passing against the views committed in that
+commit, and every one of our own checks passed. ``signoff run
+signoff/bcp.toml --release`` on the same build ended SIGNOFF PASS bcp: 31 passed; not applicable: frozen, antenna, levels (31 checks, the record
+check among them). The views
+under ``views/`` were written by run r20, a clean build of the same flow, and
+run r21 wrote the same seven files byte for byte.
 
-They are not yet release views. Run r18 did not start from committed files
-alone. It began from the synthesis and placement databases of an earlier build
-(r14's stages up to global placement, copied with r17's build folder). A clean
-build of the flow did not reproduce its views, and sign-off's ``rebuilt``
-check failed on that build, with 370 to 404 entries of each Liberty view
-outside 1% (run record "r19: repeatability from a clean build folder, and the
-next views"). The views that a release carries must come from a clean build,
-and a second clean build must reproduce them. Release 1.1 is that work, and it
-is not done. Its views will replace those of r18 under ``views/``, and the
-figures in these notes will change with them.
-
-Figures come from run r18 (flow of commit ``f239970`` on the RTL of
-``2ffc537``, views and recorded figures in ``5fa4949``) unless a row or
-sentence names another run.
+Figures come from run r21 unless a row or sentence names another run (run
+record "r21: the release run"). The views of release 1.0 are replaced: a chip
+timed on them must be timed again.
 
 Outline and views
 -----------------
@@ -42,25 +37,25 @@ Outline and views
      - Run
    * - Die
      - 217.728 x 168.480 um (36,682.8 um2), fixed since the RTL freeze
-     - r18, as in r05
+     - r21
    * - Core
      - 213.408 x 164.160 um, 2.16 um inside each die edge
-     - r18
+     - r21
    * - Cells
-     - 81,465 standard cells (77,104 at synthesis) and 10 SRAM macros
-     - r18
+     - 81,385 standard cells (77,104 at synthesis) and 10 SRAM macros
+     - r21
    * - Utilization
-     - 56.36% of the core at synthesis, 60.82% final
-     - r18
+     - 56.36% of the core at synthesis, 60.80% final
+     - r21
    * - Signal routing
      - M2 to M7, no net above M7
-     - r18 sign-off
+     - r21 sign-off
    * - Supply
      - M8 and M9 mesh, with the M9 straps as the VDD and VSS pins
-     - r18 abstract
+     - r21 abstract
    * - Signal pins
      - 261, on M4 at the west and east edges and on M5 at the south edge
-     - r18 abstract
+     - r21 abstract
 
 The abstract blocks M1 to M9 and the threshold-voltage layers over the whole
 width of the die and up to y = 168.035 um. Chip routes must therefore pass
@@ -99,10 +94,12 @@ Pins
 ----
 
 The floorplan stage places the pins, and no later stage moves them. The table
-below gives the pins of the r18 abstract, and every row was compared with
-``views/bcp.lef``. Its figures were first printed by ``scripts/pin_map.tcl``
-from the floorplan database of a build of r05's RTL and settings. The script
-reads any flow database::
+below gives the pins of the abstract under ``views/bcp.lef``, which run r21
+rebuilt. Its figures were first printed by ``scripts/pin_map.tcl`` from the
+floorplan database of a build of r05's RTL and settings, and every position in
+it was compared with the script's output on run r21's grid database
+(``2_pdn.odb``), which lists the same positions. The script reads any flow
+database::
 
     INPUT=build/flow/1_floorplan.odb openroad -no_init -no_splash -threads 4 -exit scripts/pin_map.tcl
 
@@ -295,24 +292,24 @@ Clocks and resets
      - 1.0 ns
      - 10 ns
      - 30 / 8 ps
-     - 273.4 to 310.5 ps
-     - 37.1 ps
-     - 162.1 to 192.3 ps
-     - 30.2 ps
+     - 273.0 to 316.6 ps
+     - 43.6 ps
+     - 161.9 to 195.0 ps
+     - 33.1 ps
    * - ``hclk``
      - 2.5 ns
      - 10 ns
      - 75 / 8 ps
-     - 72.5 to 81.4 ps
-     - 8.8 ps
-     - 42.9 to 49.8 ps
+     - 72.8 to 81.5 ps
+     - 8.7 ps
+     - 43.0 to 49.9 ps
      - 6.9 ps
 
 Insertion and skew are those of our clock script (``scripts/clock_tree.tcl``)
-on the final database of r18 with its final extraction, over every sink,
+on the final database of r21 with its final extraction, over every sink,
 macros included, against our targets of 350 ps and 50 ps at SS. Sign-off's
-clocks check reads 34.2 ps of ``core_clk`` skew by its own measure and passes.
-The slew at the clock pins is 25.6 ps at TT against 60 ps (r18 sign-off). The
+clocks check reads 41.0 ps of ``core_clk`` skew by its own measure and passes.
+The slew at the clock pins is 26.1 ps at TT against 60 ps (r21 sign-off). The
 uncertainties are the whole allowance that the block makes for the chip's
 jitter and margin.
 
@@ -391,17 +388,17 @@ after the clock pin:
      - FF
      - Run
    * - ``core_clk``
-     - 264.1
-     - 199.1
-     - 161.9
-     - r18 views
+     - 264.7
+     - 199.4
+     - 162.1
+     - r20 views, rebuilt by r21
    * - ``hclk``
-     - 62.5
-     - 47.9
-     - 39.7
-     - r18 views
+     - 62.6
+     - 48.0
+     - 39.8
+     - r20 views, rebuilt by r21
 
-The port registers lie within 16.0 ps of their mean at SS (r18 sign-off).
+The port registers lie within 22.4 ps of their mean at SS (r21 sign-off).
 Chip registers that drive or take the streams should be clocked near the mean
 arrival, because any difference comes out of the budget. The block was closed
 with a ``BUFx4_ASAP7_75t_L`` driving each input and 5 fF on each output. An
@@ -428,7 +425,7 @@ To time the block at the chip level with the views:
 
 ``make two-instances`` links two blocks by the views, propagates the clocks
 and times every budgeted pin from the mean arrival at SS, TT and FF
-(``VIEWS=build/handoff`` for a built set). On r18's built views the 440
+(``VIEWS=build/handoff`` for a built set). On r21's built views the 440
 budgeted pins of the two blocks met their budgets at every corner.
 
 Note the limits of the views:
@@ -436,7 +433,7 @@ Note the limits of the views:
 - Each arc carries the late delay only, so top-level setup on inputs and hold
   on outputs come out optimistic. The size of that error was measured on the
   layout of r05 (run record "r08: hand-off views of the routed design", Two
-  blocks on the views) and has not been measured on r18's. The block's own
+  blocks on the views) and has not been measured on r21's. The block's own
   sign-off holds the binding figures.
 - ``VDD`` and ``VSS`` appear as plain input pins in the Liberty files.
 - The SDC files of both modes set the port budgets through the sign-off
@@ -491,9 +488,9 @@ Scan
 ----
 
 Every flop except those of the reset synchronizers and the reset-state flags
-is a scan flop, 10,873 in all, on 17 chains with one clock each (r18 scan
+is a scan flop, 10,873 in all, on 17 chains with one clock each (r21 scan
 flush). Chains 0 to 15 are on ``core_clk``, and chain 16 is on ``hclk`` with
-103 flops (r18 floorplan check). The chains are stitched by location after
+103 flops (r21 floorplan check). The chains are stitched by location after
 global placement, in columns of equal length that start and end near the scan
 pins, and the clock stage then reorders each chain by clock leaf and keeps its
 last flop.
@@ -510,7 +507,7 @@ The protocol is as follows:
   of odd length, such as chain 16, therefore shifts out the complement of what
   went in.
 
-In r18 a pattern was shifted through every chain of the final netlist in
+In r21 a pattern was shifted through every chain of the final netlist in
 simulation, and all 17 were intact. No fault model or test patterns have been
 produced, and the capture cycle in test mode (``test_mode`` high, ``scan_en``
 low) is timed by neither mode.
@@ -521,18 +518,21 @@ Power
 The block has one supply, VDD with VSS, and no switched or second rail. Its
 views are at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and
 its power is taken at TT. On the bench workload the final netlist draws
-88.7 mW at TT (r18 sign-off). The activity comes from a simulation without
-cell delays, so glitch power is left out. The macros count only the power that
-``macro_mw`` of the sign-off limits assumes for them (5 mW for each sample
-bank, 3 mW for each twiddle table and for the configuration memory, 2 mW for
-the survivor memory), so power and IR drop are estimates.
+88.73 mW at TT (r21 sign-off). The activity comes from a simulation without
+cell delays, so glitch power is left out. The macros count only what their
+typical Liberty views and ``macro_mw`` of the sign-off limits state for them
+(5 mW for each sample bank, 3 mW for each twiddle table and for the
+configuration memory, 2 mW for the survivor memory), so power and IR drop are
+estimates. By group the report gives 67.92 mW to the macros, 8.64 mW to
+sequential cells, 6.55 mW to the clock, 5.63 mW to combinational cells and
+1.42 mW of leakage.
 
 The grid has followpin rails on M1 and M2, straps on M5 (0.12 um wide at a
 5.4 um pitch), M6 (0.288 um at 5.4 um) and M7 (0.544 um at 21.6 um), and a
-mesh on M8 and M9 at 10.8 um for each rail (r05 grid database). The M8 straps
+mesh on M8 and M9 at 10.8 um for each rail (r21 grid database). The M8 straps
 over the north band of memories are 2.0 um wide instead of 1.6 um, as
 ``MESH_WIDTH_NORTH`` in ``flow/config.mk`` sets. The M9 straps are the block's
-VDD and VSS pins. Sign-off's grid check passed on r18 (7 of 7 items).
+VDD and VSS pins. Sign-off's grid check passed on r21 (7 of 7 items).
 
 .. list-table::
    :header-rows: 1
@@ -556,7 +556,7 @@ VDD and VSS pins. Sign-off's grid check passed on r18 (7 of 7 items).
      - 84.160
      - 10.800
      - 7.760 to 214.560
-     - r05 grid database
+     - r21 grid database
    * - M8
      - VDD
      - horizontal
@@ -566,7 +566,7 @@ VDD and VSS pins. Sign-off's grid check passed on r18 (7 of 7 items).
      - 159.760
      - 10.800
      - 7.760 to 214.560
-     - r05 grid database
+     - r21 grid database
    * - M8
      - VSS
      - horizontal
@@ -576,7 +576,7 @@ VDD and VSS pins. Sign-off's grid check passed on r18 (7 of 7 items).
      - 78.760
      - 10.800
      - 2.360 to 209.160
-     - r05 grid database
+     - r21 grid database
    * - M8
      - VSS
      - horizontal
@@ -586,7 +586,7 @@ VDD and VSS pins. Sign-off's grid check passed on r18 (7 of 7 items).
      - 154.360
      - 10.800
      - 2.360 to 209.160
-     - r05 grid database
+     - r21 grid database
    * - M9
      - VDD
      - vertical
@@ -596,7 +596,7 @@ VDD and VSS pins. Sign-off's grid check passed on r18 (7 of 7 items).
      - 213.760
      - 10.800
      - 2.151 to 166.329
-     - r18 abstract
+     - r21 abstract
    * - M9
      - VSS
      - vertical
@@ -606,15 +606,15 @@ VDD and VSS pins. Sign-off's grid check passed on r18 (7 of 7 items).
      - 208.360
      - 10.800
      - 2.151 to 166.329
-     - r18 abstract
+     - r21 abstract
 
 Sign-off's static IR analysis fed each rail at the points of ``[power]`` in
 ``signoff/bcp.toml``, 54 on VDD and 45 on VSS, which ``flow/bump_sources.py``
 prints from the grid. They lie under bumps at a pitch of 50 um for each rail
 (``BUMP_PITCH``), with VDD and VSS staggered by half a pitch in x and y and a
 16 um pad (``BUMP_PAD``), three points 7 um apart on each M9 strap of the rail
-under each pad. The drop was 2.89% on VDD and 2.49% on VSS against the 3%
-limit (r18 sign-off), static and with ideal supplies at those points. VDD is
+under each pad. The drop was 2.894% (20.3 mV, at the survivor memory) on VDD and 2.494% (17.5 mV, at sample bank 3) on VSS against the 3%
+limit (r21 sign-off), static and with ideal supplies at those points. VDD is
 close to the limit.
 
 .. list-table::
@@ -638,7 +638,7 @@ close to the limit.
 
 The centres follow from the rule of ``flow/bump_sources.py``, which centres
 the array on the die and offsets VDD and VSS by a quarter pitch to either
-side. To keep the IR result of r18 the chip must supply the following:
+side. To keep the IR result of r21 the chip must supply the following:
 
 - VDD and VSS bumps at 50 um for each rail, the two rails staggered by 25 um
   in x and y,
@@ -660,10 +660,10 @@ side, and on its south side where that side is off the core edge. A halo is a
 hard placement blockage with the rows cut under it. The configuration memory
 in the south-west corner has a 20 um blockage along its pin edge instead
 (x = 35.410 to 55.410 um, y = 2.160 to 48.960 um), which keeps cells clear of
-its pin escape. The table was printed with the pin table from the floorplan
-database of r05's build. The floorplan has been fixed since the RTL freeze,
-and on r18 our floorplan check found 0 misses and sign-off's macros check
-passed (19 of 19 items).
+its pin escape. The table was printed by ``scripts/pin_map.tcl`` from run
+r21's grid database. The floorplan has been fixed since the RTL freeze, and on
+r21 our floorplan check found 0 misses and sign-off's macros check passed
+(19 of 19 items).
 
 .. list-table::
    :header-rows: 1
@@ -681,70 +681,70 @@ passed (19 of 19 items).
      - 38.792, 82.320
      - 55.512, 166.320
      - west 2, south 2
-     - r05 floorplan
+     - r21 grid database
    * - ``u_bank1/u_macro``
      - ``fakeram_256x128``
      - R0
      - 92.144, 82.320
      - 108.864, 166.320
      - west 2, south 2
-     - r05 floorplan
+     - r21 grid database
    * - ``u_bank2/u_macro``
      - ``fakeram_256x128``
      - R0
      - 145.496, 82.320
      - 162.216, 166.320
      - west 2, south 2
-     - r05 floorplan
+     - r21 grid database
    * - ``u_bank3/u_macro``
      - ``fakeram_256x128``
      - R0
      - 198.848, 82.320
      - 215.568, 166.320
      - west 2, south 2
-     - r05 floorplan
+     - r21 grid database
    * - ``u_cfg/u_config/u_macro``
      - ``fakeram7_64x256``
      - MY
      - 2.160, 2.160
      - 35.410, 48.960
      - east 20
-     - r05 floorplan
+     - r21 grid database
    * - ``u_survivor/u_macro``
      - ``fakeregfile_128x64``
      - R0
      - 104.706, 2.160
      - 113.066, 35.760
      - west 2
-     - r05 floorplan
+     - r21 grid database
    * - ``u_twiddle0/u_macro``
      - ``fakeram_256x64``
      - MY
      - 2.160, 124.320
      - 18.880, 166.320
      - south 2, east 2
-     - r05 floorplan
+     - r21 grid database
    * - ``u_twiddle1/u_macro``
      - ``fakeram_256x64``
      - MY
      - 55.512, 124.320
      - 72.232, 166.320
      - south 2, east 2
-     - r05 floorplan
+     - r21 grid database
    * - ``u_twiddle2/u_macro``
      - ``fakeram_256x64``
      - MY
      - 108.864, 124.320
      - 125.584, 166.320
      - south 2, east 2
-     - r05 floorplan
+     - r21 grid database
    * - ``u_twiddle3/u_macro``
      - ``fakeram_256x64``
      - MY
      - 162.216, 124.320
      - 178.936, 166.320
      - south 2, east 2
-     - r05 floorplan
+     - r21 grid database
 
 The macros have a typical view only. Timing carries a 10% derate on them, and
 figures that rest on them are estimates.
@@ -755,7 +755,7 @@ Two instances side by side
 We recommend both instances at R0 on the same row, with their lower-left
 corners 250.000 um apart, which leaves a gap of 32.272 um. Because that
 spacing is five bump pitches, the chip's bump array falls on the same points
-of both instances and the IR result of r18 holds for each. Both corners sit at
+of both instances and the IR result of r21 holds for each. Both corners sit at
 the same height, with the chip's VDD bump rows 46.740 um above them modulo 50
 um. The gap carries the result stream of the west instance (y = 58.6 to 64.9
 um) and the sample stream of the east one (y = 79.5 to 85.7 um).
@@ -769,11 +769,10 @@ and 7.272 um leaves little room for them.
 Known limits and misses
 -----------------------
 
-Run r18 meets setup, hold, slew, capacitance and sign-off's clock limits at
+Run r21 meets setup, hold, slew, capacitance and sign-off's clock limits at
 SS, TT and FF in both modes, and its layout passes every one of our own
-checks. Release 1.0 (run r11) missed setup at SS by 18.9 ps, and r18 meets it
-at 1.0 GHz. The views of a release are the one open item below. No other item
-is a miss, but the margins of setup, hold and slew are thin.
+checks. Release 1.0 (run r11) missed setup at SS by 18.9 ps. No item below is
+a miss, but the margins of hold and slew are thin.
 
 .. list-table::
    :header-rows: 1
@@ -782,70 +781,71 @@ is a miss, but the margins of setup, hold and slew are thin.
      - Figure
      - Run
      - For the chip
-   * - Views of a release
-     - The committed views are r18's. A clean build did not reproduce them,
-       and sign-off's ``rebuilt`` check failed on it
-     - r19 record
-     - Time the chip again on the views of release 1.1
    * - Setup at SS
-     - +13.4 ps from the read crossbar's lane-0 half register to lane 0's
-       ``m1_sum_low[0][10]``, the thinnest setup margin of the block
-     - r18 sign-off
+     - +23.2 ps from bank 0's read register ``u_bank0/rdata[49]`` to lane 1's
+       ``m1_sum_low[2][9]``
+     - r21 sign-off
      - None at the 30 ps uncertainty that sign-off applies
    * - Hold at FF
-     - +3.2 ps on a sample-bank address pin
-     - r18 sign-off
+     - +3.1 ps on bank 2's macro write-data pin ``wd_in[113]``, from
+       ``u_bank2/wdata_q[113]``
+     - r21 sign-off
      - None at the 8 ps uncertainty that sign-off applies
-   * - Slew at FF
-     - 319.2 ps against 320 ps on ``u_xbar_rd/_4385_/C``, a load of a
-       49-pin net
-     - r18 sign-off
+   * - Slew
+     - 304.7 ps at SS on ``u_xbar_wr/aux_q[67]`` and 282.5 ps at FF on
+       ``u_cfg/_5022_/B``, against 320 ps
+     - r21 sign-off
      - None, since the ports are buffered
    * - Clock skew inside the block
-     - 37.1 ps of ``core_clk`` skew at SS by our script against our 50 ps,
-       34.2 ps by sign-off's measure. The port registers lie within 16.0 ps
+     - 43.6 ps of ``core_clk`` skew at SS by our script against our 50 ps,
+       41.0 ps by sign-off's measure. The port registers lie within 22.4 ps
        of their mean at SS
-     - r18
+     - r21
      - None at the ports, since the arrival files carry the mean
    * - Hold buffers
-     - 4,360 against about 2,500 planned, 3,353 of them in front of SRAM
+     - 4,291 against about 2,500 planned, 3,306 of them in front of SRAM
        inputs, whose models ask 50 ps of hold at every corner
-     - r18
+     - r21
      - None beyond the cell count
 
 These were not checked, or were checked only in part:
 
-- The DRC deck judged 75 of the die's 374 windows and found nothing in the
-  rules it judges. 40,755 markers lie in 16 rules that stock blocks break too
-  (r18 sign-off).
+- The DRC deck judged 219 distinct windows of the die's 374 over the sign-off
+  run and six further draws (seeds 1 to 6), and found nothing in the rules it
+  judges; the other 155, 91 of them at least half over a macro, were not
+  judged. 40,702 markers in the sign-off run's windows lie in 16 rules that
+  stock blocks break too (r21 sign-off, ``runs/reports/r21_drc_seeds.txt``).
 - LVS compares connectivity only, because the kit has no device deck, and the
   kit has no antenna rules. The router reported no antenna violation after
-  the ECO's full route (r18). DRC and LVS take the SRAM macros as their LEF
+  the ECO's full route (r21). DRC and LVS take the SRAM macros as their LEF
   pins.
 - The rtl check and the functional proof compare functional mode only, with
-  ``scan_en`` and ``test_mode`` low. In the rtl check 6 of 34,414 compare
-  points rest on 20,000 random cycles (r18 sign-off).
+  ``scan_en`` and ``test_mode`` low. In the rtl check the next states of 6 of
+  11,019 registers rest on 64 random runs of 20,000 cycles, not on a proof
+  (r21 sign-off).
 - One set of RC rules serves the slow and the fast corner, and our clock
   script reads the flow's extraction, one SPEF for both corners.
 - The IR drop is static, on one workload, with the bumps as ideal sources.
+- The macros have typical timing views only, with a 10% derate, and their
+  power is the estimate of the specification.
 - The ECO times its edits on the extraction of the route before it and then
-  routes the whole design again. In r18 it read setup +25.1 ps at SS, and the
-  final stage's extraction after its route +18.6 ps. The threshold-swap stage
-  after fill times on the final wires, and sign-off reads the same wires.
+  routes the whole design again. In r21 it read setup +25.0 ps at SS on its
+  estimates. The threshold-swap stage after fill times on the final wires:
+  +28.4 ps before its 2 clock swaps and +23.2 ps after them, which is what
+  sign-off reads.
 - The scan flush checks connection and order only.
 
 Sources of these notes
 ----------------------
 
-We read the record of run r18, its reports (``runs/reports/r18_*.txt``) and
+We read the record of run r21, its reports (``runs/reports/r21_*.txt``),
 ``runs/signoff.csv``, the views under ``views/``, the constraints,
-``flow/config.mk``, ``flow/handoff.sh``, ``flow/views.tcl`` and
-``signoff/bcp.toml``. The pin table and the M9 straps were compared with the
-r18 abstract and agree with it. The macro table and the M8 straps come from
-the floorplan and grid databases of a build of r05's RTL and settings, and
-were not compared with the final database of r18, which is not in the
-repository. The bump points that the rule of ``flow/bump_sources.py`` gives on
-that grid equal the power sources of ``signoff/bcp.toml``. Of the Liberty
-views only the header, the supply pins and the ``scan_out`` pins were read.
-The bench's clock periods are those of ``tb/run_bench.sh``. No flow stage,
-hand-off or sign-off check was run for these notes.
+``flow/config.mk``, ``flow/pdn.tcl``, ``flow/handoff.sh``, ``flow/views.tcl``
+and ``signoff/bcp.toml``. The pin, macro and strap tables were compared with
+the output of ``scripts/pin_map.tcl`` on run r21's grid database, and agree
+with it. ``flow/bump_sources.py`` on run r21's repaired placement
+(``4_5_repair.def``) printed the same power sources as ``signoff/bcp.toml``
+holds. Of the Liberty views only the header, the supply pins and the
+``scan_out`` pins were read. The bench's clock periods are those of
+``tb/run_bench.sh``. No flow stage or check was run for these notes beyond
+those two scripts; every other figure comes from run r21 as recorded.

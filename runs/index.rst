@@ -119,6 +119,31 @@ Runs
      -
      - clock skew 48.9 ps at SS after the tree (placement estimates)
 
+   * - r22 power and drop read from r21's sign-off reports (no flow
+       run)
+     - ``8dd029c``'s build of r21
+     - analysis
+     -
+     -
+     -
+     -
+     -
+     - macros 2.69 mW of internal power each whatever the enable; gating
+       expected to save 25.9 mW
+
+   * - r21 the release run: ``make signoff`` in a fresh clone with an
+       empty build folder, 12 threads; ``--release``, DRC seeds 1 to 6
+     - ``8dd029c``
+     - GDS, views and whole sign-off (SIGNOFF PASS, 30 checks, rebuilt
+       passing); views byte-equal to r20's
+     - +23.2 (SS, sign-off)
+     - 0
+     - +3.1 (FF, sign-off)
+     - 0
+     - 0 router, 0 sign-off (75 of 374 windows in the sign-off run; 219
+       distinct over seven draws)
+     - 36,683 die; 60.80% final utilization
+
    * - r20 the candidate build: run r19's second build (clean, 12
        threads) through the ECO, fill, swaps, final stage, GDS and views;
        the checks of ``make signoff``
@@ -277,4 +302,4 @@ decided something: ``r01_first_synthesis.rst``,
 ``r14_utilization_run.rst``, ``r15_hold_cells.rst``,
 ``r16_full_route_eco.rst``, ``r17_macro_clock_drivers.rst``,
 ``r18_chains_clock_swaps.rst``, ``r19_repeatability.rst``,
-``r20_candidate_build.rst``.
+``r20_candidate_build.rst``, ``r21_release_run.rst``, ``r22_power_analysis.rst``.

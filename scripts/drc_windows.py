@@ -3,14 +3,15 @@
 Usage: $PYTHON_EXE scripts/drc_windows.py FOLDER [FOLDER ...]
 Each FOLDER is the --out folder of a signoff run that included drc (for example build/signoff/drc-seed1).
 For each run it prints the drc check's status, its figures and notes, and each window: its place in the grid of
-windows, its box, and the number of markers the deck left in it. The window layouts carry the die's boundary and
-every shape that touches the window whole, so a window is placed where most of its small shapes (under 1 um on
-each side) have their centres, on a grid of round(width / 10 um) by round(height / 10 um) equal tiles, whose count
-must equal the run's count of the die's windows. The share of small shapes in the chosen tile is printed.
+windows, its box, and the number of markers the deck left in it. The windows are taken as a grid of
+round(width / 10 um) by round(height / 10 um) equal tiles, whose count must equal the run's count of the die's
+windows. A window's layout carries the die's boundary, shapes cut to the window with a margin of about 0.6 um, and
+some that run further; it is placed on the tile that, widened by 0.7 um, holds the centres of the most small shapes
+(under 1 um on each side), and their share is printed.
 The run's drc_violations figure counts the markers that sign-off judges; the rest lie in rules that it does not
 judge, and this script does not tell the two apart. Exit 1 when a report, a window or its marker file is missing or
-cannot be read, when the number of windows differs from the one that the run's note gives, or when a window's
-chosen tile holds less than half of its small shapes.
+cannot be read, when the number of windows differs from the one that the run's note gives, or when a window cannot
+be placed (its best tile holds under 90% of its small shapes, or two tiles tie).
 """
 import glob
 import json
@@ -25,6 +26,9 @@ except ImportError:
     sys.exit("drc_windows: the klayout module is missing; run with $PYTHON_EXE")
 
 WINDOW_UM = 10.0
+HALO_UM = 0.7
+SMALL_UM = 1.0
+MIN_SHARE = 0.9
 
 
 def fail(message):
@@ -33,6 +37,7 @@ def fail(message):
 
 
 def window_place(path, pitch):
+    """The tile that, widened by HALO_UM, holds the centres of the most small shapes; their share is returned."""
     layout = kdb.Layout()
     try:
         layout.read(path)
@@ -47,18 +52,21 @@ def window_place(path, pitch):
         shapes = tops[0].begin_shapes_rec(layer)
         while not shapes.at_end():
             box = shapes.shape().dbbox().transformed(shapes.dtrans())
-            if box.width() < 1.0 and box.height() < 1.0:
-                place = (int(box.center().x // pitch[0]), int(box.center().y // pitch[1]))
-                counts[place] = counts.get(place, 0) + 1
-                small += 1
             shapes.next()
+            if box.width() >= SMALL_UM or box.height() >= SMALL_UM:
+                continue
+            small += 1
+            x, y = box.center().x, box.center().y
+            for column in {int((x - HALO_UM) // pitch[0]), int((x + HALO_UM) // pitch[0])}:
+                for row in {int((y - HALO_UM) // pitch[1]), int((y + HALO_UM) // pitch[1])}:
+                    counts[(column, row)] = counts.get((column, row), 0) + 1
     if not small:
         fail(f"{path} has no small shapes to place it by")
-    place = max(counts, key=lambda key: (counts[key], key))
-    share = counts[place] / small
-    if share < 0.5:
-        fail(f"{path}: the most likely tile {place} holds only {share:.0%} of its small shapes")
-    return place, share, tops[0].dbbox()
+    ranked = sorted(counts.items(), key=lambda item: -item[1])
+    share = ranked[0][1] / small
+    if share < MIN_SHARE or (len(ranked) > 1 and ranked[1][1] == ranked[0][1]):
+        fail(f"{path} cannot be placed: the best tiles hold {[(place, round(n / small, 3)) for place, n in ranked[:2]]} of its small shapes")
+    return ranked[0][0], share, tops[0].dbbox()
 
 
 def markers(path):
@@ -131,7 +139,7 @@ def main():
             print(f"   note: {note}")
         for place, box, count, name, share in sorted(windows):
             print(f"   window ({place[0]:2d},{place[1]:2d}) x {box.left:7.2f} to {box.right:7.2f}, "
-                  f"y {box.bottom:7.2f} to {box.top:7.2f}: {count:5d} markers ({name}, {share:.0%} of its small shapes)")
+                  f"y {box.bottom:7.2f} to {box.top:7.2f}: {count:5d} markers ({name}, {share:.1%} of its small shapes)")
             seen.setdefault(place, []).append(folder)
     print(f"== {len(seen)} distinct windows of {total} judged in {len(folders)} runs; "
           f"{sum(1 for runs in seen.values() if len(runs) > 1)} of them in more than one run")

@@ -8,94 +8,47 @@ interleaver), address generators and bank crossbars, a configuration manager
 that runs chains of 256-bit kernel descriptors, and an AHB-Lite target, around
 ten SRAM macros. It is one flat block, `bcp`, in ASAP7 with `core_clk` at
 1.0 GHz at SS and `hclk` at 400 MHz, built with LANES = 2. The block is flat,
-so sign-off has one level. The sign-off command gave **SIGNOFF PASS** on the
-layout of run r18, 31 checks passing in a `--release` run, and every one of our
-own checks passed.
+so sign-off has one level.
 
-That layout was not built from committed files alone: r18 began from
-synthesis and placement databases of earlier runs. A clean build of
-`eeec885` with `make signoff` failed sign-off's `rebuilt` check, since its
-views differ from the committed ones (DR-41). Main's flow has also changed
-since r18: the ECO's sizing trim is removed, the clock procedures are shared,
-and the flow runs on 12 threads (`96da50e`, `c99526f`). So `make signoff` on
-main is expected to end **SIGNOFF OPEN** with `rebuilt` on the pending list,
-and no clean build of main has yet run to the end. Run r19
-(`runs/r19_repeatability.rst`) is the work on this: the tree stage gives the
-same database twice from one placement, and a clean route at 8 threads gave
-the same violation count after each of its eight iterations as the clean
-build of `eeec885`. A clean build of main at 12 threads gives the next views,
-and a second clean build must reproduce them before a release.
+## Status: release 1.1, signed off
 
-The figures below come from run r18 (`runs/r18_chains_clock_swaps.rst`) unless
-a row names another run. Run r18 took r17's repaired placement (r14's stages
-on the RTL of `2ffc537`) through the chain stage, the clock tree, global and
-detailed route, the ECO, fill, a new threshold-swap stage, the final stage, the
-hand-off views and the checks of `make signoff`, on the flow of `f239970`. The
-views and `runs/signoff.csv` of that run were committed (`5fa4949`), and
-`signoff run signoff/bcp.toml --release` on the same build ended **SIGNOFF
-PASS bcp: 31 passed** (frozen, antenna and levels not applicable), with rebuilt
-and the record check among them (`runs/reports/r18_release_verdict.txt`). Main has the RTL, the flow, the views
-and the recorded figures of `5fa4949`; the commits after it change documents,
-pictures and report excerpts only.
+Release 1.1 (tag `v1.1`, `doc/release_1.1.rst`) is signed off. Run r21
+(`runs/r21_release_run.rst`) is its release run: `make signoff` in a fresh
+clone of commit `8dd029c`, beside the locked limits, from an empty build
+folder, on the flow's 12 threads. It ended **SIGNOFF PASS bcp: 30 passed;
+not applicable: frozen, antenna, levels, record**, with `rebuilt` passing
+against the views committed in `8dd029c`, and every one of our own checks
+passed (`runs/reports/r21_signoff.txt`, `r21_own_checks.txt`).
+`signoff run signoff/bcp.toml --release` on the same build ended
+**SIGNOFF PASS bcp: 31 passed; not applicable: frozen, antenna, levels**,
+the record check among them (`runs/reports/r21_release_verdict.txt`).
+Sign-off's DRC judged 219 distinct windows of the die's 374 over the sign-off run and six
+further draws (seeds 1 to 6, 75 windows each), and found no marker in the
+rules it judges in any of them (`runs/reports/r21_drc_seeds.txt`).
 
-Run r18 closes our clock script's skew target: core_clk skew is 37.1 ps at SS
-against 50 ps (r16: 61.2 ps), after three attempts (DR-38):
+Run r21 repeats run r20, an earlier clean build of the same flow: the
+databases to the tree's repair, the final netlist, the scan chain list and
+all seven hand-off views are byte-equal, and the flow's repair, route, ECO and
+swap lines, its final summary and every sign-off figure are the same
+(`runs/reports/r21_stage_hashes.txt`, `r21_flow.txt`). From global route on
+the database files differ from run to run: the global-route stage, run twice
+on this build, wrote files 625 bytes apart with an equal DEF, equal guides
+and an equal log (DR-47, `runs/reports/r21_global_route_repeat.txt`). The
+whole `make signoff` took 2 h 21 min on this machine at 12 threads (Using the
+repository).
 
-- the balancer feeds each macro clock driver one level above its leaf, so
-  that the macro pins come early (r17, in `c0a6076`). Skew sat at the limit:
-  49.2 ps on r18's routed database;
-- the ECO sizes the clock buffers of the latest sinks on the extracted wires
-  (`c4aec10`). It read 45.5 ps before its full route, and 54.2 ps on the
-  final database: a resized buffer moves, and its nets are routed again
-  (DR-40);
-- a stage after fill swaps buffers and clock gates on the latest sinks' clock
-  paths to SLVT on the extraction of the filled design (`f239970`). A swap
-  moves no cell and changes no wire: 8 swaps, 37.1 ps, and that is the final
-  figure. The same stage cleared the four pins that the ECO's full route had
-  left 0.4 to 3.9 ps over the slew limit.
-
-Run r18 also fixed a flow fault that broke run r17's scan chains (DR-39). The
-clock stage had read a chain list that an earlier clock stage had already
-reordered. The chain stage now writes a list of its own, and the clock stage
-checks it against the database before reordering.
-
-It meets setup at SS by 13.4 ps and hold at FF by 3.2 ps. Hold buffers fall
-from 6,322 (r16) to 4,360, since the macro clocks now come early.
-
-Run r16 (`runs/r16_full_route_eco.rst`) is the previous signed-off layout,
-on the same RTL, with r16's balancer (setup +6.9 ps, core_clk skew 61.2 ps).
-Run r13 (`runs/r13_route_estimates_run.rst`) is older, on the RTL before the
-utilization fix (57.80%). Release 1.0 (`76038a5`, run r11,
-`doc/release_1.0.rst`) missed setup by 18.9 ps.
-
-What took setup from -18.9 ps (r11) to +27.0 ps (r13):
-
-- setup repair after the tree and at global route runs with CRPR off. With
-  the propagated tree, CRPR gave every launching clock pin tags of its own,
-  which made each move take seconds (DR-25). Repair after the tree now takes
-  setup to +0.1 ps on placement estimates in a 454 s stage;
-- global route assigns layers by resistance. Without it the crossbar's nets
-  came out at about twice their estimated capacitance, and setup read
-  -279 ps at global route against +0.1 ps on the estimate (DR-34). With it
-  the stage ends at 0.0 ps, and the ECO starts from -11.8 ps after
-  extraction (r12: -173.1 ps);
-- the clock balancer stops counting negative delays, and gives the SRAM
-  clock pins and late leaves drivers of their own (DR-32). Our clock script
-  now reads 311 ps of insertion and 44 ps of skew at SS;
-- the ECO's threshold swaps then finish setup (+26.1 ps, exact, since a swap
-  changes no wire), and it repairs hold to 12 ps, because its estimates fell
-  10.4 ps short at FF in r13 and 9.5 ps in r12.
-
-In r16 the ECO's route of the changed nets alone stopped on a pin without an
-access point and its second attempt never cleared the 505 violations that the
-first had left (r14), so the ECO now routes the whole design again after its
-edits (DR-37). That route converged like the route stage (0 violations, 0
-antenna violations), and cost setup: +28.4 ps on the ECO's estimate, +6.9 ps
-once extracted (r18: +25.1 and +18.6 ps).
+**The figures of this README come from run r21 on commit `8dd029c`** unless a
+row names another run. The commits after `8dd029c` change documents, run
+records, report excerpts, pictures and four scripts that compare builds and
+read reports (`scripts/run_excerpts.sh`, `stage_hashes.sh`, `db_guides.tcl`,
+`drc_windows.py`), which neither the flow nor `make signoff` runs; RTL, flow,
+constraints, views, sign-off configuration and `runs/signoff.csv` are those
+of `8dd029c`.
+`runs/index.rst` holds the table of runs.
 
 ![Routed design](doc/images/routed.png)
 
-The routed design of run r18: sample banks and twiddle tables along the north
+The routed design of run r21: sample banks and twiddle tables along the north
 edge with bank 3 on the east, the configuration memory in the south-west
 corner, the survivor memory on the south edge under the lanes, and the AHB,
 clock, reset and scan pins on the south edge. The picture is written by
@@ -103,7 +56,7 @@ clock, reset and scan pins on the south edge. The picture is written by
 
 ![Placement by unit](doc/images/units.png)
 
-The cells of each unit in the final database of run r18, with the ten SRAM
+The cells of each unit in the final database of run r21, with the ten SRAM
 macros outlined and named. Lane 0 takes the west half and lane 1 the east
 half, the path-metric registers form the band across the middle, the read
 crossbar sits between the sample banks of both sets, and the bit-manipulation
@@ -114,50 +67,52 @@ detailed placement).
 
 ## Targets and results
 
-Figures come from run r18 unless the last column says otherwise; r16's are
-given in brackets where they differ. `runs/index.rst` holds the table of runs.
-
-| Target | Specification | Result | Run |
+| Target | Specification | Result (run r21) | Source |
 |---|---|---|---|
-| core_clk setup at SS, OCV 5%, 30 ps uncertainty | 1.0 ns | met: WNS +13.4 ps on `u_xbar_rd`'s lane-0 half register to lane 0's `m1_sum_low[0][10]` (r16: +6.9 ps) | r18 sign-off |
-| hclk | 2.5 ns, 75 ps uncertainty | met | r18 sign-off |
-| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | met: +16.3, +14.2 and +3.2 ps (r16: +13.3, +12.5 and +3.4 ps) | r18 sign-off |
-| Flow report against sign-off | within about 10 ps | setup +13.4 ps and FF hold +3.2 ps in both | r18 |
-| Port budgets | 400 / 450 / 1,250 ps from the mean clock arrival | sdc, constrained pass; port registers within 16.0 ps of their mean at SS (r16: 18.8 ps) | r18 sign-off |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met: worst slew 319.2 ps at FF and 298.7 ps at SS against 320 ps, worst load 20.6 fF against 23.0 fF, every port buffered. The first final database of r18 had four pins over (DR-40) | r18 sign-off |
-| Clock-pin slew at TT | at most 60 ps | 25.6 ps | r18 sign-off |
-| Outline | 1.3:1, 56% utilization at the freeze, fixed since | die 217.728 x 168.480 um (36,682.8 um2, goal 36,683 passes), core 213.408 x 164.160 um; 56.36% of it planned, 60.82% final (r16: 61.21%) | r18 |
-| Clock insertion and skew (our script) | 350 ps, 50 ps at SS | met: core_clk 310.5 ps and **37.1 ps** at SS, 192.3 and 30.2 ps at FF; hclk 81.4 and 8.8 ps (r16: core_clk 334.7 and 61.2 ps). Sign-off's clock checks pass, reading 34.2 ps | r18 |
-| Bit-slice slots | within 1 um after detailed placement and every ECO | 3,694 registers in 10 groups, worst 0.675 um after every stage that moves cells, the ECO included | r18 |
-| SLVT share | at most 35% of cells | 2.11% (1,722 of 81,465); the largest shares are the path-metric file's (5.6%), the read crossbar's (5.5%) and the lanes' (4.2% and 3.9%); by unit in `runs/reports/r18_slvt_by_unit.txt` (r16: 2.75%) | r18 |
-| Signal layers | M2 to M7, M8 and M9 for power | M2 to M7 | r18 sign-off |
-| Global-route overflow | 0 | 0 (26.39% of resources) | r18 |
-| Router DRC | 0 | 0 after the detailed route and after the ECO's full route, 0 antenna violations | r18 |
-| Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | pass | r18 sign-off |
-| Static IR drop | 3% a rail | 2.89% VDD, 2.49% VSS on the workload (r16: 2.90% VDD) | r18 sign-off |
-| Power at TT | workload | 88.7 mW (r16: 89.0 mW) | r18 sign-off |
-| Hold buffers (DR-11) | about 2,500 | **4,360**, counted through the registers' output inverters: 3,353 reach SRAM inputs, 873 scan hops, 70 ports, 64 functional (r16: 6,322). Repair's messages summed to 3,159 (2,960 + 43 + 156); the ECO's hold repair makes about 6.6 cells for each buffer its message counts (r19: 199 in the message, 1,311 cells in the database, DR-44), and the database's count stands. The SRAM inputs ask 50 ps of hold at every corner (DR-36); with the delay cell HB4xp67 the tree stage of r15 took 1,833 where r16's tree took 4,925 (not routed) | r18, r15, r19 |
-| Scan | 16 + 1 chains, every chain flushed | 17 of 17 intact, 10,873 flops | r18 |
-| Floorplan and scan targets (our script) | frozen core, pin sides, keep-outs, macro orientation, chains on one clock, layers | 0 misses | r18 |
-| Four-state reset simulation | no control output unknown | 23 of 23 known, RTL and final netlist | r18 |
-| Functional proof (our script) | final netlist equal to the scan stage | 10,889 registers and every output | r18 |
-| RTL against the final netlist | sign-off's rtl check | pass, 7 of 7 items | r18 sign-off |
-| FFT of 2,048 points at 4 lanes | at most 2,950 cycles | 2,911 in the bench at LANES = 4; sign-off's goal reads 2,863.5 from 5,727 at LANES = 2, halved | bench, r18 sign-off goals |
-| Trellis step at 4 lanes | at most 4.05 cycles | 4.0 (8.0 at LANES = 2) | r18 sign-off goals |
-| Cells | planned 78,368 at LANES = 2 (measured at freeze; the requirements estimate 53,000), at most 106,000 synthesized | 77,104 at synthesis, 81,465 final (r16: 83,389) | r18 |
-| Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass (lines 99.64%, branches 99.26%, mutants 100% and 100%); the bench also at LANES = 4 (`tb/run_bench.sh --lanes 4`) | r18 sign-off |
-| Two blocks on the views | port budgets at SS, TT and FF | 440 pins each, pass | r18 |
+| core_clk setup at SS, OCV 5%, 30 ps uncertainty | 1.0 ns | met: WNS +23.2 ps, from bank 0's read register `u_bank0/rdata[49]` to lane 1's `m1_sum_low[2][9]` | sign-off |
+| hclk | 2.5 ns, 75 ps uncertainty | met | sign-off |
+| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | met: +18.7, +15.9 and +3.1 ps; the FF path ends on bank 2's macro pin `wd_in[113]` | sign-off |
+| Flow report against sign-off | within about 10 ps | setup +23.2 ps and FF hold +3.1 ps in both (final summary of the flow) | flow, sign-off |
+| Port budgets | 400 / 450 / 1,250 ps from the mean clock arrival | sdc, constrained pass; core_clk port registers within 22.4 ps of their mean at SS | sign-off |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met: worst slew 304.7 ps at SS and 282.5 ps at FF against 320 ps, worst load 20.45 fF against 23.04 fF, every port buffered | sign-off |
+| Clock-pin slew at TT | at most 60 ps | 26.1 ps | sign-off |
+| Outline | 1.3:1, 56% utilization at the freeze, fixed since | die 217.728 x 168.480 um (36,682.8 um2, goal 36,683 passes), core 213.408 x 164.160 um; 56.36% of it planned, 60.80% final | sign-off, our script |
+| Clock insertion and skew (our script) | 350 ps, 50 ps at SS | met: core_clk 273.0 to 316.6 ps, skew **43.6 ps** at SS; 161.9 to 195.0 ps, 33.1 ps at FF; hclk 81.5 and 8.7 ps at SS. Sign-off's clock checks pass, reading 41.0 ps (`runs/reports/r21_clock.txt`) | our script, sign-off |
+| Bit-slice slots | within 1 um after detailed placement and every ECO | 3,694 registers in 10 groups, worst 0.675 um after every stage that moves cells | our script |
+| SLVT share | at most 35% of cells | 1.90% (1,548 of 81,385); the largest shares are the read crossbar's (5.38%), the path-metric file's (4.38%) and the lanes' (3.85% and 3.45%) (`runs/reports/r21_slvt_by_unit.txt`) | our script |
+| Signal layers | M2 to M7, M8 and M9 for power | M2 to M7 | sign-off |
+| Global-route overflow | 0 | 0 (26.39% of resources) | flow |
+| Router DRC | 0 | 0 after the detailed route (7 iterations) and after the ECO's full route (7 iterations), 0 antenna violations | flow |
+| Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | pass; DRC judged 75 of 374 windows in the sign-off run and 219 distinct windows over it and seeds 1 to 6, none with a judged marker (`runs/reports/r21_drc_seeds.txt`) | sign-off |
+| Static IR drop | 3% a rail | 2.894% VDD (at `u_survivor`), 2.494% VSS (at `u_bank3`) on the workload | sign-off |
+| Power at TT | workload | 88.73 mW: macros 67.92, sequential 8.64, clock 6.55, combinational 5.63, leakage 1.42 | sign-off |
+| Hold buffers (DR-11) | about 2,500 | **4,291**, counted through the registers' output inverters: 3,306 reach SRAM inputs, 854 scan hops, 66 ports, 65 functional. The SRAM inputs ask 50 ps of hold at every corner (DR-36); repair's messages count fewer than the database holds (DR-44) | flow |
+| Scan | 16 + 1 chains, every chain flushed | 17 of 17 intact, 10,873 flops | our script |
+| Floorplan and scan targets (our script) | frozen core, pin sides, keep-outs, macro orientation, chains on one clock, layers | 0 misses | our script |
+| Four-state reset simulation | no control output unknown | 23 of 23 known, RTL and final netlist | our script |
+| Functional proof (our script) | final netlist equal to the scan stage | 10,889 registers and every output | our script |
+| RTL against the final netlist | sign-off's rtl check | pass, 7 of 7 items; 11,013 of 11,019 registers proved, 6 compared in 64 random runs of 20,000 cycles | sign-off |
+| FFT of 2,048 points at 4 lanes | at most 2,950 cycles | 2,911 in the bench at LANES = 4 (`runs/reports/r21_bench_lanes4.txt`); sign-off's goal reads 2,863.5 from 5,727 at LANES = 2, halved | bench in run r21's clone, sign-off goals |
+| Trellis step at 4 lanes | at most 4.05 cycles | 4.0 (8.0 at LANES = 2) | sign-off goals |
+| Cells | planned 78,368 at LANES = 2 (measured at freeze; the requirements estimate 53,000), at most 106,000 synthesized | 77,104 at synthesis, 81,385 final | sign-off |
+| Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass (lines 99.64%, branches 99.26%, mutants 100% and 100%); the bench also at LANES = 4 (`tb/run_bench.sh --lanes 4`) | sign-off |
+| Two blocks on the views | port budgets at SS, TT and FF | 440 pins each, pass | our script |
+| Hand-off views rebuilt | committed views equal to a clean build's | sign-off's rebuilt check passes (7 of 7 items); the seven files are byte-equal to those of run r20 | sign-off, `scripts/stage_hashes.sh` |
 
 ## What is closed and what is open
 
 Closed:
 
+- Sign-off of the block from committed files alone: `make signoff` on a
+  clean checkout of `8dd029c` gives SIGNOFF PASS with `rebuilt` passing and
+  every own check passing (run r21, DR-41). `signoff/pending` has no rows.
 - The specification (`doc/specification.rst`, with the outline fixed at the
   RTL freeze), the interface (`doc/interface.rst`), the bit-slice placement
   note (`doc/bitslice.rst`), the integration notes for the chip team
-  (`doc/integration.rst`), the release notes (`doc/release_1.0.rst`) and the
-  review table (`doc/design_review.rst`, closure findings DR-18 to DR-40),
-  with each finding's test or run named.
+  (`doc/integration.rst`, on run r21), the release notes
+  (`doc/release_1.0.rst`, `doc/release_1.1.rst`) and the review table
+  (`doc/design_review.rst`, closure findings DR-18 to DR-47), with each
+  finding's test or run named.
 - The bit-exact reference model (`model/`), its FFT check and the bench cases
   it generates (`tests/cases/`).
 - The full-size RTL (`rtl/`), frozen at `118590b`, with the ping-pong
@@ -166,16 +121,11 @@ Closed:
   add-compare-select loop (DR-17); its write groups clocked by gates of their
   own and the lanes' partial-product compression split between M1 and M2
   since `2ffc537` (DR-33, DR-35).
-- Utilization: 56.36% of the frozen core at synthesis against 56% +- 0.5
-  (r13: 57.80%), on signed-off layouts (r16, r18).
+- Utilization: 56.36% of the frozen core at synthesis against 56% +- 0.5.
 - The self-checking testbench (`tb/`, ten runs at LANES = 2 and 4); coverage
   is part of CI. A watch in each macro model checks that the macro is enabled
-  only for a scheduled access (Amravati-BCP specification, Memories). It
-  catches the three mutants that survived r12, which changed nothing but macro
-  enables. Sign-off's mutants check catches every mutant it draws in r18 and
-  in CI.
-- The flow's timing agrees with sign-off (DR-18, run r07; r18: setup and
-  hold equal to 0.1 ps).
+  only for a scheduled access (Amravati-BCP specification, Memories).
+  Sign-off's mutants check catches every mutant it draws in r21 and in CI.
 - The flow from synthesis to the GDS (`flow/`) inside the frozen outline, with
   port buffers, clock balancing after the tree and chains reordered by leaf
   from the chain stage's own list, setup and hold repair after the tree and at
@@ -185,65 +135,69 @@ Closed:
   after fill for clock skew and slew on the final wires (DR-40), the slot
   check after every stage that moves cells, and the hand-off views (`make
   handoff`, committed under `views/` with `rebuilt` entries).
-- SIGNOFF PASS from the sign-off command on the layout of r18 (`make
-  signoff`, 30 checks; `--release`, 31 checks,
-  `runs/reports/r18_release_verdict.txt`), on a build that began from
-  earlier runs' databases (see Open).
-- Every own check on the layout of r18: the clock script (core_clk skew 37.1
-  ps at SS, DR-38, after three attempts), scan flush, functional proof, reset
-  simulation, slots, utilization, SLVT share, floorplan, two blocks on the
-  views and the layout faults. `signoff/pending` had no rows for r18; it now holds `bcp:rebuilt` (see Open).
-- Setup, hold, slew, capacitance, port buffers, port skew and clock-pin slew at
-  every corner and mode (run r18).
-- The cause of the slow setup repair (DR-25): CRPR on the propagated tree.
-- The cause of r14's ECO route failure (DR-37): a stop on a pin without an
-  access point, and a second attempt that began from the stopped one's wires.
-- The chain list that the clock stage read after an earlier clock stage had
-  rewritten it (DR-39). It broke 12 of 17 chains in r17. The clock stage now
-  checks the list against the database and stops on a mismatch (seen failing
-  on r17's list, `runs/reports/r18_chain_list_check.txt`).
-- `make signoff` with our own checks, each shown to fail on a planted bad
-  input (`[[fault]]` entries, `make faults` in CI, eight of them, the ECO's
-  route check included).
-- Sign-off's rtl check on the routed layout (runs r12, r13, r16 and r18).
-- The ECO's sizing trim, whose gain the ECO's full route undid, is removed
-  (DR-42), and the clock procedures that list the sinks and read their
-  arrivals stand in one file, `flow/clock_sinks.tcl` (DR-43); the tree stage
-  gives a byte-equal database with it (run r19).
-- The hold-buffer counts: the final report counts the database's cells, and
-  the ECO's hold-repair message counts about one in 6.6 of the cells it makes
-  (DR-44, `scripts/hold_ledger.tcl`, run r19).
+- Repeatability at the flow's pinned 12 threads: two clean builds (r20 and
+  r21) give byte-equal databases to the tree's repair, the same final
+  netlist, the same seven hand-off views and the same flow and sign-off
+  figures (`scripts/stage_hashes.sh`); the global-route stage run twice gives
+  an equal DEF, equal guides and an equal log (DR-47).
+- Every own check on the layout of r21: the clock script (core_clk skew
+  43.6 ps at SS against 50 ps, DR-38), scan flush, functional proof,
+  reset simulation, slots, utilization, SLVT share, floorplan, two blocks on
+  the views and the layout faults, each shown to fail on a planted bad input
+  (`[[fault]]` entries, `make faults` in CI).
+- Setup, hold, slew, capacitance, port buffers, port skew and clock-pin slew
+  at every corner and mode (run r21).
+- The causes found in closure: slow setup repair from CRPR on the propagated
+  tree (DR-25); the ECO route's stop on a pin without an access point, with a
+  second attempt that began from the stopped one's wires (DR-37); the chain
+  list that the clock stage read after an earlier clock stage had rewritten it
+  (DR-39, seen failing on r17's list,
+  `runs/reports/r18_chain_list_check.txt`); the ECO's sizing trim, whose
+  gain its full route undid, removed (DR-42); the clock procedures in one file
+  (DR-43); the hold-buffer counts reconciled (DR-44).
+- Sign-off's rtl check on the routed layout (runs r12, r13, r16, r18, r20
+  and r21).
 
 Open:
 
-- Release 1.1 (DR-41): a clean build must reproduce the committed views.
-  `signoff/pending` holds `bcp:rebuilt`: the committed views are r18's, and
-  a clean build's differ. A clean build of main at 12 threads (run r19's
-  second build, `c99526f`) gives the next views; a second clean build must
-  then give the same databases stage by stage (`scripts/stage_hashes.sh`)
-  and pass `rebuilt`. No two clean builds have yet been compared byte for
-  byte beyond the tree stage; a second route from one global-route database
-  was not run (a route at 8 threads took two hours and 28 GB).
-- Hold buffers are 4,360 against about 2,500 (no target in sign-off). 3,353
-  of them serve SRAM inputs, whose macros ask a flat 50 ps of hold at every
-  corner (DR-36), and BUFx2 is the only repair cell. The delay cell HB4xp67
-  cut the tree stage's count from 4,925 to 1,833 on r16's tree (r15,
-  `5d9ee41`); it is not routed.
-- Margins are thin at three places:
-  - FF hold passes by 3.2 ps, on a sample-bank address pin.
-  - FF slew passes by 0.8 ps on `u_xbar_rd/_4385_/C` (319.2 ps). The
-    threshold-swap stage swapped the net's BUFx24 and did not keep swaps of
-    its input drivers.
-  - Setup at SS passes by 13.4 ps. The clock swaps cost 5.2 ps of it.
-- The figures of this README are r18's, made with the ECO's trim and on
-  8 threads. Main's flow has not yet given a final database of its own.
+- Hold buffers: 4,291 against about 2,500 planned (sign-off sets no target).
+  3,306 of them serve SRAM inputs, whose macros ask a flat 50 ps of hold at
+  every corner (DR-36), and BUFx2 is the only repair cell. The delay cell
+  HB4xp67 cut the tree stage's count from 4,925 to 1,833 on r16's tree (r15,
+  `5d9ee41`); it has not been routed.
+- Thin margins:
+  - FF hold passes by 3.1 ps, on bank 2's macro write-data pin `wd_in[113]`.
+  - Static IR drop on VDD is 2.894% against 3%, at the survivor memory.
+- Power: the macros draw 67.92 of the 88.73 mW at TT: 37.0 mW that the
+  specification's limits assign them, and 30.92 mW from their views, whose
+  internal power is charged on every clock edge whatever the enable (2.69 mW
+  a macro, the configuration memory's included, enabled in 0.11% of cycles).
+  Gating each macro clock by its enable is expected to save about 25.9 mW
+  (`runs/r22_power_analysis.rst`, read from run r21's reports); it is not
+  done.
+- DRC: 155 of the die's 374 windows were judged in none of the seven draws
+  of run r21; 91 of them lie at least half over a macro, which DRC takes as
+  its LEF pins. The draws favour windows with logic, so more seeds would add
+  few new windows. No other deck run judges the rest.
+- Repeatability at the byte level: from global route on, two runs of one
+  stage write databases that differ in a few hundred bytes while their DEF,
+  their global-route guides and their logs are equal (DR-47,
+  `runs/reports/r21_global_route_repeat.txt`), and a SPEF carries the time it
+  was written. So runs r20 and r21 were compared by their logs, their report
+  excerpts, the final netlist and the hand-off views, all equal, and not by
+  the databases of the routing stages; r20's databases were not kept. The
+  chain stage writes a different database at 8 threads than at 12 (r19), so
+  the layout repeats only at the flow's pinned 12 threads.
 - Why the router found no access point on `u_bmu/u_fifo/entry_q[3][121]` pin
-  D in r14's incremental route is not known; the full routes of r16 and r18
-  did not stop (DR-37).
+  D in r14's incremental route is not known; the full routes since have not
+  stopped (DR-37).
 - `tests/rtl_row/run.sh`, the one-link case that reproduced the rtl check's
   fault, ends "not reproduced" on r12's build: the check passes on the
   scan stage and on the linked copy, and the proof shows both equal
   (`runs/reports/r12_rtl_row.txt`). It stays in as a listed miss.
+- Not done for the chip: no fault model or test patterns, and the capture
+  cycle in test mode is timed by neither mode; the timing views carry the
+  late delay only (`doc/integration.rst`, Known limits and misses).
 
 ## Using the repository
 
@@ -266,17 +220,15 @@ check failing on a planted bad input (`make faults`). It prints
 `make signoff` rebuilds every stage from synthesis to the GDS, runs
 `signoff run signoff/bcp.toml --record` (every group, both modes, both
 corners) and our own checks beside it. The hand-off views are built ahead of
-the sign-off command, which compares the committed copies with them. It takes
-several hours on the flow's 12 threads, most of it in the two detailed
-routes, and needs about 34 GB. On this machine at 8 threads, run r19's clean
-build took 3,160 s from synthesis to global route and 7,532 s for the
-detailed route, which put a whole build at about six and a half hours; that
-is why the flow now runs on 12, where the detailed route took 4,606 s (run
-r19's second build). A clean build at 12 threads has not yet been timed to
-the end. In r18 (8 threads, a build whose route took 2,753 s) the ECO took
-3,750 s, the threshold swaps 383 s, and the final stage, GDS, views and
-checks about 30 minutes. Its summary names the
-verdict and each own check that passed or missed; the reports are in
+the sign-off command, which compares the committed copies with them. In run
+r21, from an empty build folder at the flow's 12 threads, it took 2 h 21 min:
+1 h 59 min from synthesis to the GDS (global route 625 s, detailed route
+2,291 s, the ECO 2,644 s), 3 min for the views and 18.5 min for the checks.
+In runs r19 and r20 the same stages took about twice as long (detailed
+route 4,606 s) on the machine of those runs; the cause of the difference was
+not measured. A detailed route holds 28
+to 33 GB, so two builds do not fit side by side in 47 GB. Its summary names
+the verdict and each own check that passed or missed; the reports are in
 `build/signoff/bcp/` and `build/signoff/own/`.
 
 Other targets:
@@ -294,7 +246,9 @@ Other targets:
 | `make -f flow/Makefile units` | the placement picture by unit, after detailed placement (`units-final` for the final database) |
 | `make faults` | the faults group of sign-off alone: each own check fed a planted bad input |
 | `make -f flow/Makefile repeat NAME=x STAGE=6_2_route` | runs a routing stage (6_2_route, 6_3_eco, 6_4_fill or 6_5_swaps) again from the flow's own input in `build/repeat/x` and compares the two databases (`scripts/repeat_stage.sh`) |
-| `bash scripts/stage_hashes.sh` | the digest of each stage's database and of the hand-off views, for comparing two builds |
+| `bash scripts/stage_hashes.sh` | the digest of each stage's output and of the hand-off views, for comparing two builds (`DEF=1` adds each database's DEF digest) |
+| `$PYTHON_EXE scripts/drc_windows.py build/signoff/NAME ...` | the windows that sign-off's DRC judged in each named run, with their markers |
+| `python3 scripts/power_by_macro.py [build/signoff/NAME]` | each macro's power and enable duty on the workload, the saving that gating its clock would give, and the worst static drop by unit, from a sign-off run's reports |
 | `openroad -no_init -no_splash -exit scripts/hold_ledger.tcl` | the hold buffers in each stage's database, from the tree stage to the final one |
 | `bash tests/rtl_row/stages.sh` | the rtl check on the floorplan, the scan stage and a stitched copy of one build, and the difference between the first two (about 20 minutes) |
 | `bash tests/rtl_row/run.sh` | the one-link case of the rtl check's fault; on r12's build it ends "not reproduced", since synthesis keeps the registers' names (a listed miss) |
