@@ -108,6 +108,7 @@ module bcp #(
   bcp_cfg u_cfg (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .test_enable   (scan_en),
     .host_req      (host_req),
     .host_write    (host_write),
     .host_addr     (host_addr),
@@ -336,43 +337,47 @@ module bcp #(
   logic [511:0] bank_rdata;
 
   bcp_sram_sample u_bank0 (
-    .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[7:0]),
-    .wdata (bank_wdata[127:0]),
-    .rdata (bank_rdata[127:0])
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (scan_en),
+    .ce          (bank_ce[0]),
+    .we          (bank_we[0]),
+    .addr        (bank_addr[7:0]),
+    .wdata       (bank_wdata[127:0]),
+    .rdata       (bank_rdata[127:0])
   );
 
   bcp_sram_sample u_bank1 (
-    .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[15:8]),
-    .wdata (bank_wdata[255:128]),
-    .rdata (bank_rdata[255:128])
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (scan_en),
+    .ce          (bank_ce[1]),
+    .we          (bank_we[1]),
+    .addr        (bank_addr[15:8]),
+    .wdata       (bank_wdata[255:128]),
+    .rdata       (bank_rdata[255:128])
   );
 
   bcp_sram_sample u_bank2 (
-    .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_addr[23:16]),
-    .wdata (bank_wdata[383:256]),
-    .rdata (bank_rdata[383:256])
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (scan_en),
+    .ce          (bank_ce[2]),
+    .we          (bank_we[2]),
+    .addr        (bank_addr[23:16]),
+    .wdata       (bank_wdata[383:256]),
+    .rdata       (bank_rdata[383:256])
   );
 
   bcp_sram_sample u_bank3 (
-    .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_addr[31:24]),
-    .wdata (bank_wdata[511:384]),
-    .rdata (bank_rdata[511:384])
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (scan_en),
+    .ce          (bank_ce[3]),
+    .we          (bank_we[3]),
+    .addr        (bank_addr[31:24]),
+    .wdata       (bank_wdata[511:384]),
+    .rdata       (bank_rdata[511:384])
   );
 
   // TWIDDLE TABLES
@@ -403,43 +408,47 @@ module bcp #(
   assign tw_host_rdata = tw_rdata_table[0];
 
   bcp_sram_twiddle u_twiddle0 (
-    .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .ce    (tw_ce_table[0]),
-    .we    (tw_host_req & tw_host_write),
-    .addr  (tw_addr_table[7:0]),
-    .wdata (tw_host_wdata),
-    .rdata (tw_rdata_table[0])
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (scan_en),
+    .ce          (tw_ce_table[0]),
+    .we          (tw_host_req & tw_host_write),
+    .addr        (tw_addr_table[7:0]),
+    .wdata       (tw_host_wdata),
+    .rdata       (tw_rdata_table[0])
   );
 
   bcp_sram_twiddle u_twiddle1 (
-    .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .ce    (tw_ce_table[1]),
-    .we    (tw_host_req & tw_host_write),
-    .addr  (tw_addr_table[15:8]),
-    .wdata (tw_host_wdata),
-    .rdata (tw_rdata_table[1])
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (scan_en),
+    .ce          (tw_ce_table[1]),
+    .we          (tw_host_req & tw_host_write),
+    .addr        (tw_addr_table[15:8]),
+    .wdata       (tw_host_wdata),
+    .rdata       (tw_rdata_table[1])
   );
 
   bcp_sram_twiddle u_twiddle2 (
-    .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .ce    (tw_ce_table[2]),
-    .we    (tw_host_req & tw_host_write),
-    .addr  (tw_addr_table[23:16]),
-    .wdata (tw_host_wdata),
-    .rdata (tw_rdata_table[2])
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (scan_en),
+    .ce          (tw_ce_table[2]),
+    .we          (tw_host_req & tw_host_write),
+    .addr        (tw_addr_table[23:16]),
+    .wdata       (tw_host_wdata),
+    .rdata       (tw_rdata_table[2])
   );
 
   bcp_sram_twiddle u_twiddle3 (
-    .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .ce    (tw_ce_table[3]),
-    .we    (tw_host_req & tw_host_write),
-    .addr  (tw_addr_table[31:24]),
-    .wdata (tw_host_wdata),
-    .rdata (tw_rdata_table[3])
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (scan_en),
+    .ce          (tw_ce_table[3]),
+    .we          (tw_host_req & tw_host_write),
+    .addr        (tw_addr_table[31:24]),
+    .wdata       (tw_host_wdata),
+    .rdata       (tw_rdata_table[3])
   );
 
   // CROSSBARS
@@ -575,15 +584,16 @@ module bcp #(
   );
 
   bcp_sram_survivor u_survivor (
-    .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .write_en   (sv_write_en),
-    .write_addr (sv_write_addr),
-    .write_data (sv_write_data),
-    .write_mask (sv_write_mask),
-    .read_en    (sv_read_en),
-    .read_addr  (sv_read_addr),
-    .read_data  (sv_read_data)
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .test_enable (scan_en),
+    .write_en    (sv_write_en),
+    .write_addr  (sv_write_addr),
+    .write_data  (sv_write_data),
+    .write_mask  (sv_write_mask),
+    .read_en     (sv_read_en),
+    .read_addr   (sv_read_addr),
+    .read_data   (sv_read_data)
   );
 
   bcp_traceback u_traceback (

@@ -2,6 +2,7 @@
 module bcp_sram_sample (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -14,6 +15,7 @@ module bcp_sram_sample (
   logic [7:0]   addr_q;
   logic [127:0] wdata_q;
   logic         read_q;
+  logic         macro_clk;
   logic [127:0] macro_rdata;
 
   // INPUT REGISTERS
@@ -32,8 +34,16 @@ module bcp_sram_sample (
     wdata_q <= wdata;
   end
 
+  // MACRO CLOCK GATE
+  bcp_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (ce_q),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce_q),
     .we_in   (we_q),
     .addr_in (addr_q),

@@ -2,6 +2,7 @@
 module bcp_sram_survivor (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        write_en,
   input  logic [6:0]  write_addr,
   input  logic [63:0] write_data,
@@ -18,6 +19,8 @@ module bcp_sram_survivor (
   logic        ren_q;
   logic [6:0]  raddr_q;
   logic        read_q;
+  logic        write_clk;
+  logic        read_clk;
   logic [63:0] macro_rdata;
 
   // INPUT REGISTERS
@@ -38,13 +41,28 @@ module bcp_sram_survivor (
     raddr_q <= read_addr;
   end
 
+  // MACRO CLOCK GATES
+  bcp_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wen_q),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  bcp_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (ren_q),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (wen_q),
     .waddr_in  (waddr_q),
     .wdata_in  (wdata_q),
     .wmask_in  (wmask_q),
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (ren_q),
     .raddr_in  (raddr_q),
     .rdata_out (macro_rdata)
