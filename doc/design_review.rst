@@ -701,3 +701,18 @@ than the RTL.
      - Run r21 (``runs/reports/r21_global_route_repeat.txt``,
        ``runs/reports/r21_stage_hashes.txt``): views, final netlist and
        every flow and sign-off figure equal to r20's
+   * - DR-48
+     - Every SRAM macro draws its internal power on every clock edge,
+       whatever its enable: 2.69 mW a macro in run r21, the configuration
+       memory's included although it is enabled in 0.11% of cycles, 29.61 mW
+       in all of the 88.73 mW at TT.
+     - Medium
+     - Gate each macro clock by the registered enable that goes to the macro,
+       through the project's clock gate with the scan enable as its test
+       enable (branch ``macrogate``, ``f002c27``). Expected saving 25.9 mW
+       before the gates' own power. Not merged: the clock stage of the flow
+       must first trace through the gates, and the host unit benches' file
+       lists, which are locked, lack the gate.
+     - Record r22 (``runs/reports/r21_power_by_macro.txt``); on the branch
+       the bench at 2 and 4 lanes, sign-off's lock, design, bench, coverage
+       and mutants checks, and synthesis (77,115 cells). No layout yet

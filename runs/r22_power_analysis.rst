@@ -98,3 +98,18 @@ Plan, in order, each judged at placement or global route
 
 Not done here: no RTL, constraint or flow change, and no flow run. The goals
 of release 1.2 are not yet in ``signoff/bcp.toml``.
+
+After this record, the RTL of step 1 was written on branch ``macrogate``
+(``f002c27``, DR-48). There the bench passes at 2 and 4 lanes (FFT 5,727 and
+2,911 cycles, as before), sign-off's lock, design, bench, coverage and
+mutants checks pass, and synthesis gives 77,115 cells, the 11 new clock gates
+included. It is not merged, for two reasons found on the branch:
+
+- ``flow/cts.tcl`` detaches each macro clock pin by the input registers on its
+  net before the tree is built, and with the gate in front of the pin it
+  finds none and stops. The detach, the reconnection to the register leaf and
+  the balancer's early macro drivers (``flow/clock_balance.tcl``, MACRO PINS)
+  must move to the gate's clock pin.
+- ``tb/unit/host_run.sh`` no longer builds its bus and cfg benches (Verilator
+  and Icarus), since its file lists, which are locked, name the memory
+  wrappers but not the clock gate. On main all 12 of its runs pass.

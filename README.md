@@ -111,7 +111,7 @@ Closed:
   note (`doc/bitslice.rst`), the integration notes for the chip team
   (`doc/integration.rst`, on run r21), the release notes
   (`doc/release_1.0.rst`, `doc/release_1.1.rst`) and the review table
-  (`doc/design_review.rst`, closure findings DR-18 to DR-47), with each
+  (`doc/design_review.rst`, closure findings DR-18 to DR-48), with each
   finding's test or run named.
 - The bit-exact reference model (`model/`), its FFT check and the bench cases
   it generates (`tests/cases/`).
@@ -173,8 +173,15 @@ Open:
   internal power is charged on every clock edge whatever the enable (2.69 mW
   a macro, the configuration memory's included, enabled in 0.11% of cycles).
   Gating each macro clock by its enable is expected to save about 25.9 mW
-  (`runs/r22_power_analysis.rst`, read from run r21's reports); it is not
-  done.
+  (`runs/r22_power_analysis.rst`, read from run r21's reports). The RTL for
+  it is on branch `macrogate` (`f002c27`, DR-48) and is not merged: on the
+  branch the bench passes at 2 and 4 lanes, coverage and mutants pass and
+  synthesis adds 11 clock gates, but the flow's clock stage detaches each
+  macro clock pin by its input registers and stops on a gated pin, and the
+  host unit benches (`tb/unit/host_run.sh`, bus and cfg) no longer build,
+  because their locked file lists lack the clock gate. The branch's own
+  testbench watch on the survivor memory, clocked by its write clock, then
+  sees read enables only on write cycles.
 - DRC: 155 of the die's 374 windows were judged in none of the seven draws
   of run r21; 91 of them lie at least half over a macro, which DRC takes as
   its LEF pins. The draws favour windows with logic, so more seeds would add
