@@ -216,7 +216,7 @@ ir: $(B)/4_5_repair.odb
 	cd $(ROOT) && verilator --cc --main --exe --timing --timescale 1ns/1ps --trace \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	  --top-module ir_dump -o bench --x-initial unique --x-assign unique \
-	  --output-groups 4 --output-split-cfuncs 1000 --Mdir $(IR)/tb/obj -Itb \
+	  --output-groups 4 --output-split-cfuncs 1000 --Mdir $(IR)/tb/obj +define+BCP_TB_MACRO_WATCH -Itb -Itb/models \
 	  rtl/*.sv tb/models/*.v $(IR)/tb/kit_cells.sv tb/bcp_tb_pkg.sv tb/bcp_tb.sv tb/ir_dump.sv > $(IR)/tb/build.log 2>&1
 	cd $(ROOT) && make -s -C $(IR)/tb/obj -f Vir_dump.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(IR)/tb/build.log 2>&1
 	cd $(ROOT) && $(IR)/tb/obj/bench +verilator+seed+1 +test=workload +seed=1 +period_ns=1.0 \
