@@ -113,3 +113,15 @@ included. It is not merged, for two reasons found on the branch:
 - ``tb/unit/host_run.sh`` no longer builds its bus and cfg benches (Verilator
   and Icarus), since its file lists, which are locked, name the memory
   wrappers but not the clock gate. On main all 12 of its runs pass.
+
+The flow's own placement estimate (``make -f flow/Makefile ir``) was tried as
+the judge at placement. Its bench build had stopped since the macro watch was
+added, and builds again with the watch's define and include path
+(``703e178``). On main's placement it read a worst drop of 57.71% on VDD and
+56.80% on VSS with the workload, 2,636 pins annotated from the dump and
+260,113 left to propagation, against sign-off's 2.894% and 2.494% on the
+routed block, so its figures do not judge a change. On the branch its
+``read_vcd`` stopped with ``stoll`` on the workload dump; the cause was not
+looked into. The gates' effect is therefore to be judged by sign-off's power
+and ir checks on a routed build of the branch.
+

@@ -41,9 +41,11 @@ repository).
 row names another run. The commits after `8dd029c` change documents, run
 records, report excerpts, pictures and four scripts that compare builds and
 read reports (`scripts/run_excerpts.sh`, `stage_hashes.sh`, `db_guides.tcl`,
-`drc_windows.py`), which neither the flow nor `make signoff` runs; RTL, flow,
-constraints, views, sign-off configuration and `runs/signoff.csv` are those
-of `8dd029c`.
+`drc_windows.py`, `power_by_macro.py`), which neither the flow nor `make
+signoff` runs, and the placement IR target of `flow/Makefile` (`ir`, which
+builds again since `703e178`), which no stage of `make signoff` runs; RTL,
+flow stages, constraints, views, sign-off configuration and
+`runs/signoff.csv` are those of `8dd029c`.
 `runs/index.rst` holds the table of runs.
 
 ![Routed design](doc/images/routed.png)
@@ -181,7 +183,11 @@ Open:
   host unit benches (`tb/unit/host_run.sh`, bus and cfg) no longer build,
   because their locked file lists lack the clock gate. The branch's own
   testbench watch on the survivor memory, clocked by its write clock, then
-  sees read enables only on write cycles.
+  sees read enables only on write cycles. The flow's placement estimate
+  (`make -f flow/Makefile ir`) did not serve as a judge of the change: on
+  main's placement it reads 57.7% of VDD drop with 2,636 pins annotated from
+  the workload, against sign-off's 2.894%, and on the branch its reading of
+  the workload dump stops (`stoll`).
 - DRC: 155 of the die's 374 windows were judged in none of the seven draws
   of run r21; 91 of them lie at least half over a macro, which DRC takes as
   its LEF pins. The draws favour windows with logic, so more seeds would add
