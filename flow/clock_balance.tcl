@@ -190,22 +190,37 @@ estimate_parasitics -placement
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
-    set leaf_driver [clock_buffer_driver [$iterm getNet]]
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set gate [clock_gate_driver [$iterm getNet]]
+    if {$gate eq "" && [[$iterm getNet] getSigType] ne "CLOCK"} continue
+    if {$gate ne ""} {
+      set leaf_driver [clock_buffer_driver [[$gate findITerm CLK] getNet]]
+    } else {
+      set leaf_driver [clock_buffer_driver [$iterm getNet]]
+    }
     if {$leaf_driver eq ""} continue
     set branch [[$leaf_driver findITerm A] getNet]
     set parent_driver [clock_buffer_driver $branch]
     if {$parent_driver ne ""} {
       set branch [[$parent_driver findITerm A] getNet]
     }
-    set name "clkmacro_[incr balance_added]"
-    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
-    set macro_net [odb::dbNet_create $block "${name}_net"]
-    $macro_net setSigType CLOCK
-    [$buffer findITerm A] connect $branch
-    [$buffer findITerm Y] connect $macro_net
-    $iterm disconnect
-    $iterm connect $macro_net
+
+    # A gated pin keeps its clock gate as its own driver, which moves to the branch and beside the pin.
+    if {$gate ne ""} {
+      set buffer $gate
+      set name [$gate getName]
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $branch
+    } else {
+      set name "clkmacro_[incr balance_added]"
+      set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+      set macro_net [odb::dbNet_create $block "${name}_net"]
+      $macro_net setSigType CLOCK
+      [$buffer findITerm A] connect $branch
+      [$buffer findITerm Y] connect $macro_net
+      $iterm disconnect
+      $iterm connect $macro_net
+    }
     lassign [$iterm getAvgXY] found pin_x pin_y
     set box [$inst getBBox]
     set master [$buffer getMaster]

@@ -51,3 +51,13 @@ proc clock_buffer_driver {net} {
   }
   return ""
 }
+
+# The clock gate that drives a net, or "".
+proc clock_gate_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}

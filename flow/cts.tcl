@@ -53,6 +53,14 @@ foreach inst [$block getInsts] {
     set iterm [$inst findITerm $clock_pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     set clock_net [$iterm getNet]
+
+    # A gated macro clock pin stays on its gate, and the gate's clock input leaves the tree in its place.
+    foreach candidate [$clock_net getITerms] {
+      if {[$candidate isOutputSignal] && [regexp {^ICG} [[[$candidate getInst] getMaster] getName]]} {
+        set iterm [[$candidate getInst] findITerm CLK]
+        set clock_net [$iterm getNet]
+      }
+    }
     set registers {}
     foreach pattern [macro_inputs [$master getName] $clock_pin] {
       foreach input [$inst getITerms] {
@@ -94,6 +102,10 @@ foreach entry $detached {
     }
   }
   $iterm connect $leaf
+  set gate [$iterm getInst]
+  if {[regexp {^ICG} [[$gate getMaster] getName]]} {
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  }
   utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName] with $best of [llength $registers] input registers"
 }
 

@@ -20,6 +20,7 @@ sta::set_crpr_enabled 0
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 sta::set_crpr_enabled 1
 reference_budgets
+hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
 global_connect
 check_supply_pins

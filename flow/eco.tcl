@@ -273,6 +273,7 @@ eco_report "after slew repair"
 # earlier stages', because the ECO times its new buffers on placement estimates: in r12 an SRAM address path that
 # the ECO left at +5.0 ps read -4.5 ps at FF once extracted (r11: +5.0 and +4.1 ps).
 reference_budgets
+hold_cells
 repair_timing -hold -hold_margin 12 -max_buffer_percent 2
 eco_report "after hold repair"
 

@@ -34,6 +34,7 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal -max_iterations 40
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -max_iterations 40
 sta::set_crpr_enabled 1
 reference_budgets
+hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
 global_route -start_incremental
 legalize

@@ -108,7 +108,6 @@ module bcp #(
   bcp_cfg u_cfg (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
-    .test_enable   (scan_en),
     .host_req      (host_req),
     .host_write    (host_write),
     .host_addr     (host_addr),
@@ -408,47 +407,43 @@ module bcp #(
   assign tw_host_rdata = tw_rdata_table[0];
 
   bcp_sram_twiddle u_twiddle0 (
-    .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
-    .test_enable (scan_en),
-    .ce          (tw_ce_table[0]),
-    .we          (tw_host_req & tw_host_write),
-    .addr        (tw_addr_table[7:0]),
-    .wdata       (tw_host_wdata),
-    .rdata       (tw_rdata_table[0])
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .ce    (tw_ce_table[0]),
+    .we    (tw_host_req & tw_host_write),
+    .addr  (tw_addr_table[7:0]),
+    .wdata (tw_host_wdata),
+    .rdata (tw_rdata_table[0])
   );
 
   bcp_sram_twiddle u_twiddle1 (
-    .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
-    .test_enable (scan_en),
-    .ce          (tw_ce_table[1]),
-    .we          (tw_host_req & tw_host_write),
-    .addr        (tw_addr_table[15:8]),
-    .wdata       (tw_host_wdata),
-    .rdata       (tw_rdata_table[1])
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .ce    (tw_ce_table[1]),
+    .we    (tw_host_req & tw_host_write),
+    .addr  (tw_addr_table[15:8]),
+    .wdata (tw_host_wdata),
+    .rdata (tw_rdata_table[1])
   );
 
   bcp_sram_twiddle u_twiddle2 (
-    .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
-    .test_enable (scan_en),
-    .ce          (tw_ce_table[2]),
-    .we          (tw_host_req & tw_host_write),
-    .addr        (tw_addr_table[23:16]),
-    .wdata       (tw_host_wdata),
-    .rdata       (tw_rdata_table[2])
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .ce    (tw_ce_table[2]),
+    .we    (tw_host_req & tw_host_write),
+    .addr  (tw_addr_table[23:16]),
+    .wdata (tw_host_wdata),
+    .rdata (tw_rdata_table[2])
   );
 
   bcp_sram_twiddle u_twiddle3 (
-    .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
-    .test_enable (scan_en),
-    .ce          (tw_ce_table[3]),
-    .we          (tw_host_req & tw_host_write),
-    .addr        (tw_addr_table[31:24]),
-    .wdata       (tw_host_wdata),
-    .rdata       (tw_rdata_table[3])
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .ce    (tw_ce_table[3]),
+    .we    (tw_host_req & tw_host_write),
+    .addr  (tw_addr_table[31:24]),
+    .wdata (tw_host_wdata),
+    .rdata (tw_rdata_table[3])
   );
 
   // CROSSBARS

@@ -2,7 +2,6 @@
 module bcp_cfg (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_enable,
   input  logic         host_req,
   input  logic         host_write,
   input  logic [12:0]  host_addr,
@@ -143,14 +142,13 @@ module bcp_cfg (
   end
 
   bcp_sram_config u_config (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .ce          (config_ce),
-    .we          (config_we),
-    .addr        (config_addr),
-    .wdata       (config_wdata),
-    .rdata       (config_rdata)
+    .clk   (clk),
+    .rst_n (rst_n),
+    .ce    (config_ce),
+    .we    (config_we),
+    .addr  (config_addr),
+    .wdata (config_wdata),
+    .rdata (config_rdata)
   );
 
   // TWIDDLE HOST PATH

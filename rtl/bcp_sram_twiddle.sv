@@ -2,7 +2,6 @@
 module bcp_sram_twiddle (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -15,7 +14,6 @@ module bcp_sram_twiddle (
   logic [7:0]   addr_q;
   logic [63:0] wdata_q;
   logic         read_q;
-  logic         macro_clk;
   logic [63:0] macro_rdata;
 
   // INPUT REGISTERS
@@ -34,16 +32,8 @@ module bcp_sram_twiddle (
     wdata_q <= wdata;
   end
 
-  // MACRO CLOCK GATE
-  bcp_clock_gate u_macro_gate (
-    .clk         (clk),
-    .enable      (ce_q),
-    .test_enable (test_enable),
-    .gated_clk   (macro_clk)
-  );
-
   fakeram_256x64 u_macro (
-    .clk     (macro_clk),
+    .clk     (clk),
     .ce_in   (ce_q),
     .we_in   (we_q),
     .addr_in (addr_q),

@@ -26,6 +26,7 @@ check reset_sim_rtl scripts/reset_sim.sh --rtl --out $reports/reset_sim_rtl &
 check slots python3 scripts/check_slots.py --slots $build/slots.txt --def $build/final.def --tolerance 1.0 &
 check utilization python3 scripts/utilization.py --def $build/final.def --synth $build/synth.v &
 check slvt_share python3 scripts/slvt_share.py --def $build/final.def &
+check hold_buffers python3 scripts/hold_buffers.py --def $build/final.def --max 2500 &
 check floorplan python3 scripts/check_floorplan.py --def $build/final.def --settings flow/config.mk --synth $build/synth.v &
 check two_instances make two-instances VIEWS=build/handoff &
 check clock_tree env BUILD=$build FLOW=flow THREADS=4 SDC=constraints/func.sdc INPUT=$build/final.odb \

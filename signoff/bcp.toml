@@ -161,6 +161,16 @@ built = "build/handoff/bcp_*.arrival"
 sources.VDD = [["M9", 51.76, 39.74], ["M9", 51.76, 46.74], ["M9", 51.76, 53.74], ["M9", 40.96, 39.74], ["M9", 40.96, 46.74], ["M9", 40.96, 53.74], ["M9", 51.76, 89.74], ["M9", 51.76, 96.74], ["M9", 51.76, 103.74], ["M9", 40.96, 89.74], ["M9", 40.96, 96.74], ["M9", 40.96, 103.74], ["M9", 51.76, 139.74], ["M9", 51.76, 146.74], ["M9", 51.76, 153.74], ["M9", 40.96, 139.74], ["M9", 40.96, 146.74], ["M9", 40.96, 153.74], ["M9", 94.96, 39.74], ["M9", 94.96, 46.74], ["M9", 94.96, 53.74], ["M9", 94.96, 89.74], ["M9", 94.96, 96.74], ["M9", 94.96, 103.74], ["M9", 94.96, 139.74], ["M9", 94.96, 146.74], ["M9", 94.96, 153.74], ["M9", 148.96, 39.74], ["M9", 148.96, 46.74], ["M9", 148.96, 53.74], ["M9", 148.96, 89.74], ["M9", 148.96, 96.74], ["M9", 148.96, 103.74], ["M9", 148.96, 139.74], ["M9", 148.96, 146.74], ["M9", 148.96, 153.74], ["M9", 202.96, 39.74], ["M9", 202.96, 46.74], ["M9", 202.96, 53.74], ["M9", 192.16, 39.74], ["M9", 192.16, 46.74], ["M9", 192.16, 53.74], ["M9", 202.96, 89.74], ["M9", 202.96, 96.74], ["M9", 202.96, 103.74], ["M9", 192.16, 89.74], ["M9", 192.16, 96.74], ["M9", 192.16, 103.74], ["M9", 202.96, 139.74], ["M9", 202.96, 146.74], ["M9", 202.96, 153.74], ["M9", 192.16, 139.74], ["M9", 192.16, 146.74], ["M9", 192.16, 153.74]]
 sources.VSS = [["M9", 24.76, 14.74], ["M9", 24.76, 21.74], ["M9", 24.76, 28.74], ["M9", 24.76, 64.74], ["M9", 24.76, 71.74], ["M9", 24.76, 78.74], ["M9", 24.76, 114.74], ["M9", 24.76, 121.74], ["M9", 24.76, 128.74], ["M9", 67.96, 14.74], ["M9", 67.96, 21.74], ["M9", 67.96, 28.74], ["M9", 67.96, 64.74], ["M9", 67.96, 71.74], ["M9", 67.96, 78.74], ["M9", 67.96, 114.74], ["M9", 67.96, 121.74], ["M9", 67.96, 128.74], ["M9", 121.96, 14.74], ["M9", 121.96, 21.74], ["M9", 121.96, 28.74], ["M9", 121.96, 64.74], ["M9", 121.96, 71.74], ["M9", 121.96, 78.74], ["M9", 121.96, 114.74], ["M9", 121.96, 121.74], ["M9", 121.96, 128.74], ["M9", 175.96, 14.74], ["M9", 175.96, 21.74], ["M9", 175.96, 28.74], ["M9", 165.16, 14.74], ["M9", 165.16, 21.74], ["M9", 165.16, 28.74], ["M9", 175.96, 64.74], ["M9", 175.96, 71.74], ["M9", 175.96, 78.74], ["M9", 165.16, 64.74], ["M9", 165.16, 71.74], ["M9", 165.16, 78.74], ["M9", 175.96, 114.74], ["M9", 175.96, 121.74], ["M9", 175.96, 128.74], ["M9", 165.16, 114.74], ["M9", 165.16, 121.74], ["M9", 165.16, 128.74]]
 
+# GOALS OF RELEASE 1.2
+# Power at TT on the workload, and the static drop of the worst supply net.
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.7
+
 # FAULTS
 # Each of our own checks is fed one bad input, planted by a patch in a small file under tests/faults or in the RTL.
 # The pin fault is planted in the globally placed DEF instead, which CI builds before it runs this group.
@@ -200,6 +210,13 @@ name = "valid_reset"
 patch = "tests/faults/valid_reset.patch"
 command = "scripts/reset_sim.sh --rtl --out build/faults/reset_sim"
 says = "FAIL reset_sim rtl: 1 of 23 control outputs unknown"
+
+# The hold-buffer count is fed a fixture with three hold buffers against a bar of two.
+[[fault]]
+name = "hold_buffers"
+patch = "tests/faults/hold_buffers.patch"
+command = "python3 scripts/hold_buffers.py --def tests/faults/placed.def --max 2"
+says = "FAIL hold_buffers 3 hold buffers against at most 2"
 
 # The ECO's route check is fed a router report with one short in it.
 [[fault]]
