@@ -205,8 +205,11 @@ foreach inst [$block getInsts] {
       set branch [[$parent_driver findITerm A] getNet]
     }
 
-    # A gated pin keeps its clock gate as its own driver, which moves to the branch and beside the pin.
+    # A gated pin keeps its clock gate as its own driver, which moves to the branch and beside the pin. The RTL's
+    # ICGx2 took 88 ps at SS from the branch to a bank's pin, 30 ps more than the BUFx8 of an ungated pin, and
+    # made the gated pins the latest sinks; ICGx4 takes 63 ps.
     if {$gate ne ""} {
+      $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
       set buffer $gate
       set name [$gate getName]
       [$gate findITerm CLK] disconnect

@@ -151,6 +151,31 @@ proc measure {} {
   }
   puts "sinks that no clock reaches: [llength $unclocked] ([lrange [lsort $unclocked] 0 5])"
 
+  # MACRO CLOCK PINS
+  # Each macro clock pin with the cell that drives it, a buffer of its own or a clock gate, and its latency.
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {![dict exists $sinks $name] || [$iterm getNet] eq "NULL"} continue
+      set driver "none"
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver "[[$candidate getInst] getName] ([[[$candidate getInst] getMaster] getName])"
+        }
+      }
+      set times {}
+      foreach corner {ss ff} {
+        foreach clock [dict keys $latency] {
+          if {[dict exists $latency $clock $corner $name]} {
+            lappend times [format "%s %.1f ps" $corner [dict get $latency $clock $corner $name]]
+          }
+        }
+      }
+      puts "macro pin $name: driven by $driver, [join $times {, }]"
+    }
+  }
+
   # FIGURES
   set misses 0
   set clocks {}
