@@ -2,18 +2,18 @@ name,figure,value
 bcp,bench_fft2048_cycles,5727
 bcp,bench_lanes,2
 bcp,bench_trellis_step_cycles,8
-bcp,cell_area_um2,10900.8
+bcp,cell_area_um2,10810.9
 bcp,core_area_um2,35033.1
 bcp,die_area_um2,36682.8
 bcp,excepted_endpoints,1842
 bcp,exceptions,15
 bcp,fft2048_cycles_at_4_lanes,2863.5
-bcp,hold_slack_ns,0.003051
+bcp,hold_slack_ns,0.002544
 bcp,max_delays_ns,8.5
 bcp,period_ns,1
-bcp,power_mw,88.733
-bcp,setup_slack_ns,0.023245
-bcp,synth_cells,77104
-bcp,timed_endpoints,46325
+bcp,power_mw,75.0891
+bcp,setup_slack_ns,0.01864
+bcp,synth_cells,77110
+bcp,timed_endpoints,46337
 bcp,trellis_step_cycles_at_4_lanes,4
-bcp,wire_length_um,626825
+bcp,wire_length_um,623585
