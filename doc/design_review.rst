@@ -710,9 +710,54 @@ than the RTL.
      - Gate each macro clock by the registered enable that goes to the macro,
        through the project's clock gate with the scan enable as its test
        enable (branch ``macrogate``, ``f002c27``). Expected saving 25.9 mW
-       before the gates' own power. Not merged: the clock stage of the flow
-       must first trace through the gates, and the host unit benches' file
-       lists, which are locked, lack the gate.
-     - Record r22 (``runs/reports/r21_power_by_macro.txt``); on the branch
-       the bench at 2 and 4 lanes, sign-off's lock, design, bench, coverage
-       and mutants checks, and synthesis (77,115 cells). No layout yet
+       before the gates' own power. In release 1.2 the four sample banks and
+       the survivor memory's write and read clocks are gated (expected
+       saving 13.5 mW). The twiddle tables and the configuration memory stay
+       ungated (expected 12.4 mW left), because the host unit benches, whose
+       file lists are locked, compile their wrappers without the gate. The
+       clock stage takes the gate's clock input off the tree in place of the
+       macro pin (DR-49).
+     - Record r22 (``runs/reports/r21_power_by_macro.txt``); run r23
+       (``runs/r23_release_run.rst``): the gated macros' internal power
+       16.15 to 2.64 mW, power at TT 88.73 to 75.09 mW, static drop 2.133%
+       on VDD and 2.085% on VSS; bench at LANES = 2 and 4, equiv, gatesim and
+       rtl pass
+   * - DR-49
+     - With the RTL's ICGx2 as the gated macros' clock driver, the gated
+       bank pins were the latest core_clk sinks on the first global route of
+       the gated design (337.0 to 339.3 ps at SS), and our clock script read
+       53.1 ps of skew against 50 ps. The gate took 88 ps from the branch to
+       bank 0's pin at SS, 30 ps more than an ungated pin's BUFx8.
+     - Medium
+     - The balancer moves each macro's gate to the branch above its leaf and
+       beside the pin, as it does an ungated pin's own buffer, and swaps it
+       to ICGx4 (63 ps on the same wires). Our clock script lists each macro
+       clock pin with its driver and latency.
+     - Run r23: 55.3 ps at the tree stage on placement estimates (r21's tree
+       stage 57.0 ps), 51.3 ps at global route (r21: 49.4 ps), 46.4 ps on
+       the final database (r21: 43.6 ps); gated pins 284.1 to 299.3 ps at SS
+       within 274.8 to 321.2 ps
+   * - DR-50
+     - Hold repair used BUFx2 only, about 10 ps a stage at FF, and the SRAM
+       inputs ask a flat 50 ps of hold at every corner, so 3,306 of run
+       r21's 4,291 hold buffers stand on SRAM inputs against about 2,500 in
+       all (DR-11, DR-36).
+     - Medium
+     - Hold repair after the tree, at global route and in the ECO may use
+       the kit's delay cell HB4xp67 (``hold_cells`` in
+       ``flow/budgets.tcl``, first tried in run r15). Our own count
+       (``scripts/hold_buffers.py``) holds the final database to 2,500.
+     - Run r23: 1,490 hold buffers at the tree stage (r21: 2,960), 2,123
+       in the final database (r21: 4,291), 1,348 of them on SRAM inputs
+       (r21: 3,306); FF hold +2.5 ps (r21: +3.1 ps)
+   * - DR-51
+     - The testbench's enable watch on the survivor memory is clocked by the
+       macro's write clock and judges its write and read enables together.
+       With the write clock gated by the write enable, the watch sees a read
+       enable only on a cycle that also writes, so a read enabled with no
+       read due on any other cycle would pass the bench.
+     - Low
+     - None in the design: the bench is locked. Listed as a weakness of the
+       bench, which would then catch such a read only through a wrong
+       result.
+     - Bench at LANES = 2 and 4 on the gated RTL (run r23)

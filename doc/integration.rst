@@ -11,20 +11,24 @@ north edge has no pins.
 Status
 ------
 
-The block is signed off. Run r21, the release run of release 1.1
-(Amravati-BCP release 1.1), built the layout with ``make signoff`` from a
-fresh clone of commit ``8dd029c`` and an empty build folder. It ended SIGNOFF
-PASS with 30 checks passing (frozen, antenna, levels and record not
-applicable), with ``rebuilt`` passing against the views committed in that
-commit, and every one of our own checks passed. ``signoff run
-signoff/bcp.toml --release`` on the same build ended SIGNOFF PASS bcp: 31 passed; not applicable: frozen, antenna, levels (31 checks, the record
-check among them). The views
-under ``views/`` were written by run r20, a clean build of the same flow, and
-run r21 wrote the same seven files byte for byte.
+The block is signed off. Run r23, the release run of release 1.2
+(Amravati-BCP release 1.2), built the layout with ``make signoff`` from a
+fresh clone of commit ``e8b7f94`` and an empty build folder. The views under
+``views/`` are the ones that run wrote, committed in ``f5f5e1d``, and
+``make signoff`` on that commit with the same build ended SIGNOFF PASS with
+30 checks passing (frozen, antenna, levels and record not applicable), with
+``rebuilt`` passing, and every one of our own checks passed. ``signoff run
+signoff/bcp.toml --release`` on the same build ended SIGNOFF PASS bcp: 31
+passed; not applicable: frozen, antenna, levels (the record check among
+them).
 
-Figures come from run r21 unless a row or sentence names another run (run
-record "r21: the release run"). The views of release 1.0 are replaced: a chip
-timed on them must be timed again.
+Release 1.2 has the pins, outline, macro placement and grid of release 1.1.
+Its sample banks and survivor memory are clocked through clock gates on
+their enables, which takes the power at TT from 88.73 to 75.09 mW. Figures
+come from run r23 unless a row or sentence names another run (run record
+"r23: macro clock gates, the release run of release 1.2"). The Liberty views
+and mean clock arrivals of release 1.1 are replaced: a chip timed on them
+must be timed again.
 
 Outline and views
 -----------------
@@ -37,25 +41,25 @@ Outline and views
      - Run
    * - Die
      - 217.728 x 168.480 um (36,682.8 um2), fixed since the RTL freeze
-     - r21
+     - r23
    * - Core
      - 213.408 x 164.160 um, 2.16 um inside each die edge
-     - r21
+     - r23
    * - Cells
-     - 81,385 standard cells (77,104 at synthesis) and 10 SRAM macros
-     - r21
+     - 79,285 standard cells (77,110 at synthesis) and 10 SRAM macros
+     - r23
    * - Utilization
-     - 56.36% of the core at synthesis, 60.80% final
-     - r21
+     - 56.37% of the core at synthesis, 60.54% final
+     - r23
    * - Signal routing
      - M2 to M7, no net above M7
-     - r21 sign-off
+     - r23 sign-off
    * - Supply
      - M8 and M9 mesh, with the M9 straps as the VDD and VSS pins
-     - r21 abstract
+     - r23 abstract
    * - Signal pins
      - 261, on M4 at the west and east edges and on M5 at the south edge
-     - r21 abstract
+     - r23 abstract
 
 The abstract blocks M1 to M9 and the threshold-voltage layers over the whole
 width of the die and up to y = 168.035 um. Chip routes must therefore pass
@@ -94,11 +98,13 @@ Pins
 ----
 
 The floorplan stage places the pins, and no later stage moves them. The table
-below gives the pins of the abstract under ``views/bcp.lef``, which run r21
-rebuilt. Its figures were first printed by ``scripts/pin_map.tcl`` from the
-floorplan database of a build of r05's RTL and settings, and every position in
-it was compared with the script's output on run r21's grid database
-(``2_pdn.odb``), which lists the same positions. The script reads any flow
+below gives the pins of the abstract under ``views/bcp.lef``, which runs r21
+and r23 rebuilt unchanged. Its figures were first printed by
+``scripts/pin_map.tcl`` from the floorplan database of a build of r05's RTL
+and settings, and every position in it was compared with the script's output
+on run r21's grid database (``2_pdn.odb``), which lists the same positions.
+The script's output on run r23's grid database equals r21's line for line
+(``runs/reports/r23_pin_map_check.txt``). The script reads any flow
 database::
 
     INPUT=build/flow/1_floorplan.odb openroad -no_init -no_splash -threads 4 -exit scripts/pin_map.tcl
@@ -292,24 +298,28 @@ Clocks and resets
      - 1.0 ns
      - 10 ns
      - 30 / 8 ps
-     - 273.0 to 316.6 ps
-     - 43.6 ps
-     - 161.9 to 195.0 ps
-     - 33.1 ps
+     - 274.8 to 321.2 ps
+     - 46.4 ps
+     - 162.4 to 204.1 ps
+     - 41.7 ps
    * - ``hclk``
      - 2.5 ns
      - 10 ns
      - 75 / 8 ps
-     - 72.8 to 81.5 ps
+     - 71.3 to 80.1 ps
      - 8.7 ps
-     - 43.0 to 49.9 ps
+     - 42.1 to 49.0 ps
      - 6.9 ps
 
 Insertion and skew are those of our clock script (``scripts/clock_tree.tcl``)
-on the final database of r21 with its final extraction, over every sink,
+on the final database of r23 with its final extraction, over every sink,
 macros included, against our targets of 350 ps and 50 ps at SS. Sign-off's
-clocks check reads 41.0 ps of ``core_clk`` skew by its own measure and passes.
-The slew at the clock pins is 26.1 ps at TT against 60 ps (r21 sign-off). The
+clocks check reads 46.1 ps of ``core_clk`` skew by its own measure and passes.
+The slew at the clock pins is 27.4 ps at TT against 60 ps (r23 sign-off).
+The clocks of the four sample banks and of the survivor memory's two ports
+pass clock gates on their enables, with ``scan_en`` as the test enable, so
+in functional mode an idle macro receives no clock edge; their pins arrive at
+284.1 to 299.3 ps at SS. The
 uncertainties are the whole allowance that the block makes for the chip's
 jitter and margin.
 
@@ -388,17 +398,17 @@ after the clock pin:
      - FF
      - Run
    * - ``core_clk``
-     - 264.7
-     - 199.4
-     - 162.1
-     - r20 views, rebuilt by r21
+     - 268.3
+     - 202.4
+     - 164.7
+     - r23 views
    * - ``hclk``
-     - 62.6
-     - 48.0
-     - 39.8
-     - r20 views, rebuilt by r21
+     - 61.9
+     - 47.4
+     - 39.1
+     - r23 views
 
-The port registers lie within 22.4 ps of their mean at SS (r21 sign-off).
+The port registers lie within 19.1 ps of their mean at SS (r23 sign-off).
 Chip registers that drive or take the streams should be clocked near the mean
 arrival, because any difference comes out of the budget. The block was closed
 with a ``BUFx4_ASAP7_75t_L`` driving each input and 5 fF on each output. An
@@ -425,7 +435,7 @@ To time the block at the chip level with the views:
 
 ``make two-instances`` links two blocks by the views, propagates the clocks
 and times every budgeted pin from the mean arrival at SS, TT and FF
-(``VIEWS=build/handoff`` for a built set). On r21's built views the 440
+(``VIEWS=build/handoff`` for a built set). On r23's built views the 440
 budgeted pins of the two blocks met their budgets at every corner.
 
 Note the limits of the views:
@@ -433,7 +443,7 @@ Note the limits of the views:
 - Each arc carries the late delay only, so top-level setup on inputs and hold
   on outputs come out optimistic. The size of that error was measured on the
   layout of r05 (run record "r08: hand-off views of the routed design", Two
-  blocks on the views) and has not been measured on r21's. The block's own
+  blocks on the views) and has not been measured on r23's. The block's own
   sign-off holds the binding figures.
 - ``VDD`` and ``VSS`` appear as plain input pins in the Liberty files.
 - The SDC files of both modes set the port budgets through the sign-off
@@ -488,9 +498,9 @@ Scan
 ----
 
 Every flop except those of the reset synchronizers and the reset-state flags
-is a scan flop, 10,873 in all, on 17 chains with one clock each (r21 scan
+is a scan flop, 10,873 in all, on 17 chains with one clock each (r23 scan
 flush). Chains 0 to 15 are on ``core_clk``, and chain 16 is on ``hclk`` with
-103 flops (r21 floorplan check). The chains are stitched by location after
+103 flops (r23 floorplan check). The chains are stitched by location after
 global placement, in columns of equal length that start and end near the scan
 pins, and the clock stage then reorders each chain by clock leaf and keeps its
 last flop.
@@ -499,15 +509,15 @@ The protocol is as follows:
 
 - Shift with ``test_mode`` and ``scan_en`` high and both clocks at 100 MHz,
   the rate at which the shift mode is timed.
-- ``scan_en`` is also the test enable of the clock gates, and all gated units
-  shift.
+- ``scan_en`` is also the test enable of the clock gates, so all gated units
+  shift and every macro is clocked.
 - Each ``scan_out`` is the last stage of its chain gated by ``scan_en``. It
   reads 0 whenever ``scan_en`` is low.
 - The scan flops have an inverted output only and each stage inverts. A chain
   of odd length, such as chain 16, therefore shifts out the complement of what
   went in.
 
-In r21 a pattern was shifted through every chain of the final netlist in
+In r23 a pattern was shifted through every chain of the final netlist in
 simulation, and all 17 were intact. No fault model or test patterns have been
 produced, and the capture cycle in test mode (``test_mode`` high, ``scan_en``
 low) is timed by neither mode.
@@ -518,21 +528,27 @@ Power
 The block has one supply, VDD with VSS, and no switched or second rail. Its
 views are at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), and
 its power is taken at TT. On the bench workload the final netlist draws
-88.73 mW at TT (r21 sign-off). The activity comes from a simulation without
+75.09 mW at TT (r23 sign-off; release 1.1 drew 88.73 mW, the difference being
+the macro clock gates). The activity comes from a simulation without
 cell delays, so glitch power is left out. The macros count only what their
 typical Liberty views and ``macro_mw`` of the sign-off limits state for them
 (5 mW for each sample bank, 3 mW for each twiddle table and for the
 configuration memory, 2 mW for the survivor memory), so power and IR drop are
-estimates. By group the report gives 67.92 mW to the macros, 8.64 mW to
-sequential cells, 6.55 mW to the clock, 5.63 mW to combinational cells and
-1.42 mW of leakage.
+estimates. By group the report gives 54.41 mW to the macros, 8.64 mW to
+sequential cells, 6.57 mW to the clock, 5.47 mW to combinational cells and
+1.41 mW of leakage. A macro's view charges its internal power on every clock
+edge, so a gated bank draws it only in the cycles in which it is enabled
+(0.17 to 0.19 of the workload's cycles), and the twiddle tables and the
+configuration memory, whose clocks are not gated, draw it on every cycle
+(2.69 mW each).
 
 The grid has followpin rails on M1 and M2, straps on M5 (0.12 um wide at a
 5.4 um pitch), M6 (0.288 um at 5.4 um) and M7 (0.544 um at 21.6 um), and a
-mesh on M8 and M9 at 10.8 um for each rail (r21 grid database). The M8 straps
+mesh on M8 and M9 at 10.8 um for each rail (r21 grid database, equal in
+r23). The M8 straps
 over the north band of memories are 2.0 um wide instead of 1.6 um, as
 ``MESH_WIDTH_NORTH`` in ``flow/config.mk`` sets. The M9 straps are the block's
-VDD and VSS pins. Sign-off's grid check passed on r21 (7 of 7 items).
+VDD and VSS pins. Sign-off's grid check passed on r23 (7 of 7 items).
 
 .. list-table::
    :header-rows: 1
@@ -556,7 +572,7 @@ VDD and VSS pins. Sign-off's grid check passed on r21 (7 of 7 items).
      - 84.160
      - 10.800
      - 7.760 to 214.560
-     - r21 grid database
+     - r21 and r23 grid databases
    * - M8
      - VDD
      - horizontal
@@ -566,7 +582,7 @@ VDD and VSS pins. Sign-off's grid check passed on r21 (7 of 7 items).
      - 159.760
      - 10.800
      - 7.760 to 214.560
-     - r21 grid database
+     - r21 and r23 grid databases
    * - M8
      - VSS
      - horizontal
@@ -576,7 +592,7 @@ VDD and VSS pins. Sign-off's grid check passed on r21 (7 of 7 items).
      - 78.760
      - 10.800
      - 2.360 to 209.160
-     - r21 grid database
+     - r21 and r23 grid databases
    * - M8
      - VSS
      - horizontal
@@ -586,7 +602,7 @@ VDD and VSS pins. Sign-off's grid check passed on r21 (7 of 7 items).
      - 154.360
      - 10.800
      - 2.360 to 209.160
-     - r21 grid database
+     - r21 and r23 grid databases
    * - M9
      - VDD
      - vertical
@@ -596,7 +612,7 @@ VDD and VSS pins. Sign-off's grid check passed on r21 (7 of 7 items).
      - 213.760
      - 10.800
      - 2.151 to 166.329
-     - r21 abstract
+     - r23 abstract
    * - M9
      - VSS
      - vertical
@@ -606,16 +622,18 @@ VDD and VSS pins. Sign-off's grid check passed on r21 (7 of 7 items).
      - 208.360
      - 10.800
      - 2.151 to 166.329
-     - r21 abstract
+     - r23 abstract
 
 Sign-off's static IR analysis fed each rail at the points of ``[power]`` in
 ``signoff/bcp.toml``, 54 on VDD and 45 on VSS, which ``flow/bump_sources.py``
 prints from the grid. They lie under bumps at a pitch of 50 um for each rail
 (``BUMP_PITCH``), with VDD and VSS staggered by half a pitch in x and y and a
 16 um pad (``BUMP_PAD``), three points 7 um apart on each M9 strap of the rail
-under each pad. The drop was 2.894% (20.3 mV, at the survivor memory) on VDD and 2.494% (17.5 mV, at sample bank 3) on VSS against the 3%
-limit (r21 sign-off), static and with ideal supplies at those points. VDD is
-close to the limit.
+under each pad. The drop was 2.133% (14.9 mV, at twiddle table 0) on VDD
+and 2.085% (14.6 mV, at twiddle table 2) on VSS against the 3% limit and the
+2.7% goal of release 1.2 (r23 sign-off), static and with ideal supplies at
+those points. Release 1.1 read 2.894% and 2.494%, at the survivor memory and
+sample bank 3, whose clocks are now gated.
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +656,7 @@ close to the limit.
 
 The centres follow from the rule of ``flow/bump_sources.py``, which centres
 the array on the die and offsets VDD and VSS by a quarter pitch to either
-side. To keep the IR result of r21 the chip must supply the following:
+side. To keep the IR result of r23 the chip must supply the following:
 
 - VDD and VSS bumps at 50 um for each rail, the two rails staggered by 25 um
   in x and y,
@@ -661,9 +679,9 @@ hard placement blockage with the rows cut under it. The configuration memory
 in the south-west corner has a 20 um blockage along its pin edge instead
 (x = 35.410 to 55.410 um, y = 2.160 to 48.960 um), which keeps cells clear of
 its pin escape. The table was printed by ``scripts/pin_map.tcl`` from run
-r21's grid database. The floorplan has been fixed since the RTL freeze, and on
-r21 our floorplan check found 0 misses and sign-off's macros check passed
-(19 of 19 items).
+r21's grid database, whose output r23's equals. The floorplan has been fixed
+since the RTL freeze, and on r23 our floorplan check found 0 misses and
+sign-off's macros check passed (19 of 19 items).
 
 .. list-table::
    :header-rows: 1
@@ -681,70 +699,70 @@ r21 our floorplan check found 0 misses and sign-off's macros check passed
      - 38.792, 82.320
      - 55.512, 166.320
      - west 2, south 2
-     - r21 grid database
+     - r21 and r23 grid databases
    * - ``u_bank1/u_macro``
      - ``fakeram_256x128``
      - R0
      - 92.144, 82.320
      - 108.864, 166.320
      - west 2, south 2
-     - r21 grid database
+     - r21 and r23 grid databases
    * - ``u_bank2/u_macro``
      - ``fakeram_256x128``
      - R0
      - 145.496, 82.320
      - 162.216, 166.320
      - west 2, south 2
-     - r21 grid database
+     - r21 and r23 grid databases
    * - ``u_bank3/u_macro``
      - ``fakeram_256x128``
      - R0
      - 198.848, 82.320
      - 215.568, 166.320
      - west 2, south 2
-     - r21 grid database
+     - r21 and r23 grid databases
    * - ``u_cfg/u_config/u_macro``
      - ``fakeram7_64x256``
      - MY
      - 2.160, 2.160
      - 35.410, 48.960
      - east 20
-     - r21 grid database
+     - r21 and r23 grid databases
    * - ``u_survivor/u_macro``
      - ``fakeregfile_128x64``
      - R0
      - 104.706, 2.160
      - 113.066, 35.760
      - west 2
-     - r21 grid database
+     - r21 and r23 grid databases
    * - ``u_twiddle0/u_macro``
      - ``fakeram_256x64``
      - MY
      - 2.160, 124.320
      - 18.880, 166.320
      - south 2, east 2
-     - r21 grid database
+     - r21 and r23 grid databases
    * - ``u_twiddle1/u_macro``
      - ``fakeram_256x64``
      - MY
      - 55.512, 124.320
      - 72.232, 166.320
      - south 2, east 2
-     - r21 grid database
+     - r21 and r23 grid databases
    * - ``u_twiddle2/u_macro``
      - ``fakeram_256x64``
      - MY
      - 108.864, 124.320
      - 125.584, 166.320
      - south 2, east 2
-     - r21 grid database
+     - r21 and r23 grid databases
    * - ``u_twiddle3/u_macro``
      - ``fakeram_256x64``
      - MY
      - 162.216, 124.320
      - 178.936, 166.320
      - south 2, east 2
-     - r21 grid database
+     - r21 and r23 grid databases
 
 The macros have a typical view only. Timing carries a 10% derate on them, and
 figures that rest on them are estimates.
@@ -755,7 +773,7 @@ Two instances side by side
 We recommend both instances at R0 on the same row, with their lower-left
 corners 250.000 um apart, which leaves a gap of 32.272 um. Because that
 spacing is five bump pitches, the chip's bump array falls on the same points
-of both instances and the IR result of r21 holds for each. Both corners sit at
+of both instances and the IR result of r23 holds for each. Both corners sit at
 the same height, with the chip's VDD bump rows 46.740 um above them modulo 50
 um. The gap carries the result stream of the west instance (y = 58.6 to 64.9
 um) and the sample stream of the east one (y = 79.5 to 85.7 um).
@@ -769,7 +787,7 @@ and 7.272 um leaves little room for them.
 Known limits and misses
 -----------------------
 
-Run r21 meets setup, hold, slew, capacitance and sign-off's clock limits at
+Run r23 meets setup, hold, slew, capacitance and sign-off's clock limits at
 SS, TT and FF in both modes, and its layout passes every one of our own
 checks. Release 1.0 (run r11) missed setup at SS by 18.9 ps. No item below is
 a miss, but the margins of hold and slew are thin.
@@ -782,70 +800,73 @@ a miss, but the margins of hold and slew are thin.
      - Run
      - For the chip
    * - Setup at SS
-     - +23.2 ps from bank 0's read register ``u_bank0/rdata[49]`` to lane 1's
-       ``m1_sum_low[2][9]``
-     - r21 sign-off
+     - +18.6 ps from the path-metric file's ``read_select_q[12]`` to
+       ``pm_bank1_q[143]``
+     - r23 sign-off
      - None at the 30 ps uncertainty that sign-off applies
    * - Hold at FF
-     - +3.1 ps on bank 2's macro write-data pin ``wd_in[113]``, from
-       ``u_bank2/wdata_q[113]``
-     - r21 sign-off
+     - +2.5 ps on a scan hop from ``u_bank0/wdata_q[65]`` to
+       ``u_agu/rd_row[26]``
+     - r23 sign-off
      - None at the 8 ps uncertainty that sign-off applies
    * - Slew
-     - 304.7 ps at SS on ``u_xbar_wr/aux_q[67]`` and 282.5 ps at FF on
-       ``u_cfg/_5022_/B``, against 320 ps
-     - r21 sign-off
+     - 297.9 ps at SS on ``gen_lane[1].u_lane/_21368_/A`` and 296.0 ps at
+       FF on ``place3739/A``, against 320 ps
+     - r23 sign-off
      - None, since the ports are buffered
    * - Clock skew inside the block
-     - 43.6 ps of ``core_clk`` skew at SS by our script against our 50 ps,
-       41.0 ps by sign-off's measure. The port registers lie within 22.4 ps
+     - 46.4 ps of ``core_clk`` skew at SS by our script against our 50 ps,
+       46.1 ps by sign-off's measure. The port registers lie within 19.1 ps
        of their mean at SS
-     - r21
+     - r23
      - None at the ports, since the arrival files carry the mean
    * - Hold buffers
-     - 4,291 against about 2,500 planned, 3,306 of them in front of SRAM
-       inputs, whose models ask 50 ps of hold at every corner
-     - r21
+     - 2,123 against at most 2,500, 2,118 of them the delay cell HB4xp67,
+       1,348 in front of SRAM inputs, whose models ask 50 ps of hold at
+       every corner
+     - r23
      - None beyond the cell count
 
 These were not checked, or were checked only in part:
 
-- The DRC deck judged 219 distinct windows of the die's 374 over the sign-off
-  run and six further draws (seeds 1 to 6), and found nothing in the rules it
-  judges; the other 155, 91 of them at least half over a macro, were not
-  judged. 40,702 markers in the sign-off run's windows lie in 16 rules that
-  stock blocks break too (r21 sign-off, ``runs/reports/r21_drc_seeds.txt``).
+- The DRC deck judged 75 of the die's 374 windows in run r23's sign-off run
+  and found nothing in the rules it judges; 40,906 markers in those windows
+  lie in 16 rules that stock blocks break too (r23 sign-off). Release 1.1's
+  seven draws judged 219 distinct windows on its layout
+  (``runs/reports/r21_drc_seeds.txt``); they were not repeated on r23's.
 - LVS compares connectivity only, because the kit has no device deck, and the
   kit has no antenna rules. The router reported no antenna violation after
-  the ECO's full route (r21). DRC and LVS take the SRAM macros as their LEF
+  the ECO's full route (r23). DRC and LVS take the SRAM macros as their LEF
   pins.
 - The rtl check and the functional proof compare functional mode only, with
   ``scan_en`` and ``test_mode`` low. In the rtl check the next states of 6 of
-  11,019 registers rest on 64 random runs of 20,000 cycles, not on a proof
-  (r21 sign-off).
+  11,025 registers rest on 64 random runs of 20,000 cycles, not on a proof
+  (r23 sign-off).
 - One set of RC rules serves the slow and the fast corner, and our clock
   script reads the flow's extraction, one SPEF for both corners.
 - The IR drop is static, on one workload, with the bumps as ideal sources.
 - The macros have typical timing views only, with a 10% derate, and their
   power is the estimate of the specification.
 - The ECO times its edits on the extraction of the route before it and then
-  routes the whole design again. In r21 it read setup +25.0 ps at SS on its
+  routes the whole design again. In r23 it read setup +26.0 ps at SS on its
   estimates. The threshold-swap stage after fill times on the final wires:
-  +28.4 ps before its 2 clock swaps and +23.2 ps after them, which is what
-  sign-off reads.
+  +18.6 ps before and after its one clock swap, which is what sign-off
+  reads.
 - The scan flush checks connection and order only.
 
 Sources of these notes
 ----------------------
 
-We read the record of run r21, its reports (``runs/reports/r21_*.txt``),
+We read the record of run r23, its reports (``runs/reports/r23_*.txt``),
 ``runs/signoff.csv``, the views under ``views/``, the constraints,
 ``flow/config.mk``, ``flow/pdn.tcl``, ``flow/handoff.sh``, ``flow/views.tcl``
 and ``signoff/bcp.toml``. The pin, macro and strap tables were compared with
 the output of ``scripts/pin_map.tcl`` on run r21's grid database, and agree
-with it. ``flow/bump_sources.py`` on run r21's repaired placement
+with it; on run r23's grid database the script prints the same output.
+``flow/bump_sources.py`` on run r23's repaired placement
 (``4_5_repair.def``) printed the same power sources as ``signoff/bcp.toml``
 holds. Of the Liberty views only the header, the supply pins and the
 ``scan_out`` pins were read. The bench's clock periods are those of
 ``tb/run_bench.sh``. No flow stage or check was run for these notes beyond
-those two scripts; every other figure comes from run r21 as recorded.
+those two scripts; every other figure comes from run r23 as recorded, or
+from the run that a row names.

@@ -428,7 +428,9 @@ the only other users of a reset pin.
 Clock gates (``bcp_clock_gate``, the kit's ICG with its test enable on
 ``scan_en``) stop each lane, the path-metric file, the traceback and the BMU
 when their kernel is not running. The path-metric file's write groups have
-gates of their own beside the file's gate (see the trellis section). They are open while their domain's reset is
+gates of their own beside the file's gate (see the trellis section), and the
+sample banks and the survivor memory have gates on their macro clocks (see
+Memories). They are open while their domain's reset is
 asserted (enable = run or reset), so every gated unit sees its synchronous
 reset. The path-metric registers have no reset, since the warm-up step writes
 all of them.
@@ -466,7 +468,15 @@ Memories
      - 1RW, host writes through the crossing
 
 Each macro sits behind a wrapper (``bcp_sram_*``) that registers its inputs and
-registers its read data in the first cycle. Every bank write is a whole row.
+registers its read data in the first cycle. In the sample banks' wrapper the
+macro clock passes a clock gate on the registered chip enable, and in the
+survivor memory's wrapper the write and read clocks pass gates on the
+registered write and read enables. The macro's view charges its internal
+energy on every clock edge, whatever the enable, so an idle macro whose clock
+runs costs nearly as much as an accessed one. The twiddle tables and the
+configuration memory are accessed in under a tenth of the cycles too, but
+their wrappers stay ungated, because the host interface's unit benches
+compile those wrappers without the gate. Every bank write is a whole row.
 A unit that produces less (decoded bits, LANES = 2 results, the host's 32-bit
 writes) gathers a row first. The macros have a typical view only, so timing
 carries 10% derate on them, and figures that rest on their models are
@@ -547,7 +557,9 @@ The ``core_clk`` tree is built from the south-middle pin with LVT buffers and
 the M5 wire model. The SRAM clock pins are taken off the tree while it is built
 and then joined to the leaf that clocks most of that macro's own address and
 write-data registers, so that each macro shares a leaf with its input
-registers and its inputs need only a few hold buffers at FF. The read
+registers and its inputs need only a few hold buffers at FF. Where a macro
+clock is gated, the gate's clock input takes the macro pin's place in this, and
+the gate then drives the pin from beside it. The read
 registers at the ``rd_out`` pins are ordinary sinks. ``hclk`` has a tree of its
 own. Our targets at SS are 350 ps of insertion delay and 50 ps of skew for
 each clock, over every sink, macros included, and ``scripts/clock_tree.tcl``

@@ -119,6 +119,21 @@ Runs
      -
      - clock skew 48.9 ps at SS after the tree (placement estimates)
 
+   * - r23 the release run of release 1.2, macro clock gates and the
+       delay cell for hold: ``make signoff`` in a fresh clone with an empty
+       build folder, 12 threads; again on the refreshed views; ``--release``
+     - ``e8b7f94``; views and figures ``f5f5e1d``
+     - GDS, views and whole sign-off (SIGNOFF PASS, 30 checks, rebuilt
+       passing on ``f5f5e1d``)
+     - +18.6 (SS, sign-off)
+     - 0
+     - +2.5 (FF, sign-off); 2,123 hold buffers
+     - 0
+     - router 0 after the detailed route and the ECO's full route;
+       sign-off routing, DRC and LVS pass
+     - 10,811 cells and 10,264 macros in a core of 35,033; power 75.09 mW,
+       drop 2.133% VDD and 2.085% VSS
+
    * - r22 power and drop read from r21's sign-off reports (no flow
        run)
      - ``8dd029c``'s build of r21
@@ -302,4 +317,5 @@ decided something: ``r01_first_synthesis.rst``,
 ``r14_utilization_run.rst``, ``r15_hold_cells.rst``,
 ``r16_full_route_eco.rst``, ``r17_macro_clock_drivers.rst``,
 ``r18_chains_clock_swaps.rst``, ``r19_repeatability.rst``,
-``r20_candidate_build.rst``, ``r21_release_run.rst``, ``r22_power_analysis.rst``.
+``r20_candidate_build.rst``, ``r21_release_run.rst``, ``r22_power_analysis.rst``,
+``r23_release_run.rst``.

@@ -6,7 +6,8 @@ Reads RUN/power/instances.tsv (power of each instance, in W), RUN/activity/activ
 net on the workload), RUN/ir/VDD.voltage.csv and VSS.voltage.csv, and macro_mw of signoff/bcp.limits.toml.
 The estimate assumes that a macro's internal power is charged at its clock pin on every edge, whatever its enable,
 so that a clock gated by the enable leaves the internal power times the enable's duty (for the survivor memory, each
-clock with its own enable). It leaves out the clock gates' own power and any change in the tree. Exit 1 when a file
+clock with its own enable). A clock pin that toggles in fewer cycles than core_clk is already gated and keeps its
+power. It leaves out the clock gates' own power and any change in the tree. Exit 1 when a file
 or a macro's clock or enable activity is missing.
 """
 import collections
@@ -73,6 +74,11 @@ for row in sorted(macros, key=lambda r: r["instance"]):
         if enable not in activity:
             fail(f"no activity for {enable}")
         duty = activity[enable][1]
+        clock_share = activity[f"{base}.{pin}"][0] / activity["core_clk"][0]
+        if clock_share < 0.999:
+            parts.append(f"{pin} gated, clocked in {clock_share:.4f} of cycles")
+            gated += internal / len(clocks)
+            continue
         parts.append(f"{pin} by {ENABLES[pin]} {duty:.4f}")
         gated += internal / len(clocks) * duty
     saved += internal - gated
