@@ -829,11 +829,11 @@ a miss, but the margins of hold and slew are thin.
 
 These were not checked, or were checked only in part:
 
-- The DRC deck judged 75 of the die's 374 windows in run r23's sign-off run
-  and found nothing in the rules it judges; 40,906 markers in those windows
-  lie in 16 rules that stock blocks break too (r23 sign-off). Release 1.1's
-  seven draws judged 219 distinct windows on its layout
-  (``runs/reports/r21_drc_seeds.txt``); they were not repeated on r23's.
+- The DRC deck judged 161 distinct windows of the die's 374 over run r23's
+  sign-off run and two further draws (seeds 1 and 2), and found nothing in
+  the rules it judges; the others were not judged. 40,906 markers in the
+  sign-off run's windows lie in 16 rules that stock blocks break too (r23
+  sign-off, ``runs/reports/r23_drc_seeds.txt``).
 - LVS compares connectivity only, because the kit has no device deck, and the
   kit has no antenna rules. The router reported no antenna violation after
   the ECO's full route (r23). DRC and LVS take the SRAM macros as their LEF

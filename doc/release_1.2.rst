@@ -155,8 +155,8 @@ stay open, and are listed in the README with their figures:
 - The bench's enable watch on the survivor memory judges read enables only
   on write cycles, since the watch is clocked by the gated write clock
   (DR-51).
-- DRC: the sign-off run judged 75 of the die's 374 windows; the seed draws of
-  release 1.1 were not repeated.
+- DRC: the sign-off run and seeds 1 and 2 judged 161 distinct windows of the
+  die's 374, none with a judged marker; the others were not judged.
 - The layout was built once from an empty folder; the database files of the
   routing stages do not repeat byte for byte (DR-47), and the layout repeats
   only at the flow's 12 threads.

@@ -73,6 +73,14 @@ What was run
   07:04 to 07:20 UTC (``reports/r23_release_verdict.txt``).
 - ``bash tb/run_bench.sh --lanes 4`` in the same clone
   (``reports/r23_bench_lanes4.txt``).
+- ``signoff run signoff/bcp.toml --only drc --seed N -j 4 --out
+  build/signoff/drc-seedN`` for N = 1 and 2 on the same build, side by
+  side, and ``scripts/drc_windows.py`` on their folders and the sign-off
+  run's (``reports/r23_drc_seeds.txt``). Each draw passed with no marker in
+  the rules that sign-off judges; the three draws judged 161 distinct
+  windows of 374, 54 of them in more than one draw.
+- ``.ci/run`` on a fresh clone of ``4798e1e`` with an empty ``HOME``:
+  ``ci: 8 passed, 0 failed`` in 16 min.
 - ``scripts/run_excerpts.sh r23`` wrote ``reports/r23_signoff.txt``,
   ``reports/r23_own_checks.txt`` and ``reports/r23_flow.txt`` from the second
   ``make signoff``; the first run's verdict lines are in
@@ -288,7 +296,8 @@ open and are listed in the README:
   register clock gating beyond release 1.1's gates was estimated only.
 - The bench's watch on the survivor memory sees read enables only on write
   cycles (DR-51).
-- Sign-off's DRC judged its 75 windows; no seed draws were run on r23.
+- DRC judged 161 of the die's 374 windows over three draws; the rest were
+  not judged.
 - This layout was built once. The second ``make signoff`` ran no flow stage,
   so it shows that ``f5f5e1d`` adds no input to any stage, not that the
   build repeats; runs r20 and r21 showed that at 12 threads for release

@@ -83,7 +83,7 @@ detailed placement).
 | Signal layers | M2 to M7, M8 and M9 for power | M2 to M7 | sign-off |
 | Global-route overflow | 0 | 0 (26.26% of resources) | flow |
 | Router DRC | 0 | 0 after the detailed route (7 iterations) and after the ECO's full route (7 iterations), 0 antenna violations | flow |
-| Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | pass; DRC judged 75 of 374 windows, none with a judged marker | sign-off |
+| Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | pass; DRC judged 75 of 374 windows in the sign-off run and 161 distinct windows over it and seeds 1 and 2, none with a judged marker (`runs/reports/r23_drc_seeds.txt`) | sign-off |
 | Static IR drop | 3% a rail; goal of release 1.2 at most 2.7% | **2.133% VDD** (at twiddle table 0), **2.085% VSS** (at twiddle table 2) on the workload; r21: 2.894% and 2.494% | sign-off, goal |
 | Power at TT | workload; goal of release 1.2 at most 80.0 mW | **75.09 mW**: macros 54.41, sequential 8.64, clock 6.57, combinational 5.47, leakage 1.41 (r21: 88.73 mW) | sign-off, goal |
 | Hold buffers (DR-11) | at most 2,500 (our count since release 1.2) | **2,123**, 2,118 of them HB4xp67: 1,348 reach SRAM inputs, 585 scan hops, 48 ports, 142 functional (r21: 4,291) | our script, flow |
@@ -185,9 +185,11 @@ Open:
 - The testbench's enable watch on the survivor memory is clocked by the
   macro's gated write clock, so it judges a read enable only on a cycle that
   also writes (DR-51). The bench is locked, so this weakness stays.
-- DRC: the sign-off run judged 75 of the die's 374 windows; the seed draws
-  of run r21 (219 distinct windows, none failing) were not repeated on r23.
-  No other deck run judges the rest.
+- DRC: on r23's layout the sign-off run and two further draws (seeds 1 and
+  2) judged 161 distinct windows of the die's 374, none with a judged marker
+  (`runs/reports/r23_drc_seeds.txt`); r21's seven draws judged 219 on its
+  layout. The other windows of r23 were not judged, and no other deck run
+  judges them.
 - Repeatability: r23 was built once from an empty folder; the second `make
   signoff` on `f5f5e1d` rebuilt no stage and reran only the checks. From
   global route on, two runs of one stage write database files that differ in
