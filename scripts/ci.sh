@@ -34,6 +34,7 @@ mkdir -p build/ci
 step model-test python3 -m pytest -q -p no:cacheprovider model
 step fft-bound python3 model/check_fft.py
 step cases-current make -s check-cases
+step own-verdict bash tests/own_verdict/run.sh
 
 # FUNCTION
 # The goals are judged in make signoff only: the die-area goal needs the placement check, which reads the final

@@ -43,26 +43,5 @@ wait
 # OpenROAD sessions are over, and -j 1 keeps its own sessions apart.
 check layout_faults signoff run signoff/bcp_layout_faults.toml --only faults -j 1 --out build/signoff/layout-faults
 
-# SUMMARY
-passed=()
-missed=()
-for status in "$reports"/*.status; do
-  name=$(basename "$status" .status)
-  echo "=== $name"
-  tail -2 "$reports/$name.txt"
-  if [ "$(cat "$status")" -eq 0 ]; then
-    passed+=("$name")
-  else
-    missed+=("$name (exit $(cat "$status"))")
-  fi
-done
-echo "sign-off command: ${verdict:-no verdict}"
-echo "own checks passed: ${passed[*]:-none}"
-echo "own checks missed: ${missed[*]:-none}"
-
-# VERDICT
-# make signoff fails unless the sign-off command passed or left only listed items open.
-case "$verdict" in
-  "SIGNOFF PASS"* | "SIGNOFF OPEN"*) exit 0 ;;
-  *) exit 1 ;;
-esac
+# SUMMARY AND VERDICT
+exec bash scripts/own_verdict.sh "$reports" "$verdict" signoff/pending
