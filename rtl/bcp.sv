@@ -56,6 +56,7 @@ module bcp #(
   logic         host_write;
   logic [12:0]  host_addr;
   logic [31:0]  host_wdata;
+  logic         host_fresh;
   logic         host_ack;
   logic [31:0]  host_rdata;
   logic         host_error;
@@ -69,7 +70,6 @@ module bcp #(
     .hresetn_sync    (hresetn_sync),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
-    .core_rst_sync_n (core_rst_sync_n),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),
@@ -85,6 +85,7 @@ module bcp #(
     .host_write      (host_write),
     .host_addr       (host_addr),
     .host_wdata      (host_wdata),
+    .host_fresh      (host_fresh),
     .host_ack        (host_ack),
     .host_rdata      (host_rdata),
     .host_error      (host_error),
@@ -112,6 +113,7 @@ module bcp #(
     .host_write    (host_write),
     .host_addr     (host_addr),
     .host_wdata    (host_wdata),
+    .host_fresh    (host_fresh),
     .host_ack      (host_ack),
     .host_rdata    (host_rdata),
     .host_error    (host_error),
@@ -137,7 +139,7 @@ module bcp #(
   logic [127:0] word_data;
   logic         push;
   logic         push_last;
-  logic [3:0]   free_slots;
+  logic [4:0]   free_slots;
   logic [127:0] read_word;
   logic         out_taken_last;
 

@@ -7,7 +7,6 @@ module bcp_ahb #(
   input  logic        hresetn_sync,
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic        core_rst_sync_n,
   input  logic        hsel,
   input  logic [12:0] haddr,
   input  logic [1:0]  htrans,
@@ -23,6 +22,7 @@ module bcp_ahb #(
   output logic        host_write,
   output logic [12:0] host_addr,
   output logic [31:0] host_wdata,
+  output logic        host_fresh,
   input  logic        host_ack,
   input  logic [31:0] host_rdata,
   input  logic        host_error,
@@ -113,6 +113,8 @@ module bcp_ahb #(
   logic [12:0] hold_addr;
   logic        hold_write;
   logic [31:0] hold_wdata;
+  logic        hold_fresh;
+  logic        fresh_q;
   logic [31:0] reply_rdata;
   logic        reply_error;
 
@@ -137,17 +139,18 @@ module bcp_ahb #(
     if (!hreadyout_q && hresp_q) begin
       main_resp = 1'b1;
     end else if (access_open) begin
+      // A request once raised is answered by the core side alone, which refuses it while the core is in reset, so
+      // the ERROR for the core reset is given here only to an access that has not raised its request.
       main_ready = 1'b0;
-      if (core_down) begin
-        main_resp = 1'b1;
-        open_next = 1'b0;
-        req_next  = 1'b0;
-      end else if (cross_req && ack_hclk) begin
+      if (cross_req && ack_hclk) begin
         main_ready = ~reply_error;
         main_resp  = reply_error;
         open_next  = 1'b0;
         req_next   = 1'b0;
         load_reply = ~access_write;
+      end else if (!cross_req && core_down) begin
+        main_resp = 1'b1;
+        open_next = 1'b0;
       end else if (!cross_req && !ack_hclk) begin
         req_next = 1'b1;
         launch   = 1'b1;
@@ -188,15 +191,20 @@ module bcp_ahb #(
     end
   end
 
+  // fresh_q marks the first request after a host reset, so that the core side drops what the host staged before it.
   always_ff @(posedge hclk) begin
     if (!hresetn_sync) begin
       access_open <= 1'b0;
       cross_req   <= 1'b0;
       irq_q       <= 1'b0;
+      fresh_q     <= 1'b1;
     end else begin
       access_open <= open_next;
       cross_req   <= req_next;
       irq_q       <= irq_hclk;
+      if (launch) begin
+        fresh_q <= 1'b0;
+      end
     end
   end
 
@@ -210,6 +218,7 @@ module bcp_ahb #(
       hold_addr  <= access_addr;
       hold_write <= access_write;
       hold_wdata <= hwdata;
+      hold_fresh <= fresh_q;
     end
   end
 
@@ -227,22 +236,28 @@ module bcp_ahb #(
   assign irq       = irq_q;
 
   // CORE SIDE
-  // A request is taken only after req has been seen low since the last one, so that a
-  // request left high across a core reset is not run twice. The answer to a request that
-  // was dropped meanwhile by a host reset is not sent.
+  // The core's reset-state flag (core_reset_chain[5]) is set by the pin at once and clears four edges after the
+  // reset synchronizer releases. While it is set the core side takes no request and answers each new one with an
+  // error, so that a request is acted on only where the core answers it itself, and the hclk side's ERROR and the
+  // core's action never meet. A request is taken only after req has been seen low since the last one, so that a
+  // request left high across a core reset is not run twice. The answer to a request that was dropped meanwhile by
+  // a host reset is not sent.
+  logic core_in_reset;
   logic req_low_seen;
   logic core_busy;
   logic take;
   logic answer;
+  logic refuse;
 
-  assign take   = req_core & req_low_seen & ~core_busy & ~host_down;
-  assign answer = host_ack & req_core & ~req_low_seen & ~host_down;
+  assign core_in_reset = core_reset_chain[5];
+  assign take   = ~core_in_reset & req_core & req_low_seen & ~core_busy & ~host_down;
+  assign answer = ~core_in_reset & host_ack & req_core & ~req_low_seen & ~host_down;
+  assign refuse = core_in_reset & req_core & ~cross_ack;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
-      req_low_seen <= 1'b0;
+    if (core_in_reset) begin
+      req_low_seen <= ~req_core;
       core_busy    <= 1'b0;
-      cross_ack    <= 1'b0;
       host_req     <= 1'b0;
     end else begin
       if (!req_core) begin
@@ -255,12 +270,12 @@ module bcp_ahb #(
       end else if (host_ack) begin
         core_busy <= 1'b0;
       end
-      if (answer) begin
-        cross_ack <= 1'b1;
-      end else if (!req_core) begin
-        cross_ack <= 1'b0;
-      end
       host_req <= take;
+    end
+    if (answer || refuse) begin
+      cross_ack <= 1'b1;
+    end else if (!req_core) begin
+      cross_ack <= 1'b0;
     end
   end
 
@@ -270,10 +285,13 @@ module bcp_ahb #(
       host_addr  <= hold_addr;
       host_write <= hold_write;
       host_wdata <= hold_wdata;
+      host_fresh <= hold_fresh;
     end
     if (answer) begin
       reply_rdata <= host_rdata;
       reply_error <= host_error;
+    end else if (refuse) begin
+      reply_error <= 1'b1;
     end
   end
 

@@ -6,6 +6,7 @@ module bcp_cfg (
   input  logic         host_write,
   input  logic [12:0]  host_addr,
   input  logic [31:0]  host_wdata,
+  input  logic         host_fresh,
   output logic         host_ack,
   output logic [31:0]  host_rdata,
   output logic         host_error,
@@ -39,6 +40,7 @@ module bcp_cfg (
   logic         chain_active;
   logic         busy;
   logic         stage_valid;
+  logic         stage_live;
   logic [10:0]  stage_next;
   logic [31:0]  stage_word [7];
   logic [255:0] config_rdata;
@@ -63,8 +65,10 @@ module bcp_cfg (
   assign reg_index  = host_addr[10:2];
   assign first_word = in_twiddle ? ~host_addr[2] : (host_addr[4:2] == 3'd0);
   assign last_word  = in_twiddle ? host_addr[2] : (host_addr[4:2] == 3'd7);
-  // stage_next is the word address due next; with nothing staged only a word 0 is taken.
-  assign in_order   = stage_valid ? (host_addr[12:2] == stage_next) : first_word;
+  // stage_next is the word address due next; with nothing staged only a word 0 is taken. The first access after a
+  // host reset (host_fresh) finds nothing staged.
+  assign stage_live = stage_valid & ~host_fresh;
+  assign in_order   = stage_live ? (host_addr[12:2] == stage_next) : first_word;
   assign stage_slot = in_config ? host_addr[4:2] : 3'd0;
 
   // HOST ACCESS CLASSES
@@ -190,7 +194,7 @@ module bcp_cfg (
       stage_valid <= 1'b0;
     end else if (stage_write) begin
       stage_valid <= 1'b1;
-    end else if (row_write) begin
+    end else if (row_write || (host_req && host_fresh)) begin
       stage_valid <= 1'b0;
     end
   end

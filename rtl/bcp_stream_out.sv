@@ -1,4 +1,4 @@
-// Result output port: an eight-entry FIFO in front of a registered stream beat.
+// Result output port: a sixteen-entry FIFO in front of a registered stream beat.
 module bcp_stream_out (
   input  logic        clk,
   input  logic        rst_n,
@@ -6,7 +6,7 @@ module bcp_stream_out (
   input  logic        push,
   input  logic [63:0] push_data,
   input  logic        push_last,
-  output logic [3:0]  free_slots,
+  output logic [4:0]  free_slots,
   output logic [63:0] r_out_data,
   output logic        r_out_valid,
   output logic        r_out_last,
@@ -14,32 +14,32 @@ module bcp_stream_out (
   output logic        taken_last
 );
 
-  logic [64:0] entry [8];
-  logic [2:0]  write_ptr;
-  logic [2:0]  read_ptr;
-  logic [3:0]  free_q;
+  logic [64:0] entry [16];
+  logic [3:0]  write_ptr;
+  logic [3:0]  read_ptr;
+  logic [4:0]  free_q;
   logic        out_valid_q;
   logic        last_q;
   logic        load_out;
 
-  assign load_out = (free_q != 4'd8) & (~out_valid_q | r_out_ready);
+  assign load_out = (free_q != 5'd16) & (~out_valid_q | r_out_ready);
 
   // POINTERS AND COUNT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr   <= 3'd0;
-      read_ptr    <= 3'd0;
-      free_q      <= 4'd8;
+      write_ptr   <= 4'd0;
+      read_ptr    <= 4'd0;
+      free_q      <= 5'd16;
       out_valid_q <= 1'b0;
       last_q      <= 1'b0;
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 3'd1;
+        write_ptr <= write_ptr + 4'd1;
       end
       if (load_out) begin
-        read_ptr <= read_ptr + 3'd1;
+        read_ptr <= read_ptr + 4'd1;
       end
-      free_q      <= free_q - {3'd0, push} + {3'd0, load_out};
+      free_q      <= free_q - {4'd0, push} + {4'd0, load_out};
       out_valid_q <= load_out | (out_valid_q & ~r_out_ready);
       if (load_out) begin
         last_q <= entry[read_ptr][64];

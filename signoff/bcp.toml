@@ -72,8 +72,8 @@ reason = "each reset-state flag is set by its pin and clears six edges of its ow
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.hold_addr", "u_ahb.hold_write", "u_ahb.hold_wdata"]
-to = ["u_ahb.host_addr", "u_ahb.host_write", "u_ahb.host_wdata"]
+from = ["u_ahb.hold_addr", "u_ahb.hold_write", "u_ahb.hold_wdata", "u_ahb.hold_fresh"]
+to = ["u_ahb.host_addr", "u_ahb.host_write", "u_ahb.host_wdata", "u_ahb.host_fresh"]
 reason = "hold registers load on hclk only as a request starts, and core_clk takes them on the synchronized request"
 
 [[crossing]]

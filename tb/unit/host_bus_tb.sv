@@ -62,6 +62,7 @@ module host_bus_tb;
   logic         host_write;
   logic [12:0]  host_addr;
   logic [31:0]  host_wdata;
+  logic         host_fresh;
   logic         host_ack;
   logic [31:0]  host_rdata;
   logic         host_error;
@@ -85,7 +86,6 @@ module host_bus_tb;
     .hresetn_sync    (hresetn_sync),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
-    .core_rst_sync_n (core_rst_sync_n),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),
@@ -101,6 +101,7 @@ module host_bus_tb;
     .host_write      (host_write),
     .host_addr       (host_addr),
     .host_wdata      (host_wdata),
+    .host_fresh      (host_fresh),
     .host_ack        (host_ack),
     .host_rdata      (host_rdata),
     .host_error      (host_error),
@@ -114,6 +115,7 @@ module host_bus_tb;
     .host_write    (host_write),
     .host_addr     (host_addr),
     .host_wdata    (host_wdata),
+    .host_fresh    (host_fresh),
     .host_ack      (host_ack),
     .host_rdata    (host_rdata),
     .host_error    (host_error),

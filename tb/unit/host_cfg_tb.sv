@@ -22,6 +22,7 @@ module host_cfg_tb;
   logic         host_write = 1'b0;
   logic [12:0]  host_addr = '0;
   logic [31:0]  host_wdata = '0;
+  logic         host_fresh = 1'b0;
   logic         host_ack;
   logic [31:0]  host_rdata;
   logic         host_error;
@@ -46,6 +47,7 @@ module host_cfg_tb;
     .host_write    (host_write),
     .host_addr     (host_addr),
     .host_wdata    (host_wdata),
+    .host_fresh    (host_fresh),
     .host_ack      (host_ack),
     .host_rdata    (host_rdata),
     .host_error    (host_error),
