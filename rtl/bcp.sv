@@ -139,7 +139,7 @@ module bcp #(
   logic [127:0] word_data;
   logic         push;
   logic         push_last;
-  logic [4:0]   free_slots;
+  logic [3:0]   free_slots;
   logic [127:0] read_word;
   logic         out_taken_last;
 

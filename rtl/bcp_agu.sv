@@ -20,7 +20,7 @@ module bcp_agu #(
   input  logic                word_valid,
   output logic                push,
   output logic                push_last,
-  input  logic [4:0]          free_slots,
+  input  logic [3:0]          free_slots,
   input  logic                out_taken_last,
   output logic                bmu_start,
   output logic                bmu_in_valid,
@@ -233,7 +233,7 @@ module bcp_agu #(
     end
   end
 
-  assign credit_ok = is_unload ? (free_slots > {2'b0, credit_used}) :
+  assign credit_ok = is_unload ? (free_slots > {1'b0, credit_used}) :
                      is_bmu    ? (bmu_in_space > credit_used) : 1'b1;
 
   assign issue = issuing_q && credit_ok;

@@ -26,7 +26,7 @@ module host_stream_tb;
   logic         push = 1'b0;
   logic [63:0]  push_data = '0;
   logic         push_last = 1'b0;
-  logic [4:0]   free_slots;
+  logic [3:0]   free_slots;
   logic [63:0]  r_out_data;
   logic         r_out_valid;
   logic         r_out_last;
@@ -143,7 +143,7 @@ module host_stream_tb;
 
   always @(posedge clk) begin
     if (checking) begin
-      check(free_slots <= 5'd16, "free slots within the FIFO");
+      check(free_slots <= 4'd8, "free slots within the FIFO");
     end
     if (checking && r_out_valid && r_out_ready) begin
       check(r_out_data === beat_value(99, received), "result data in order");
@@ -165,7 +165,7 @@ module host_stream_tb;
     left = beats;
     while (left > 0 || received < pushed) begin
       r_out_ready = ($urandom_range(99) < ready_percent);
-      if (left > 0 && free_slots != 5'd0 && $urandom_range(99) < 80) begin
+      if (left > 0 && free_slots != 4'd0 && $urandom_range(99) < 80) begin
         push      = 1'b1;
         push_data = beat_value(99, pushed);
         push_last = (pushed % length) == length - 1;
@@ -181,7 +181,7 @@ module host_stream_tb;
     r_out_ready = 1'b0;
     @(posedge clk);
     #0.1;
-    check(free_slots == 5'd16, "FIFO empty after the unload");
+    check(free_slots == 4'd8, "FIFO empty after the unload");
     check(r_out_valid === 1'b0, "no beat after the unload");
   endtask
 
@@ -193,7 +193,7 @@ module host_stream_tb;
     core_rst_n = 1'b1;
     repeat (3) @(posedge clk);
     checking = 1'b1;
-    check(s_in_ready === 1'b0 && r_out_valid === 1'b0 && free_slots == 5'd16, "idle after reset");
+    check(s_in_ready === 1'b0 && r_out_valid === 1'b0 && free_slots == 4'd8, "idle after reset");
 
     // loads of one, three and 512 words, with full and sparse valid
     run_load(1);
@@ -217,7 +217,7 @@ module host_stream_tb;
       push        = 1'b1;
       push_data   = beat_value(99, i);
       push_last   = i == 63;
-      check(free_slots != 5'd0, "room at full rate");
+      check(free_slots != 4'd0, "room at full rate");
       pushed++;
       @(posedge clk);
       #0.1;
@@ -254,7 +254,7 @@ module host_stream_tb;
     core_rst_n = 1'b1;
     repeat (3) @(posedge clk);
     #0.1;
-    check(s_in_ready === 1'b0 && r_out_valid === 1'b0 && free_slots == 5'd16, "idle after second reset");
+    check(s_in_ready === 1'b0 && r_out_valid === 1'b0 && free_slots == 4'd8, "idle after second reset");
     pushed   = 0;
     received = 0;
     ready_percent = 70;
