@@ -324,7 +324,9 @@ uncertainties are the whole allowance that the block makes for the chip's
 jitter and margin.
 
 The two clocks are asynchronous, and all crossings inside the block are
-synchronized. The chip need not relate their phases. The bench
+synchronized. The chip need not relate their phases. The block is specified
+for any ``core_clk`` period at or above 1.0 ns and any ``hclk`` period at or
+above 2.5 ns, with neither period more than four times the other. The bench
 (``tb/run_bench.sh``) runs ``hclk`` at 2.5 ns, and at two periods close to it
 in its crossing cases. Other clock ratios were not simulated.
 
@@ -335,13 +337,18 @@ bounds the path from each reset pin without clock latency, at 1.0 ns for
 ``core_rst_n`` and 2.5 ns for ``hresetn`` in functional mode and at 5 ns for
 both in shift mode, and checks no hold. The chip's constraints should carry
 the same bounds. Note that ``s_in_ready`` and ``r_out_valid`` are gated by the
-raw ``core_rst_n`` and fall with it, before any clock edge.
+raw ``core_rst_n`` only and fall with it, before any clock edge.
+``core_rst_n`` must therefore stay low across at least one rising edge of
+``core_clk``, because a shorter pulse lets a stream beat move at the next edge
+while the domain is still in reset. ``core_clk`` must also run while
+``core_rst_n`` is low, since a host access whose request has reached the core
+side ends only when the core side answers it.
 
-While the core is in reset, any host access other than ``ID`` and ``LANES``
-gets ERROR. While ``hresetn`` is low, and until it has been released for two
-``hclk`` edges, all transfers get ERROR. Memories keep their contents
-through either reset. The full behaviour is in the interface note
-(Amravati-BCP interface, Resets).
+While the core is in reset, and for a few cycles after its release, any host
+access other than ``ID`` and ``LANES`` gets ERROR. While ``hresetn`` is low,
+and until it has been released for two ``hclk`` edges, all transfers get ERROR.
+Memories keep their contents through either reset. The full behaviour is in the
+interface note (Amravati-BCP interface, Resets).
 
 ``test_mode`` and ``scan_en`` must be held low in functional operation. With
 ``test_mode`` high the outputs of both reset synchronizers follow the reset
@@ -453,12 +460,15 @@ Host bus
 --------
 
 The target is AHB-Lite on ``hclk`` and decodes ``haddr[12:0]``. Each instance
-needs a separate 8 KB region and ``hsel``. Only 32-bit accesses
-(``hsize`` = 2) to word-aligned addresses are served. Each access passes to
-``core_clk`` by a request and acknowledge handshake, and ``hreadyout`` stays
-low until the acknowledge returns. The registers, memory windows and
-descriptor format are in the interface note (Amravati-BCP interface, sections
-Address map, Registers, Memory windows and Descriptor format).
+needs a separate 8 KB region and ``hsel``. Only 32-bit accesses (``hsize`` = 2)
+to word-aligned addresses are served. ``ID`` and ``LANES`` are answered on
+``hclk`` with no wait state, and an access refused for its size, its alignment
+or the reserved range gets the ERROR response at once. Every other access
+passes to ``core_clk`` by a request and acknowledge handshake, and
+``hreadyout`` stays low until the acknowledge returns. The registers, memory
+windows and descriptor format are in the interface note (Amravati-BCP
+interface, sections Address map, Registers, Memory windows and Descriptor
+format).
 
 .. list-table::
    :header-rows: 1

@@ -86,7 +86,8 @@ Ports
      - out
      - 1
      - hclk
-     - Interrupt, level, high while any enabled status bit is set
+     - Interrupt, level, high while any enabled status bit is set and low
+       during a host reset (see Registers)
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -101,16 +102,17 @@ Ports
 Streams
 -------
 
-Both streams transfer a beat on a rising edge of ``core_clk`` at which valid and
-ready are both high. A beat holds two samples: bits 31:0 are the earlier sample
-and bits 63:32 the later one. A sample is complex Q1.15 with the real part in
-bits 15:0 and the imaginary part in bits 31:16. The sender may drop valid
-between beats and the receiver may drop ready at any time. ``s_in_ready`` is
-high only while a load kernel still needs beats, and ``r_out_valid`` only while
-an unload kernel has a beat to give. ``r_out_last`` is high with the final beat
-of every unload. Once ``r_out_valid`` is high, data and last hold until the beat
-is taken. After reset ``r_out_last`` is 0 until the first beat is loaded, and
-``r_out_data`` is undefined.
+Both streams transfer a beat on a rising edge of ``core_clk`` at which valid
+and ready are both high. A beat holds two samples: bits 31:0 are the earlier
+sample and bits 63:32 the later one. A sample is complex Q1.15 with the real
+part in bits 15:0 and the imaginary part in bits 31:16. The sender may drop
+valid between beats and the receiver may drop ready at any time. ``s_in_ready``
+is high only while a load kernel still needs beats, and ``r_out_valid`` only
+while an unload kernel has a beat to give. ``r_out_last`` is high with the
+final beat of every unload. With ``r_out_ready`` held high, an unload gives a
+beat on every cycle from its first beat to its last. Once ``r_out_valid`` is
+high, data and last hold until the beat is taken. After reset ``r_out_last`` is
+0 until the first beat is loaded, and ``r_out_data`` is undefined.
 
 Both ``s_in_ready`` and ``r_out_valid`` are gated by ``core_rst_n`` directly, so
 they fall in the cycle in which the reset pin falls, before any clock edge.
@@ -163,8 +165,7 @@ Registers
    * - 0x00C
      - ``STATUS``
      - RO / W1C
-     - [0] busy (RO), [1] done, [2] start refused; writing 1 to bits 1
-       and 2 clears them
+     - [0] busy (RO), [1] done (W1C), [2] start refused (W1C)
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -191,9 +192,18 @@ Registers
      - RO
      - Imaginary part of the last cmac result, signed 32 bits
 
-``irq`` is high while ``STATUS & IRQ_ENABLE`` is not zero. A write of ``START``
-while busy sets ``STATUS[2]`` and is otherwise ignored. Done is set when a
-descriptor with its irq flag finishes and when a chain ends.
+``ID`` and ``LANES`` are constants answered on the ``hclk`` side. Every other
+register is in the core domain, where ``core_rst_n`` resets it to 0 and
+``hresetn`` leaves it. Bits outside the listed fields read 0 and ignore
+writes, ``START`` reads 0, and only a write of 1 clears ``STATUS`` bits 1
+and 2. A write of ``START`` while busy sets ``STATUS[2]`` and is otherwise
+ignored. Done is set when a descriptor with its irq flag finishes and when a
+chain ends.
+
+``irq`` is high while ``STATUS & IRQ_ENABLE`` is not zero. ``STATUS`` and
+``IRQ_ENABLE`` keep their values through ``hresetn``, but ``irq`` is cleared at
+the first ``hclk`` edge after ``hresetn`` falls and can rise again only at the
+third ``hclk`` edge after ``hresetn`` rises.
 
 Memory windows
 --------------
@@ -204,9 +214,10 @@ the configuration window. The words of a row must be written in ascending
 order starting at word 0. Each accepted word is kept in the staging register,
 and the last word of the row writes the row. A write to any other word of the
 window (a word out of order, a different row, or a word other than 0 with no
-staged words) gets ERROR, discards the staged words and writes nothing. A read
-of either window returns the word from the memory and leaves the staging
-register alone.
+staged words) gets ERROR, discards the staged words and writes nothing. Both
+windows share one staging register, so a write to the other window while a
+row is staged counts as a different row. A read of either window returns the
+word from the memory and leaves the staging register alone.
 
 The twiddle tables are read by every fft. While a kernel runs (``STATUS[0]``),
 any access to the twiddle window gets ERROR and discards staged words.
@@ -215,9 +226,10 @@ The configuration manager fetches a descriptor from the configuration memory
 in one cycle at a start and at every successor. A host access that meets a
 fetch waits for the next free cycle, and its response is given only after the
 memory has been accessed, so no host write is lost and no fetch reads a torn
-row. Writing a descriptor that a running chain will fetch later is allowed, and
-the chain then runs the new contents. The order of such a write and the fetch
-is free.
+row. A descriptor is read once, at its fetch, so rewriting it later changes
+neither the running kernel nor its successor. Writing a descriptor that a
+running chain will fetch later is allowed, and the chain then runs the new
+contents. The order of such a write and the fetch is free.
 
 Descriptor format
 -----------------
@@ -284,7 +296,7 @@ the count. bm, acs and bmu need different source and destination sets.
    * - unload
      - [16] bit-reversed
      - words, 1 to 512
-     - word 3 [3:0]: log2 N for bit-reversed order
+     - word 3 [3:0]: log2 N, 6 to 11, for bit-reversed order
    * - fft
      - [16] inverse
      -
@@ -304,7 +316,7 @@ the count. bm, acs and bmu need different source and destination sets.
      - word 3: generators g0 [6:0], g1 [14:8], g2 [22:16]
    * - bmu
      - [17:16] 0 scramble, 1 encode, 2 interleave
-     - input bits, 1 to 65,536
+     - input bits, 1 to 65,536, giving at most 65,536 output bits (one set)
      - words 3 and 4 (specification, bit-manipulation unit)
 
 A word offset plus the words that a kernel touches wraps modulo 512 within
@@ -326,7 +338,10 @@ Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released after
-two edges of its own clock.
+two edges of its own clock. ``core_rst_n`` must stay low across at least one
+rising edge of ``core_clk``. A shorter pulse lets a stream beat move at the
+next edge while the domain is still in reset, because ``s_in_ready`` and
+``r_out_valid`` are gated by the raw pin only.
 
 .. list-table::
    :header-rows: 1
@@ -334,21 +349,35 @@ two edges of its own clock.
    * - Event
      - Outcome
    * - ``core_rst_n`` low
-     - Kernels stop, the chain is dropped, all core registers return to reset
-       values. ``s_in_ready`` and ``r_out_valid`` fall at once. Memories keep
-       their contents. An AHB access in flight to a core resource ends with
-       ERROR. While the core domain is in reset every AHB access except ``ID``
-       and ``LANES`` gets ERROR.
+     - Kernels stop, the chain is dropped, and all core registers return to
+       their reset values. ``s_in_ready`` and ``r_out_valid`` fall at once.
+       Memories keep their contents, and the staged window words are
+       discarded. While the core domain is in reset every AHB access except
+       ``ID`` and ``LANES`` gets ERROR. An access that the core side had
+       taken and not answered gets ERROR too, but a window row write that had
+       already been passed to its memory may have reached it. ``core_clk``
+       must run while ``core_rst_n`` is low, because an access whose request
+       has reached the core side ends only when the core side answers it.
    * - ``hresetn`` low
-     - The host side returns to idle. Every AHB transfer gets ERROR until the
-       host reset has been released for two ``hclk`` edges. A core-side
-       access already started completes on the core side, and its result is
-       dropped. The core domain keeps running its kernels.
+     - The host side returns to idle. An open access and every transfer get
+       the two-cycle ERROR response. A response already under way
+       (``hreadyout`` high) when ``hresetn`` falls completes as given. A
+       core-side access already started completes on the core side, and its
+       result is dropped. The staged window words are discarded, and ``irq``
+       is low (see Registers). The core domain keeps running its kernels.
    * - Both
      - Each side behaves as above. The crossing restarts only once both sides
        are idle.
 
-The first access after a reset ends is served normally.
+A transfer whose address phase is at the first or second ``hclk`` edge after
+``hresetn`` rises gets ERROR, and from the third it is served normally.
+
+The core side refuses requests until the sixth ``core_clk`` edge after
+``core_rst_n`` rises, and the ``hclk`` side sees the end of this within three
+``hclk`` edges. An access other than ``ID`` and ``LANES`` whose address phase
+comes less than six ``core_clk`` periods plus three ``hclk`` periods after
+``core_rst_n`` rises can therefore still get ERROR. The first access after that
+is served normally.
 
 Timing views
 ------------

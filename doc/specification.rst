@@ -64,6 +64,8 @@ Every kernel reads one bank set and writes the other, or reads both (cmac).
      - destination set
      - 32 input bits a cycle (scramble, encode)
 
+load, unload and bmu use no lane and keep these rates at LANES = 2.
+
 Data formats
 ------------
 
@@ -90,7 +92,10 @@ half and beat ``2m + 1`` the high half of word ``offset + m``. unload sends
 ``count`` words as ``2 x count`` beats, low half first. In bit-reversed order
 (flag set, ``L = log2 N``) it sends the N samples of an FFT result held at word
 0 of the source set in natural frequency order: sample ``k`` is read from
-position ``bitrev_L(k)``, and the count field is ignored (N / 2 beats).
+position ``bitrev_L(k)``, and the count field is ignored (N / 2 beats). The
+beats pass through a 16-entry result FIFO in front of the registered ``r_out``
+beat, which keeps an unload at one beat a cycle while ``r_out_ready`` is high.
+An unload finishes when its last beat has been taken.
 
 fft
 ~~~
@@ -134,7 +139,8 @@ lies within plus and minus 32,767 and 1.0 is stored as 32,767. For ``k`` of 512
 to 1,023 the lane reads ``W^(k-512) = c + js`` and uses ``W^k = s - jc``. For
 the inverse transform it uses the conjugate. No swap or negation can overflow.
 The host writes the table through the twiddle window (row r at words 2r and
-2r + 1), and the same row goes to all four tables.
+2r + 1), and the same row goes to all four tables. The host must write parts
+within plus and minus 32,767.
 
 Rounding bound. Each stage rounds each part once, with an error of at most
 half an LSB (2^-16 of full scale) and a variance of 1/12 LSB^2. A later stage
@@ -192,6 +198,9 @@ window is ``w = (s << 1) | b`` (7 bits, w[0] = b), coded bit i is
 tap masks in window order. The 802.11 code (133, 171 octal) has
 ``g0 = 0x6D`` and ``g1 = 0x4F``; the LTE third generator (165 octal) is
 ``g2 = 0x57``.
+
+Step t's branch metrics are read from half ``t mod 2`` of word
+``src_offset + t / 2``, as bm writes them, and must lie in 0 to 168.
 
 Path metrics are 12-bit modulo numbers. New state ``n = 2j + b`` has the
 predecessors ``j`` and ``j + 32``. With candidates
@@ -391,35 +400,59 @@ Clocks, resets and modes
      - 10 ns
      - 8 / 75 ps
 
-The clocks are asynchronous. The modes are ``func`` and ``shift`` (scan shift
-at 100 MHz, ``scan_en`` = 1, ``test_mode`` = 1). Each reset pin is asserted
-asynchronously and released through a two-stage reset synchronizer in its own
-domain. Logic behind the synchronizers uses synchronous reset, so every flop
-but those of the reset synchronizers and of the reset-state flags below has a
-scan equivalent, and only those stay outside the scan chains. In ``test_mode`` the synchronizer
-outputs follow the reset pins.
+The clocks are asynchronous. The block is specified for any ``core_clk``
+period at or above 1.0 ns and any ``hclk`` period at or above 2.5 ns, with
+neither period more than four times the other. The modes are ``func`` and
+``shift`` (scan shift at 100 MHz, ``scan_en`` = 1, ``test_mode`` = 1). Each
+reset pin is asserted asynchronously and released through a two-stage reset
+synchronizer in its own domain. Logic behind the synchronizers uses synchronous
+reset, so every flop but those of the reset synchronizers and of the
+reset-state flags below has a scan equivalent, and only those stay outside the
+scan chains. In ``test_mode`` the synchronizer outputs follow the reset pins.
 
 Each domain's reset state reaches the other domain through a two-flop
 synchronizer, for assertion as well as release, before any logic uses it.
-The state sent is a flag that the reset pin sets at once and that clears four
-cycles of its own clock after the domain's reset releases, so it is held for
+The state sent is a flag that the reset pin sets at once and that clears on
+the sixth edge of its own clock after the pin rises (two edges of the reset
+synchronizer and four more). Within the clock ratios above it is held for
 longer than a period of the other clock and is always seen there. No logic of
 the receiving domain samples a reset pin or the other domain's synchronizer
 directly.
 
-The AHB side passes each access to ``core_clk`` by a four-phase request and
-acknowledge handshake, with address, write data and the write flag held stable
-in hold registers (qualified crossing). ``hreadyout`` stays low until the
-synchronized acknowledge returns, and the read data and error flag are captured
-on the ``hclk`` side at that point. The hold registers on both sides have no
-reset and change only when a new request starts, so a reset of one side never
-changes data that the other side is about to sample. An access that is open on
-the ``hclk`` side when it sees the core reset ends with ERROR, and the
-handshake restarts only when request and acknowledge are both low.
+The AHB side answers ``ID`` and ``LANES`` on ``hclk`` with no wait state, and
+gives the ERROR response at once to an access refused for its size, its
+alignment or the reserved range. Every other access passes to ``core_clk`` by
+a four-phase request and acknowledge handshake, with address, write data and
+the write flag held stable in hold registers (qualified crossing).
+``hreadyout`` stays low until the synchronized acknowledge returns, and the
+read data and error flag are captured on the ``hclk`` side at that point. The
+hold registers on both sides have no reset and change only when a new request
+starts, so a reset of one side never changes data that the other side is about
+to sample. The handshake restarts only when request and acknowledge are both
+low.
 
-While the ``hclk`` domain is in reset, and until its synchronizer releases, a
-responder with no reset state, clocked by ``hclk`` and fed by the raw
-``hresetn``, answers every transfer with the two-cycle ERROR response.
+While the core's reset-state flag is set, the core side takes no request and
+answers each new one with an error. The ``hclk`` side sees the flag through two
+``hclk`` flops (``core_down``) and itself answers ERROR only to an access whose
+request it has not yet raised. A request once raised is answered by the core
+side alone, and the core does not act on an access that gets ERROR because of a
+core reset. The exception is an access that the core side took before a core
+reset and had not answered. The core side answers it with ERROR, and the reset
+returns the registers to their reset values, but a window row write that had
+already been passed to its memory may have reached it. Because an access whose
+request has reached the core side ends only when the core side answers,
+``core_clk`` must run while ``core_rst_n`` is low.
+
+The first request that the ``hclk`` side raises after a host reset carries a
+mark (``host_fresh``), and the configuration manager drops any staged window
+words when it takes that request. A core reset clears the staging register
+directly, so either reset discards the staged window words.
+
+While the ``hclk`` domain is in reset, a responder with no state of its own,
+clocked by ``hclk``, answers every transfer and any access still open with the
+two-cycle ERROR response. It is selected by the synchronized host reset
+(``hresetn_sync``), which falls with the pin and rises two ``hclk`` edges after
+it.
 
 ``s_in_ready`` and ``r_out_valid`` are gated by the raw ``core_rst_n``, so they
 fall in the cycle in which it falls. The reset-state flags of the crossing are
