@@ -93,8 +93,11 @@ half and beat ``2m + 1`` the high half of word ``offset + m``. unload sends
 (flag set, ``L = log2 N``) it sends the N samples of an FFT result held at word
 0 of the source set in natural frequency order: sample ``k`` is read from
 position ``bitrev_L(k)``, and the count field is ignored (N / 2 beats). The
-beats pass through a 16-entry result FIFO in front of the registered ``r_out``
-beat, which keeps an unload at one beat a cycle while ``r_out_ready`` is high.
+beats pass through an eight-entry result FIFO in front of the registered
+``r_out`` beat. A beat that finds the FIFO empty and the beat register free or
+being taken goes straight into the register, so an unload gives one beat a
+cycle while ``r_out_ready`` is high. The AGU issues a read only while the
+FIFO's free entries exceed its reads of the last seven cycles.
 An unload finishes when its last beat has been taken.
 
 fft
