@@ -193,10 +193,11 @@ module bcp_tb;
   always @(posedge core_clk) core_edges++;
 
   // The pin asserts the reset at once, so the wrappers' enable registers clear on the next edge. At power-on the pin
-  // may start low with no falling edge, and the synchronizer then takes one edge more.
+  // may start low with no falling edge, and the synchronizer then takes one edge more. A START still waiting for its
+  // response may be taken after the reset, so its chain stays possible until the response comes.
   always @(negedge core_rst_n) begin
     if (bench_started) reset_judged_from = core_edges + 2;
-    chain_open = 0;
+    chain_open = chain_opening;
   end
 
   // The synchronizer holds the wrappers in reset for two edges after the pin rises
@@ -1098,6 +1099,79 @@ module bcp_tb;
       run_chain(16, 17, "sparse input");
     endtask
 
+    // RESULT STREAM AT FULL RATE
+    // Samples at the receiver's point in each cycle and counts the cycles from the first beat to the one with r_out_last
+    task automatic watch_unload_rate(input string what, output int cycles);
+      int    empty;
+      int    waited;
+      string pattern;
+
+      cycles = 0;
+      empty = 0;
+      waited = 0;
+      pattern = "";
+      do begin
+        @(negedge core_clk);
+        #(core_period / 4.0);
+        waited++;
+        if (waited > 20000) begin
+          report_error($sformatf("%s: no result beat within %0d cycles", what, waited));
+          return;
+        end
+      end while (r_out_valid !== 1'b1);
+
+      forever begin
+        cycles++;
+        if (cycles <= 32) pattern = {pattern, r_out_valid === 1'b1 ? "1" : "."};
+        if (r_out_ready !== 1'b1) report_error($sformatf("%s: r_out_ready is %b, the receiver must hold it high", what, r_out_ready));
+        if (r_out_valid !== 1'b1) begin
+          empty++;
+        end else if (r_out_last === 1'b1) begin
+          break;
+        end
+        if (cycles > 20000) begin
+          report_error($sformatf("%s: no r_out_last within %0d cycles of the first beat", what, cycles));
+          break;
+        end
+        @(negedge core_clk);
+        #(core_period / 4.0);
+      end
+      if (empty > 0) begin
+        report_error($sformatf("%s: r_out_valid low on %0d of the %0d cycles from the first beat to the last (first cycles %s)",
+                               what, empty, cycles, pattern));
+      end
+    endtask
+
+    task automatic test_unload_rate();
+      int cycles;
+
+      set_stream_pace(100, 0, 100, 0);
+      write_descriptor(18, unload_descriptor(1, 200, 64, 1'b1));
+      write_descriptor(19, unload_descriptor(0, 0, 512, 1'b1));
+      write_descriptor(20, bit_reversed_descriptor(0, 8, 1'b1));
+
+      expect_unload(1, 200, 64);
+      fork
+        run_chain(18, 18, "unload of 64 words at full rate");
+        watch_unload_rate("unload of 64 words at full rate", cycles);
+      join
+      $display("FIGURE unload64_cycles %0d", cycles);
+
+      expect_unload(0, 0, 512);
+      fork
+        run_chain(19, 19, "unload of 512 words at full rate");
+        watch_unload_rate("unload of 512 words at full rate", cycles);
+      join
+      $display("FIGURE unload512_cycles %0d", cycles);
+
+      expect_unload_bit_reversed(0, 8);
+      fork
+        run_chain(20, 20, "bit-reversed unload of 256 points at full rate");
+        watch_unload_rate("bit-reversed unload of 256 points at full rate", cycles);
+      join
+      $display("FIGURE unload_bitrev256_cycles %0d", cycles);
+    endtask
+
     // HOST INTERFACE: MAP, RESPONSES, STAGING, REQUESTS AGAINST A RUNNING KERNEL
     task automatic test_ahb_errors();
       logic [31:0]  data;
@@ -1434,6 +1508,121 @@ module bcp_tb;
       clear_done("unload started after core reset");
     endtask
 
+    // ACCESSES MET BY A SHORT CORE RESET
+    // The core reset falls lead ns ahead of the hclk edge that takes the address phase and rises pulse ns later, so
+    // that the access crosses while the core leaves its reset. Descriptor 40 holds an end code, so a START that runs
+    // sets done and CYCLES at once.
+    task automatic short_core_reset_trial(input bit start, input real lead, input real pulse, input string what,
+                                          inout int refused);
+      logic [31:0] status;
+      logic [31:0] cycles;
+      logic [31:0] enable;
+      real         fall_time;
+      bit          error;
+
+      ahb_idle_max = 0;
+      @(posedge hclk);
+      fork
+        begin
+          if (start) ahb_try_write(REG_START, 32'd40, error);
+          else ahb_try_write(REG_IRQ_ENABLE, IRQ_BITS, error);
+        end
+        begin
+          #(hclk_period - lead);
+          core_rst_n = 1'b0;
+          fall_time = $realtime;
+          #(pulse);
+          core_rst_n = 1'b1;
+        end
+      join
+      ahb_idle_max = 1;
+      if (ahb_address_time - fall_time < 0.05 || ahb_address_time - fall_time > hclk_period) begin
+        report_error($sformatf("%s: the address phase came %0.3f ns after the reset fell", what, ahb_address_time - fall_time));
+      end
+      refused += error;
+
+      core_cycles(20);
+      hclk_cycles(8);
+      ahb_read(REG_STATUS, status);
+      ahb_read(REG_CYCLES, cycles);
+      ahb_read(REG_IRQ_ENABLE, enable);
+      if (status[0] !== 1'b0) report_error($sformatf("%s: STATUS %h still busy", what, status));
+      if (start) begin
+        if (error && (status[1] !== 1'b0 || cycles != 32'h0)) begin
+          report_error($sformatf("%s: START got ERROR and its chain ran (STATUS %h, CYCLES %0d)", what, status, cycles));
+        end
+        if (!error && (status[1] !== 1'b1 || cycles == 32'h0)) begin
+          report_error($sformatf("%s: START got OKAY and no chain ran (STATUS %h, CYCLES %0d)", what, status, cycles));
+        end
+      end else begin
+        if (error && (enable & IRQ_BITS) != 32'h0) begin
+          report_error($sformatf("%s: the write got ERROR and IRQ_ENABLE reads %h", what, enable));
+        end
+        if (!error && (enable & IRQ_BITS) != IRQ_BITS) begin
+          report_error($sformatf("%s: the write got OKAY and IRQ_ENABLE reads %h", what, enable));
+        end
+        if ((status & STATUS_BITS) != 32'h0) report_error($sformatf("%s: STATUS %h with no START written", what, status));
+      end
+
+      // Leave done and IRQ_ENABLE clear for the next trial
+      if (status[1] === 1'b1) clear_done(what);
+      if ((enable & IRQ_BITS) != 32'h0) ahb_write(REG_IRQ_ENABLE, 32'h0);
+    endtask
+
+    // The run fixes the clock periods, so the sweep sets its own and puts the run's back at the end. Each pair keeps
+    // core_clk at 1.0 ns or slower, hclk at 2.5 ns or slower, and neither period above four times the other.
+    task automatic test_short_core_reset();
+      real         core_periods[6];
+      real         hclk_periods[6];
+      int          leads[6];
+      int          pulses[6];
+      real         run_core_period;
+      real         run_hclk_period;
+      real         lead;
+      real         pulse;
+      int          trials;
+      int          refused[2];
+      descriptor_t end_code;
+      string       what;
+
+      run_core_period = core_period;
+      run_hclk_period = hclk_period;
+      core_periods = '{run_core_period, 1.0, 2.5, 5.0, 10.0, 2.5};
+      hclk_periods = '{run_hclk_period, 4.0, 2.5, 2.5, 2.5, 10.0};
+      leads = '{12, 8, 6, 6, 6, 8};
+      pulses = '{4, 3, 2, 2, 2, 3};
+      end_code = make_descriptor(9, 1'b0, 1'b0, 0, 1'b0, 1'b0, 0, 0, 0, 0);
+      write_descriptor(40, end_code);
+      ahb_write(REG_IRQ_ENABLE, 32'h0);
+      ahb_read_expect(REG_STATUS, 32'h0, "STATUS before the short core resets", STATUS_BITS);
+
+      for (int ratio = 0; ratio < 6; ratio++) begin
+        core_period = core_periods[ratio];
+        hclk_period = hclk_periods[ratio];
+        core_cycles(4);
+        hclk_cycles(4);
+        trials = leads[ratio] * pulses[ratio];
+        refused = '{0, 0};
+        for (int kind = 0; kind < 2; kind++) begin
+          for (int trial = 0; trial < trials; trial++) begin
+            lead = 0.1 + (hclk_period - 0.15) * real'(trial % leads[ratio]) / real'(leads[ratio] - 1);
+            pulse = core_period * (2.0 + 2.0 * real'(trial / leads[ratio]) / real'(pulses[ratio] - 1));
+            what = $sformatf("%s, core_clk %0.1f ns, hclk %0.1f ns, core reset %0.3f ns ahead of the address phase for %0.3f ns",
+                             kind == 0 ? "START of descriptor 40" : "IRQ_ENABLE write", core_period, hclk_period, lead, pulse);
+            short_core_reset_trial(kind == 0, lead, pulse, what, refused[kind]);
+          end
+        end
+        $display("short core resets at core_clk %0.1f ns, hclk %0.1f ns: ERROR on %0d of %0d STARTs and %0d of %0d IRQ_ENABLE writes",
+                 core_period, hclk_period, refused[0], trials, refused[1], trials);
+      end
+
+      core_period = run_core_period;
+      hclk_period = run_hclk_period;
+      core_cycles(4);
+      hclk_cycles(4);
+      read_descriptor_expect(40, end_code, "end code after the short core resets");
+    endtask
+
     // HOST RESET WHILE THE CORE RUNS
     task automatic test_hclk_reset();
       descriptor_t guard;
@@ -1516,6 +1705,103 @@ module bcp_tb;
       check_equal("STATUS after the chain", 64'(status & STATUS_BITS), 64'(STATUS_DONE));
       ahb_read_expect(REG_LAST_INDEX, 32'd3, "LAST_INDEX after the chain", 32'h3F);
       clear_done("chain across host resets");
+    endtask
+
+    // STAGED WINDOW WORDS ACROSS A HOST RESET
+    task automatic pulse_host_reset(input int length, input real offset);
+      @(negedge hclk);
+      #(offset);
+      hresetn = 1'b0;
+      #(length * hclk_period);
+      hresetn = 1'b1;
+      hclk_cycles(4);
+    endtask
+
+    // Each row gets a word 0 staged, then a host reset, then either a restart at word 0 or the words that would have
+    // followed. The reset discards the staged word, so the restart must be served in full and the rest refused.
+    task automatic test_host_reset_staging();
+      descriptor_t current;
+      descriptor_t abandoned;
+      descriptor_t written;
+      descriptor_t found;
+      logic [63:0] row_current;
+      logic [63:0] row_abandoned;
+      logic [63:0] row_written;
+      logic [63:0] row_found;
+      logic [7:0]  refused;
+      bit          error;
+      real         offset;
+      string       what;
+
+      for (int word = 0; word < 8; word++) current[32*word +: 32] = $urandom;
+      row_current = {$urandom, $urandom};
+      write_descriptor(5, current);
+      write_twiddle_row(30, row_current);
+
+      for (int length = 1; length <= 8; length++) begin
+        offset = 0.15 + 0.25 * length;
+        for (int word = 0; word < 8; word++) begin
+          abandoned[32*word +: 32] = $urandom;
+          written[32*word +: 32] = $urandom;
+        end
+
+        // Descriptor restarted at word 0
+        what = $sformatf("descriptor 5 restarted at word 0 after a host reset of %0d hclk periods", length);
+        ahb_write(config_address(5, 0), abandoned[31:0]);
+        pulse_host_reset(length, offset);
+        refused = '0;
+        for (int word = 0; word < 8; word++) begin
+          ahb_try_write(config_address(5, word), written[32*word +: 32], error);
+          refused[word] = error;
+        end
+        if (refused != 8'h00) report_error($sformatf("%s: ERROR on words %b (7 to 0), expected OKAY on each", what, refused));
+        read_descriptor(5, found);
+        if (found !== written) report_error($sformatf("%s: reads %h, expected %h", what, found, written));
+        current = found;
+
+        // Descriptor continued at word 1
+        what = $sformatf("descriptor 5 continued at word 1 after a host reset of %0d hclk periods", length);
+        ahb_write(config_address(5, 0), abandoned[31:0]);
+        pulse_host_reset(length, offset + 0.1);
+        refused = '0;
+        for (int word = 1; word < 8; word++) begin
+          ahb_try_write(config_address(5, word), abandoned[32*word +: 32], error);
+          refused[word] = error;
+        end
+        if (refused != 8'hFE) report_error($sformatf("%s: OKAY on words %b (7 to 1), expected ERROR on each", what, ~refused[7:1]));
+        read_descriptor(5, found);
+        if (found !== current) report_error($sformatf("%s: reads %h, expected it unchanged at %h", what, found, current));
+        current = found;
+
+        // Twiddle row restarted at word 0
+        what = $sformatf("twiddle row 30 restarted at word 0 after a host reset of %0d hclk periods", length);
+        row_abandoned = {$urandom, $urandom};
+        row_written = {$urandom, $urandom};
+        ahb_write(twiddle_address(30, 0), row_abandoned[31:0]);
+        pulse_host_reset(length, offset + 0.2);
+        refused = '0;
+        ahb_try_write(twiddle_address(30, 0), row_written[31:0], error);
+        refused[0] = error;
+        ahb_try_write(twiddle_address(30, 1), row_written[63:32], error);
+        refused[1] = error;
+        if (refused != 8'h00) report_error($sformatf("%s: ERROR on words %b (1 to 0), expected OKAY on each", what, refused[1:0]));
+        ahb_read(twiddle_address(30, 0), row_found[31:0]);
+        ahb_read(twiddle_address(30, 1), row_found[63:32]);
+        if (row_found !== row_written) report_error($sformatf("%s: reads %h, expected %h", what, row_found, row_written));
+        row_current = row_found;
+
+        // Twiddle row continued at word 1
+        what = $sformatf("twiddle row 30 continued at word 1 after a host reset of %0d hclk periods", length);
+        row_abandoned = {$urandom, $urandom};
+        ahb_write(twiddle_address(30, 0), row_abandoned[31:0]);
+        pulse_host_reset(length, offset + 0.3);
+        ahb_try_write(twiddle_address(30, 1), row_abandoned[63:32], error);
+        if (!error) report_error($sformatf("%s: OKAY, expected ERROR", what));
+        ahb_read(twiddle_address(30, 0), row_found[31:0]);
+        ahb_read(twiddle_address(30, 1), row_found[63:32]);
+        if (row_found !== row_current) report_error($sformatf("%s: reads %h, expected it unchanged at %h", what, row_found, row_current));
+        row_current = row_found;
+      end
     endtask
 
     // RESET OF EITHER SIDE DURING A CROSSING
@@ -1958,10 +2244,10 @@ module bcp_tb;
       "fft_small":      procedures.run_case("fft_small");
       "fullscale":      procedures.run_case("fullscale");
       "bmu":            begin procedures.run_case("bmu"); procedures.run_case("acs_rate3"); procedures.run_case("acs_ties"); end
-      "stream":         procedures.test_stream();
+      "stream":         begin procedures.test_stream(); procedures.test_unload_rate(); end
       "ahb_errors":     procedures.test_ahb_errors();
-      "core_reset":     begin procedures.test_core_reset(); procedures.test_first_cycle(); end
-      "hclk_reset":     procedures.test_hclk_reset();
+      "core_reset":     begin procedures.test_core_reset(); procedures.test_first_cycle(); procedures.test_short_core_reset(); end
+      "hclk_reset":     begin procedures.test_hclk_reset(); procedures.test_host_reset_staging(); end
       "crossing_reset": procedures.test_crossing_reset();
       "config_collision": procedures.test_config_collision();
       default:          procedures.report_error($sformatf("unknown test %s", test_name));
