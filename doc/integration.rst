@@ -327,8 +327,11 @@ The two clocks are asynchronous, and all crossings inside the block are
 synchronized. The chip need not relate their phases. The block is specified
 for any ``core_clk`` period at or above 1.0 ns and any ``hclk`` period at or
 above 2.5 ns, with neither period more than four times the other. The bench
-(``tb/run_bench.sh``) runs ``hclk`` at 2.5 ns, and at two periods close to it
-in its crossing cases. Other clock ratios were not simulated.
+(``tb/run_bench.sh``) runs ``hclk`` at 2.5 ns and ``core_clk`` at 1.0 ns, and
+``hclk`` at two periods close to 2.5 ns in its crossing cases. Its short
+core-reset case (``test=core_reset``) also runs at ``core_clk`` and ``hclk``
+periods of 1.0 and 4.0, 2.5 and 2.5, 5.0 and 2.5, 10.0 and 2.5, and 2.5 and
+10.0 ns. No other ratio was simulated.
 
 Both resets are active low. Each is asserted asynchronously and released
 through a two-stage synchronizer in its own domain. The chip needs no further
