@@ -761,3 +761,72 @@ than the RTL.
        bench, which would then catch such a read only through a wrong
        result.
      - Bench at LANES = 2 and 4 on the gated RTL (run r23)
+
+Port findings after release 1.2
+-------------------------------
+
+Faults found at the ports of the signed-off block, each shown by a failing
+case in the bench or on the script before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-52
+     - A START of an end code placed at the next ``hclk`` edge after
+       ``core_rst_n`` falls, with the reset 2 to 4 ``core_clk`` periods long,
+       got ERROR and still ran its chain (STATUS done set, CYCLES 3). The
+       ``hclk`` side raised the request before the core's reset-state flag
+       reached it and then answered ERROR, while the core, already out of
+       reset, saw the request rise and took it. On the RTL of release 1.2 the
+       bench counted 31 of 48 STARTs and 33 of 48 IRQ_ENABLE writes so at
+       1.0 and 2.5 ns.
+     - High
+     - A request once raised is answered by the core side alone. While the
+       core's reset-state flag is set the core side takes nothing and answers
+       each new request with an error, and the ``hclk`` side gives the
+       core-reset ERROR only to an access that has not raised its request.
+       An access that the core took before the reset still gets ERROR, and a
+       window row write that had reached its memory stays there (Amravati-BCP
+       interface, Resets).
+     - bench ``test=core_reset`` (START and IRQ_ENABLE over the address
+       phase and reset length, at six clock ratios), LANES = 2 and 4;
+       run r24
+   * - DR-53
+     - Word 0 of descriptor 5 staged, ``hresetn`` low for 1 to 8 periods,
+       then word 0 written again: ERROR on it and on words 1 to 7, and
+       writing word 1 instead completed the row with the word from before
+       the reset. Nothing of the host reset reached the staging register.
+     - Medium
+     - The first request after a host reset carries ``host_fresh`` with its
+       address and data, and the configuration manager drops the staged
+       words when it takes it. This needs no timing between the host's
+       reset flag and the request.
+     - bench ``test=hclk_reset`` (descriptor and twiddle rows, reset of 1
+       to 8 periods), LANES = 2 and 4; run r24
+   * - DR-54
+     - An unload with ``r_out_ready`` held high gave one empty cycle in
+       eight (512 words in 1,170 cycles). The AGU issues a read only while
+       the FIFO's free entries exceed the reads of the last seven cycles, and
+       at full rate each beat sat in the FIFO for one cycle.
+     - Medium
+     - A push into an empty FIFO goes straight to the beat register when it
+       is free or being taken. A FIFO of 16 entries also gave full rate, but
+       it took the synthesized netlist to 56.73% of the frozen core.
+     - bench ``test=stream`` (unloads of 64 and 512 words and a bit-reversed
+       unload of 256 points at full rate, ``FIGURE unload512_cycles``),
+       LANES = 2 and 4; run r24
+   * - DR-55
+     - ``make signoff`` exited 0 with SIGNOFF PASS while an own check had
+       missed: its verdict read the sign-off command alone.
+     - Medium
+     - ``scripts/own_verdict.sh`` fails on an own check that missed without
+       a row in ``signoff/pending``, and on a verdict other than PASS or
+       OPEN.
+     - ``tests/own_verdict/run.sh`` in CI (seven bad inputs, each seen to
+       fail the verdict); run r24
