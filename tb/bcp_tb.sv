@@ -151,6 +151,7 @@ module bcp_tb;
   bit          request_pending;
   bit          response_error;
   logic [31:0] response_data;
+  int          response_waits;
 
   // STREAM CONTENTS
   logic [127:0] shadow_set [2][512];
@@ -538,6 +539,7 @@ module bcp_tb;
         #(hclk_period / 4.0);
         first_error_cycle = 0;
         waits = 0;
+        response_waits = 0;
         forever begin
           strict = host_reset_edges == edges_at_start;
           if (hreadyout === 1'b1 && hresp === 1'b0) begin
@@ -561,6 +563,7 @@ module bcp_tb;
             if (first_error_cycle && strict) begin
               report_error($sformatf("address %h: wait state after the first ERROR cycle", request_address));
             end
+            response_waits++;
           end else if (strict) begin
             report_error($sformatf("address %h: response is unknown (hreadyout %b, hresp %b)", request_address, hreadyout, hresp));
           end
@@ -642,6 +645,23 @@ module bcp_tb;
       if (!error) begin
         report_error($sformatf("%s %s at %h size %0d: OKAY, expected ERROR", write ? "write" : "read", what, address, size));
       end
+    endtask
+
+    task automatic check_wait_states(input string what, input int expected);
+      if (response_waits != expected) begin
+        report_error($sformatf("%s: response after %0d wait states, expected %0d", what, response_waits, expected));
+      end
+    endtask
+
+    // Only for an access whose address phase comes well after core_rst_n fell, so that the hclk side has seen the
+    // reset and refuses the access without raising a request
+    task automatic ahb_expect_core_reset_error(input logic [12:0] address, input bit write, input string what,
+                                               input logic [31:0] data = 32'h0);
+      string access;
+      if (write) access = "write";
+      else access = "read";
+      ahb_expect_error(address, write, HSIZE_WORD, what, data);
+      check_wait_states($sformatf("%s of %s at %h", access, what, address), CORE_RESET_WAIT_STATES);
     endtask
 
     // MEMORY WINDOWS
@@ -1391,16 +1411,18 @@ module bcp_tb;
     // CORE RESET IN MID-TRAFFIC
     task automatic check_core_reset_responses(input string what);
       ahb_read_expect(REG_ID, ID_VALUE, $sformatf("ID during core reset (%s)", what));
+      check_wait_states($sformatf("ID during core reset (%s)", what), LOCAL_WAIT_STATES);
       ahb_read_expect(REG_LANES, 32'(lanes), $sformatf("LANES during core reset (%s)", what));
-      ahb_expect_error(REG_STATUS, 1'b0, HSIZE_WORD, "STATUS during core reset");
-      ahb_expect_error(REG_CYCLES, 1'b0, HSIZE_WORD, "CYCLES during core reset");
-      ahb_expect_error(REG_START, 1'b1, HSIZE_WORD, "START during core reset", 32'd1);
-      ahb_expect_error(REG_IRQ_ENABLE, 1'b1, HSIZE_WORD, "IRQ_ENABLE during core reset", IRQ_BITS);
-      ahb_expect_error(REG_UNDEFINED, 1'b0, HSIZE_WORD, "undefined register during core reset");
-      ahb_expect_error(config_address(2, 0), 1'b0, HSIZE_WORD, "configuration during core reset");
-      ahb_expect_error(config_address(20, 0), 1'b1, HSIZE_WORD, "configuration during core reset");
-      ahb_expect_error(twiddle_address(4, 0), 1'b0, HSIZE_WORD, "twiddle during core reset");
-      ahb_expect_error(twiddle_address(4, 0), 1'b1, HSIZE_WORD, "twiddle during core reset");
+      check_wait_states($sformatf("LANES during core reset (%s)", what), LOCAL_WAIT_STATES);
+      ahb_expect_core_reset_error(REG_STATUS, 1'b0, "STATUS during core reset");
+      ahb_expect_core_reset_error(REG_CYCLES, 1'b0, "CYCLES during core reset");
+      ahb_expect_core_reset_error(REG_START, 1'b1, "START during core reset", 32'd1);
+      ahb_expect_core_reset_error(REG_IRQ_ENABLE, 1'b1, "IRQ_ENABLE during core reset", IRQ_BITS);
+      ahb_expect_core_reset_error(REG_UNDEFINED, 1'b0, "undefined register during core reset");
+      ahb_expect_core_reset_error(config_address(2, 0), 1'b0, "configuration during core reset");
+      ahb_expect_core_reset_error(config_address(20, 0), 1'b1, "configuration during core reset");
+      ahb_expect_core_reset_error(twiddle_address(4, 0), 1'b0, "twiddle during core reset");
+      ahb_expect_core_reset_error(twiddle_address(4, 0), 1'b1, "twiddle during core reset");
     endtask
 
     task automatic test_core_reset();
@@ -1621,6 +1643,45 @@ module bcp_tb;
       core_cycles(4);
       hclk_cycles(4);
       read_descriptor_expect(40, end_code, "end code after the short core resets");
+    endtask
+
+    // CORE RESET DURING AN FFT
+    // Each trial cuts a 2,048-point FFT at its own cycle while its stages read the twiddle tables, and the macro
+    // watch then flags any table enabled from the second core_clk edge after the pin fell. The offsets come in pairs
+    // of adjacent cycles, because at LANES = 2 a table serves its lane only in one cycle of each word pair.
+    task automatic test_fft_core_reset();
+      int          offsets[10];
+      logic [31:0] data;
+      string       what;
+
+      offsets = '{64, 65, 66, 67, 700, 701, 1502, 1503, 2304, 2305};
+      write_descriptor(41, make_descriptor(OP_FFT, 1'b1, 1'b0, 0, 1'b0, 1'b0, 0, 0, 0, 0, 32'd11));
+      set_stream_pace(100, 0, 100, 0);
+
+      foreach (offsets[trial]) begin
+        what = $sformatf("FFT cut by core reset %0d cycles after busy was read", offsets[trial]);
+        ahb_write(REG_IRQ_ENABLE, STATUS_DONE);
+        start_chain(41);
+        ahb_read_expect(REG_STATUS, STATUS_BUSY, $sformatf("STATUS with the FFT running (%s)", what), STATUS_BITS);
+        core_cycles(offsets[trial]);
+        set_core_reset(1'b0);
+        if (irq !== 1'b0) report_error($sformatf("%s: irq is %b, so the FFT had finished before the reset", what, irq));
+
+        hclk_cycles(10);
+        ahb_expect_core_reset_error(REG_STATUS, 1'b0, $sformatf("STATUS during core reset (%s)", what));
+        core_cycles(20);
+        #(0.43);
+        core_rst_n = 1'b1;
+
+        read_when_served(REG_STATUS, data, what);
+        check_equal($sformatf("STATUS, first access after %s", what), 64'(data & STATUS_BITS), 64'h0);
+        ahb_read_expect(REG_IRQ_ENABLE, 32'h0, $sformatf("IRQ_ENABLE after %s", what), IRQ_BITS);
+        core_cycles(20);
+      end
+      $display("core resets during an FFT: %0d cuts, %0d to %0d cycles after busy was read", $size(offsets), offsets[0],
+               offsets[$size(offsets) - 1]);
+
+      run_chain(41, 41, "whole FFT after the cut ones");
     endtask
 
     // HOST RESET WHILE THE CORE RUNS
@@ -2246,7 +2307,12 @@ module bcp_tb;
       "bmu":            begin procedures.run_case("bmu"); procedures.run_case("acs_rate3"); procedures.run_case("acs_ties"); end
       "stream":         begin procedures.test_stream(); procedures.test_unload_rate(); end
       "ahb_errors":     procedures.test_ahb_errors();
-      "core_reset":     begin procedures.test_core_reset(); procedures.test_first_cycle(); procedures.test_short_core_reset(); end
+      "core_reset":     begin
+        procedures.test_core_reset();
+        procedures.test_first_cycle();
+        procedures.test_short_core_reset();
+        procedures.test_fft_core_reset();
+      end
       "hclk_reset":     begin procedures.test_hclk_reset(); procedures.test_host_reset_staging(); end
       "crossing_reset": procedures.test_crossing_reset();
       "config_collision": procedures.test_config_collision();

@@ -44,6 +44,12 @@ package bcp_tb_pkg;
   localparam logic [2:0] HSIZE_WORD    = 3'd2;
   localparam logic [2:0] HSIZE_DOUBLE  = 3'd3;
 
+  // WAIT STATES BEFORE A RESPONSE
+  // ID and LANES are answered with none. An access refused for the core reset gets one, because the hclk side
+  // looks at core_down only in the cycle after the address phase.
+  localparam int LOCAL_WAIT_STATES      = 0;
+  localparam int CORE_RESET_WAIT_STATES = 1;
+
   typedef logic [255:0] descriptor_t;
 
   function automatic descriptor_t make_descriptor(
