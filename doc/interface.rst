@@ -372,6 +372,12 @@ next edge while the domain is still in reset, because ``s_in_ready`` and
 A transfer whose address phase is at the first or second ``hclk`` edge after
 ``hresetn`` rises gets ERROR, and from the third it is served normally.
 
+An access other than ``ID`` and ``LANES`` whose address phase comes at the
+third ``hclk`` edge after ``core_rst_n`` falls or later, while the pin is still
+low, gets one wait state and then the two-cycle ERROR response. An earlier one
+may already have raised its request, and then gets ERROR with more wait states,
+when the core side answers it.
+
 The core side refuses requests until the sixth ``core_clk`` edge after
 ``core_rst_n`` rises, and the ``hclk`` side sees the end of this within three
 ``hclk`` edges. An access other than ``ID`` and ``LANES`` whose address phase
