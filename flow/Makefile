@@ -135,8 +135,17 @@ $(B)/6_2_route.spef: $(B)/6_2_route.odb $(call hash,flow/extract.tcl flow/load.t
 $(B)/6_3_eco.odb: $(B)/6_2_route.odb $(B)/6_2_route.spef $(call hash,flow/eco.tcl flow/route_check.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
 	export CLOCK_TREE_BUILT=placement SPEF=$(BUILD)/6_2_route.spef && $(call stage,eco.tcl,$(BUILD)/6_2_route.odb,$(BUILD)/6_3_eco.odb,6_3_eco)
 
-$(B)/6_4_fill.odb: $(B)/6_3_eco.odb $(B)/reports/slots_6_3_eco.txt $(call hash,flow/fill.tcl flow/load.tcl flow/config.mk $(SDC))
-	$(call stage,fill.tcl,$(BUILD)/6_3_eco.odb,$(BUILD)/6_4_fill.odb,6_4_fill)
+# LAST REPAIRS
+# Long-net splits and hold repair on the extraction of the ECO's route, with only the new cells placed and their
+# nets routed (touchup.tcl).
+$(B)/6_3_eco.spef: $(B)/6_3_eco.odb $(call hash,flow/extract.tcl flow/load.tcl flow/config.mk $(SDC))
+	$(call stage,extract.tcl,$(BUILD)/6_3_eco.odb,$(BUILD)/6_3_eco.spef,6_3_extract)
+
+$(B)/6_3_touchup.odb: $(B)/6_3_eco.odb $(B)/6_3_eco.spef $(B)/reports/slots_6_3_eco.txt $(call hash,flow/touchup.tcl flow/route_check.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
+	export CLOCK_TREE_BUILT=placement SPEF=$(BUILD)/6_3_eco.spef && $(call stage,touchup.tcl,$(BUILD)/6_3_eco.odb,$(BUILD)/6_3_touchup.odb,6_3_touchup)
+
+$(B)/6_4_fill.odb: $(B)/6_3_touchup.odb $(B)/reports/slots_6_3_touchup.txt $(call hash,flow/fill.tcl flow/load.tcl flow/config.mk $(SDC))
+	$(call stage,fill.tcl,$(BUILD)/6_3_touchup.odb,$(BUILD)/6_4_fill.odb,6_4_fill)
 
 # THRESHOLD SWAPS
 # Clock skew and slew on the extraction of the filled design, by swaps that move no cell and change no wire, so that
