@@ -11,27 +11,22 @@ north edge has no pins.
 Status
 ------
 
-The block is signed off. Run r23, the release run of release 1.2
-(Amravati-BCP release 1.2), built the layout with ``make signoff`` from a
-fresh clone of commit ``e8b7f94`` and an empty build folder. The views under
-``views/`` are the ones that run wrote, committed in ``f5f5e1d``, and
-``make signoff`` on that commit with the same build ended SIGNOFF PASS with
-30 checks passing (frozen, antenna, levels and record not applicable), with
-``rebuilt`` passing, and every one of our own checks passed. ``signoff run
-signoff/bcp.toml --release`` on the same build ended SIGNOFF PASS bcp: 31
-passed; not applicable: frozen, antenna, levels (the record check among
-them).
+Release 1.3 (Amravati-BCP release 1.3) is **not signed off**. Run r24 built
+its layout, and ``make signoff`` on the commit that holds the views under
+``views/`` ended SIGNOFF OPEN: one endpoint misses hold at FF by 1.35 ps
+(``u_bank2/addr_q[5]`` to bank 2's ``addr_in[5]``), and every other check and
+every own check passed. Release 1.2 (run r23) is the last signed-off
+release.
 
-Release 1.2 has the pins, outline, macro placement and grid of release 1.1.
-Its sample banks and survivor memory are clocked through clock gates on
-their enables, which takes the power at TT from 88.73 to 75.09 mW. Figures
-come from run r23 unless a row or sentence names another run (run record
-"r23: macro clock gates, the release run of release 1.2"). The Liberty views
-and mean clock arrivals of release 1.1 are replaced: a chip timed on them
-must be timed again.
-
-Outline and views
------------------
+Release 1.3 has the pins, outline, macro placement and grid of release 1.2.
+It changes the crossing's behaviour at a core reset, the staging at a host
+reset and the result stream's rate (Amravati-BCP interface, Resets and
+Streams). Its Liberty views and mean clock arrivals replace release 1.2's, so
+a chip timed on those must be timed again. The table below gives run r24's
+figures. Figures further on that name run r23 were not measured again, and
+the clock skew, power and drop of r24 are within 2 ps, 0.02 mW and
+0.004 points of r23's (run record "r24: crossing, row staging and result
+stream repairs, the release run of release 1.3").
 
 .. list-table::
    :header-rows: 1
@@ -46,11 +41,11 @@ Outline and views
      - 213.408 x 164.160 um, 2.16 um inside each die edge
      - r23
    * - Cells
-     - 79,285 standard cells (77,110 at synthesis) and 10 SRAM macros
-     - r23
+     - 79,383 standard cells (77,245 at synthesis) and 10 SRAM macros
+     - r24
    * - Utilization
-     - 56.37% of the core at synthesis, 60.54% final
-     - r23
+     - 56.44% of the core at synthesis, 60.60% final
+     - r24
    * - Signal routing
      - M2 to M7, no net above M7
      - r23 sign-off

@@ -134,6 +134,20 @@ Runs
      - 10,811 cells and 10,264 macros in a core of 35,033; power 75.09 mW,
        drop 2.133% VDD and 2.085% VSS
 
+   * - r24 the port repairs of release 1.3: ``make signoff`` in a fresh
+       clone with an empty build folder, 12 threads; the touch-up stage and
+       the stages after it in the same build; ``make signoff`` on the views
+     - ``2e519da`` to the ECO, ``5e27c2a`` after it; views ``0932766``
+     - GDS, views and whole sign-off (SIGNOFF OPEN, 29 checks, hold at FF open)
+     - +10.4 (SS, flow)
+     - 0
+     - -1.35 (FF, flow and sign-off, one endpoint, pending); 2,085 hold
+       buffers
+     - 0
+     - router 0 after the detailed route, the ECO's full route and the
+       touch-up's route
+     - 79,383 cells; power 75.08 mW, drop 2.135% VDD and 2.082% VSS
+
    * - r22 power and drop read from r21's sign-off reports (no flow
        run)
      - ``8dd029c``'s build of r21
@@ -318,4 +332,4 @@ decided something: ``r01_first_synthesis.rst``,
 ``r16_full_route_eco.rst``, ``r17_macro_clock_drivers.rst``,
 ``r18_chains_clock_swaps.rst``, ``r19_repeatability.rst``,
 ``r20_candidate_build.rst``, ``r21_release_run.rst``, ``r22_power_analysis.rst``,
-``r23_release_run.rst``.
+``r23_release_run.rst``, ``r24_release_run.rst``.

@@ -61,3 +61,148 @@ Expected before the run
      - FFT of 2,048 points, trellis step
      - unchanged: 5,727 and 8 cycles at LANES = 2, 2,911 and 4 at LANES = 4
      - the bench on the RTL of this run
+
+What was run
+------------
+
+- A fresh clone of the repository at ``2e519da``, beside the locked limits,
+  with ``build/`` a link to an empty folder, and ``make signoff`` in it with
+  the flow's 12 threads, from 16:48 to 19:26 UTC. The clone of ``a8ae6e2``
+  (the 16-entry FIFO) started before it was stopped after synthesis. While
+  the first stages ran, the bench and sign-off's function checks ran beside
+  them on the working copy.
+- That run ended SIGNOFF FAIL with 27 checks passing. ``rebuilt`` failed, as
+  it must with a new layout. ``slack`` and ``electrical`` failed on the final
+  database (below).
+- The touch-up stage (``flow/touchup.tcl``, commit ``5e27c2a``) was then
+  added between the ECO and fill, and ``make -f flow/Makefile handoff`` in
+  the same clone, pulled to ``5e27c2a``, ran the extraction of the ECO's
+  route, the touch-up (1,960 s), fill, the threshold swaps, the final stage,
+  the views and the GDS. Every earlier stage was up to date. Two attempts of
+  the touch-up stopped before any edit: the first on a command name, the
+  second with EST-0104 in repair_design after ``remove_fillers``, which is
+  why the stage runs ahead of fill.
+- ``make refresh-views``, the views committed in ``0932766`` with the pending
+  rows of the FF hold miss, and ``make signoff`` on ``0932766`` in the same
+  clone, which rebuilt no stage.
+
+The layout of this run was therefore not built in one go from an empty
+folder: the stages up to the ECO come from the first ``make signoff`` on
+``2e519da``, the rest from the flow of ``5e27c2a``, and the RTL, constraints
+and stages up to the ECO are the same in both.
+
+First make signoff
+------------------
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/FF: 13 pins over; worst u_pm_file/_6068_/B 0.353 ns (at most 0.32)
+   FAIL  slack        40 of 42 items passed
+         fail hold/func/FF: -0.002258 ns (at least 0), u_bank2/addr_q[5]$_DFF_P_/QN to
+         u_bank2/u_macro/addr_in[5]; 6 of 23042 endpoints miss, by 0.004344 ns in all
+
+The 13 pins are loads of one 33-pin path-metric net, ``u_pm_file/net5985``,
+behind a BUFx24 that the ECO's electrical repair had placed on estimates. The
+net runs from x = 4 to 78 um along the path-metric band, and the loads over
+the limit are the 13 farthest from the driver. The ECO had left FF hold at
++12.0 ps on estimates, and its full route took six bank 2 address pins below
+zero.
+
+Touch-up
+--------
+
+The stage reads the extraction of the ECO's route. It found the same 13
+slew violations and FF hold at -2.3 ps, gave the net one BUFx12f for its 13
+far loads (0 slew violations after), and hold repair with the delay cell to
+an 8 ps margin inserted 83 buffers (FF hold +8.0 ps on estimates). It placed
+the 84 new cells with every other cell locked, routed their 168 nets again,
+and the route ended with 0 violations. repair_design, tried first, mended
+nothing: it judges each net by its placement estimate.
+
+After fill, the threshold swaps and the final extraction, the flow's final
+report read setup +10.4 ps at SS and hold -1.4 ps at FF, on one endpoint:
+
+.. code-block:: text
+
+   Startpoint: u_bank2/addr_q[5]$_DFF_P_
+     45.81  202.11 ^ u_bank2/addr_q[5]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     22.24  224.35 v u_bank2/_0942_/Y (INVx1_ASAP7_75t_L)
+     53.23  180.24 ^ u_bank2/u_macro_gate/u_icg/GCLK (ICGx4_ASAP7_75t_L)
+     50.00  226.31   library hold time
+             -1.35   slack (VIOLATED)
+
+The path has no hold buffer. Why the touch-up's hold repair left this
+endpoint alone while reading it below its margin was not found before
+landing: its report gave only the worst slack after repair. The slew
+violations are gone.
+
+Verdict
+-------
+
+``make signoff`` on ``0932766`` (``reports/r24_signoff.txt``): **SIGNOFF
+OPEN bcp: 29 passed; open: slack; not applicable: frozen, antenna, levels,
+record.** ``rebuilt`` passed 7 of 7 items, electrical 13 of 13, the goals 5
+of 5 (power 75.08 mW, drop 2.135%, die area, FFT and trellis cycles), and
+mutants caught 30 of 30 and 20 of 20. ``slack`` is open on hold at FF in
+both modes (-1.35 ps, one endpoint of 23,042), which stands in
+``signoff/pending``. Every own check passed (``reports/r24_own_checks.txt``),
+the layout faults among them. The first run's failing items are in
+``reports/r24_first_signoff.txt`` and the flow's figures in
+``reports/r24_flow.txt``.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r23 (release 1.2)
+     - r24
+   * - Setup at SS
+     - +18.6 ps
+     - +10.4 ps (bank 0's ``rdata[89]`` to lane 0's ``m1_sum_high[2][13]``)
+   * - Hold at SS, TT, FF
+     - +21.3, +10.5, +2.5 ps
+     - +15.1, +14.3, -1.35 ps
+   * - Power at TT
+     - 75.09 mW
+     - 75.08 mW
+   * - Static drop, VDD and VSS
+     - 2.133%, 2.085%
+     - 2.135%, 2.082%
+   * - Hold buffers (our count)
+     - 2,123
+     - 2,085 (1,384 on SRAM inputs, 625 scan hops, 56 ports, 20 functional)
+   * - core_clk skew at SS and FF (our script)
+     - 46.4, 41.7 ps
+     - 44.5, 41.0 ps
+   * - Worst slew, load, clock-pin slew at TT
+     - 297.9 ps, 22.64 fF, 27.4 ps
+     - 305.7 ps, 21.58 fF, 29.0 ps
+   * - Cells at synthesis and final
+     - 77,110 and 79,285
+     - 77,245 and 79,383
+   * - Utilization, synthesis and final
+     - 56.37%, 60.54%
+     - 56.44%, 60.60%
+   * - Wire
+     - 623,585 um
+     - 629,510 um
+   * - Unload of 512 words at full rate
+     - 1,170 cycles
+     - 1,024 cycles
+
+Setup at SS fell by 8 ps and power and drop stayed within 0.02 mW and
+0.004 points of r23, as expected. The setup path is not one that the changes
+touched. FF hold missed the expectation.
+
+Not run or not checked
+----------------------
+
+- No DRC seeds beyond the sign-off run's 75 windows, no ``--release`` run,
+  and no second build of the layout.
+- ``.ci/run`` was not run on a fresh clone of the final commit before
+  landing.
+- The cause of the one hold endpoint that the touch-up left is not known.

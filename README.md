@@ -10,45 +10,46 @@ ten SRAM macros. It is one flat block, `bcp`, in ASAP7 with `core_clk` at
 1.0 GHz at SS and `hclk` at 400 MHz, built with LANES = 2. The block is flat,
 so sign-off has one level.
 
-## Status: release 1.2, signed off
+## Status: release 1.3, not signed off (one hold endpoint at FF)
 
-Release 1.2 (tag `v1.2`, `doc/release_1.2.rst`) cuts the block's power. The
-clocks of the four sample banks and of the survivor memory now pass clock
-gates on their registered enables, since each macro's view charges its
-internal power on every clock edge whatever the enable, and hold repair may
-use the kit's delay cell. Run r23 (`runs/r23_release_run.rst`) is its release
-run: `make signoff` in a fresh clone of commit `e8b7f94`, beside the locked
-limits, from an empty build folder, on the flow's 12 threads. It ended
-SIGNOFF FAIL with only `rebuilt` failing, since the timing views had
-changed, and every own check passing. Its views and recorded figures were
-committed in `f5f5e1d`, and `make signoff` on `f5f5e1d` with the same build,
-which rebuilt no stage, ended **SIGNOFF PASS bcp: 30 passed; not applicable:
-frozen, antenna, levels, record**, with `rebuilt` passing and every one of
-our own checks passed (`runs/reports/r23_signoff.txt`,
-`r23_own_checks.txt`). `signoff run signoff/bcp.toml --release` on the same
-build ended **SIGNOFF PASS bcp: 31 passed; not applicable: frozen, antenna,
-levels**, the record check among them
-(`runs/reports/r23_release_verdict.txt`). The goals of the release are met:
-power at TT 75.09 mW against at most 80.0 mW (release 1.1: 88.73 mW), static
-drop 2.133% on VDD and 2.085% on VSS against at most 2.7% (2.894% and
-2.494%), and 2,123 hold buffers against at most 2,500 (4,291).
+Release 1.3 mends three faults at the ports and the exit status of
+`make signoff` (`doc/release_1.3.rst`, review rows DR-52 to DR-55):
 
-Release 1.1 (tag `v1.1`, `doc/release_1.1.rst`, run r21) is the release
-before it.
+- A core reset shorter than the crossing let the core run an access that the
+  `hclk` side answered with ERROR. A request once raised is now answered by
+  the core side alone, which refuses it while the core's reset-state flag is
+  set.
+- Window words staged before a host reset survived it. The first request
+  after a host reset now carries `host_fresh`, and the configuration manager
+  drops the staged words when it takes it.
+- The result stream gave 7 beats in 8 cycles at full rate. A beat that finds
+  the FIFO empty now goes straight to the beat register, and 512 words take
+  1,024 cycles (release 1.2: 1,170).
+- `make signoff` now exits non-zero when an own check misses without a row in
+  `signoff/pending` (`scripts/own_verdict.sh`).
 
-**The figures of this README come from run r23 on commit `e8b7f94`** unless a
-row names another run. The commits after `e8b7f94` change documents, run
-records, report excerpts, pictures, the committed views and recorded figures
-that run r23 wrote (`views/`, `runs/signoff.csv`), the pending list (whose
-one row, our hold-buffer count, r23 closed) and two scripts that read reports
-(`scripts/flop_gating.py`, and `scripts/power_by_macro.py`, which now takes
-a gated macro clock as gated), which neither the flow nor `make signoff`
-runs; RTL, flow stages, constraints and sign-off configuration are those of
-`e8b7f94`. `runs/index.rst` holds the table of runs.
+Run r24 (`runs/r24_release_run.rst`) laid the design out again. Its first
+`make signoff`, in a fresh clone of `2e519da` from an empty build folder,
+failed slew on one path-metric net and hold at FF on six bank 2 address pins.
+A new flow stage after the ECO (`flow/touchup.tcl`, commit `5e27c2a`) split
+that net and repaired hold on the extracted route; it and the later stages
+were run in the same build. The slew misses are gone, but one endpoint,
+`u_bank2/addr_q[5]` to bank 2's `addr_in[5]`, misses hold at FF by 1.35 ps,
+and stands in `signoff/pending`. `make signoff` on `0932766`, which holds the
+views that run wrote, rebuilt no stage and ended **SIGNOFF OPEN bcp: 29 passed; open: slack** with every own check
+passing (`runs/reports/r24_signoff.txt`, `r24_own_checks.txt`). So
+release 1.3 is **not signed off**. No ECO script or patch was written for the
+repairs of the RTL: the layout was built again from the RTL.
+
+**The figures of this README come from run r24** (commits `2e519da` for the
+stages up to the ECO, `5e27c2a` for the touch-up and the stages after it,
+and `make signoff` on `0932766`) unless a row names another run. Release 1.2
+(tag `v1.2`, run r23) is the last signed-off release. `runs/index.rst` holds
+the table of runs.
 
 ![Routed design](doc/images/routed.png)
 
-The routed design of run r23: sample banks and twiddle tables along the north
+The routed design of run r24: sample banks and twiddle tables along the north
 edge with bank 3 on the east, the configuration memory in the south-west
 corner, the survivor memory on the south edge under the lanes, and the AHB,
 clock, reset and scan pins on the south edge. The picture is written by
@@ -67,51 +68,62 @@ detailed placement).
 
 ## Targets and results
 
-| Target | Specification | Result (run r23) | Source |
+| Target | Specification | Result (run r24 unless named) | Source |
 |---|---|---|---|
-| core_clk setup at SS, OCV 5%, 30 ps uncertainty | 1.0 ns | met: WNS +18.6 ps, from the path-metric file's `read_select_q[12]` to `pm_bank1_q[143]` | sign-off |
+| core_clk setup at SS, OCV 5%, 30 ps uncertainty | 1.0 ns | met: WNS +10.4 ps, from bank 0's `rdata[89]` to lane 0's `m1_sum_high[2][13]` (r23: +18.6 ps) | sign-off |
 | hclk | 2.5 ns, 75 ps uncertainty | met | sign-off |
-| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | met: +21.3, +10.5 and +2.5 ps; the FF path is a scan hop from `u_bank0/wdata_q[65]` to `u_agu/rd_row[26]` | sign-off |
-| Flow report against sign-off | within about 10 ps | setup +18.6 ps and FF hold +2.5 ps in both (final summary of the flow) | flow, sign-off |
-| Port budgets | 400 / 450 / 1,250 ps from the mean clock arrival | sdc, constrained pass; core_clk port registers within 20.6 ps of their mean (FF; 19.1 ps at SS) | sign-off |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met: worst slew 297.9 ps at SS and 296.0 ps at FF against 320 ps, worst load 22.64 fF against 23.04 fF, every port buffered | sign-off |
-| Clock-pin slew at TT | at most 60 ps | 27.4 ps | sign-off |
-| Outline | 1.3:1, 56% utilization at the freeze, fixed since | die 217.728 x 168.480 um (36,682.8 um2, goal 36,683 passes), core 213.408 x 164.160 um; 56.37% of it at synthesis, 60.54% final | sign-off, our script |
-| Clock insertion and skew (our script) | 350 ps, 50 ps at SS | met: core_clk 274.8 to 321.2 ps, skew **46.4 ps** at SS; 162.4 to 204.1 ps, 41.7 ps at FF; hclk 80.1 and 8.7 ps at SS. The gated macro pins arrive at 284.1 to 299.3 ps at SS. Sign-off's clock checks pass, reading 46.1 ps (`runs/reports/r23_clock.txt`) | our script, sign-off |
+| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | **missed at FF by 1.35 ps** on one endpoint, `u_bank2/addr_q[5]` to bank 2's `addr_in[5]`, in both modes (pending); met at SS and TT, +15.1 and +14.3 ps | sign-off |
+| Flow report against sign-off | within about 10 ps | setup +10.4 ps and FF hold -1.35 ps in both (final summary of the flow) | flow, sign-off |
+| Port budgets | 400 / 450 / 1,250 ps from the mean clock arrival | sdc, constrained pass; core_clk port registers within 17.5 ps of their mean (FF; 16.6 ps at SS) | sign-off |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met: worst slew 305.7 ps at SS and 283.9 ps at FF against 320 ps, worst load 21.58 fF against 23.04 fF, every port buffered. The first sign-off of r24 found 13 pins at up to 353 ps, mended by the touch-up stage | sign-off |
+| Clock-pin slew at TT | at most 60 ps | 29.0 ps | sign-off |
+| Outline | 1.3:1, 56% utilization at the freeze, fixed since | die 217.728 x 168.480 um (36,682.8 um2, goal 36,683 passes), core 213.408 x 164.160 um; 56.44% of it at synthesis, 60.60% final | sign-off, our script |
+| Clock insertion and skew (our script) | 350 ps, 50 ps at SS | met: core_clk 270.8 to 315.3 ps, skew **44.5 ps** at SS; 159.9 to 201.0 ps, 41.0 ps at FF; hclk 84.4 and 3.2 ps at SS. Sign-off's clock checks pass | our script, sign-off |
 | Bit-slice slots | within 1 um after detailed placement and every ECO | 3,694 registers in 10 groups, worst 0.675 um after every stage that moves cells | our script |
-| SLVT share | at most 35% of cells | 2.03% (1,613 of 79,285); the largest shares are the read crossbar's (6.04%) and the lanes' (4.62% and 3.83%) (`runs/reports/r23_slvt_by_unit.txt`) | our script |
+| SLVT share | at most 35% of cells | 2.36% (1,872 of 79,383) | our script |
 | Signal layers | M2 to M7, M8 and M9 for power | M2 to M7 | sign-off |
-| Global-route overflow | 0 | 0 (26.26% of resources) | flow |
-| Router DRC | 0 | 0 after the detailed route (7 iterations) and after the ECO's full route (7 iterations), 0 antenna violations | flow |
-| Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | pass; DRC judged 75 of 374 windows in the sign-off run and 161 distinct windows over it and seeds 1 and 2, none with a judged marker (`runs/reports/r23_drc_seeds.txt`) | sign-off |
-| Static IR drop | 3% a rail; goal of release 1.2 at most 2.7% | **2.133% VDD** (at twiddle table 0), **2.085% VSS** (at twiddle table 2) on the workload; r21: 2.894% and 2.494% | sign-off, goal |
-| Power at TT | workload; goal of release 1.2 at most 80.0 mW | **75.09 mW**: macros 54.41, sequential 8.64, clock 6.57, combinational 5.47, leakage 1.41 (r21: 88.73 mW) | sign-off, goal |
-| Hold buffers (DR-11) | at most 2,500 (our count since release 1.2) | **2,123**, 2,118 of them HB4xp67: 1,348 reach SRAM inputs, 585 scan hops, 48 ports, 142 functional (r21: 4,291) | our script, flow |
-| Scan | 16 + 1 chains, every chain flushed | 17 of 17 intact, 10,873 flops | our script |
+| Global-route overflow | 0 | 0 (26.53% of resources) | flow |
+| Router DRC | 0 | 0 after the detailed route, the ECO's full route and the touch-up's route | flow |
+| Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | pass; DRC judged 75 of 374 windows in the sign-off run, none with a judged marker; no further seeds were drawn on r24 | sign-off |
+| Static IR drop | 3% a rail; goal at most 2.7% | **2.135% VDD** (at twiddle table 0), **2.082% VSS** (at twiddle table 2) on the workload (r23: 2.133% and 2.085%) | sign-off, goal |
+| Power at TT | workload; goal at most 80.0 mW | **75.08 mW** (r23: 75.09 mW) | sign-off, goal |
+| Hold buffers (DR-11) | at most 2,500 (our count since release 1.2) | **2,085**, 2,081 of them HB4xp67: 1,384 reach SRAM inputs, 625 scan hops, 56 ports, 20 functional (r23: 2,123) | our script, flow |
+| Scan | 16 + 1 chains, every chain flushed | 17 of 17 intact, 10,876 flops | our script |
 | Floorplan and scan targets (our script) | frozen core, pin sides, keep-outs, macro orientation, chains on one clock, layers | 0 misses | our script |
 | Four-state reset simulation | no control output unknown | 23 of 23 known, RTL and final netlist | our script |
-| Functional proof (our script) | final netlist equal to the scan stage | 10,889 registers and every output | our script |
-| RTL against the final netlist | sign-off's rtl check | pass, 7 of 7 items; 11,019 of 11,025 registers proved, 6 compared in 64 random runs of 20,000 cycles; 1,267 of 1,267 macro inputs proved | sign-off |
-| FFT of 2,048 points at 4 lanes | at most 2,950 cycles | 2,911 in the bench at LANES = 4 (`runs/reports/r23_bench_lanes4.txt`); sign-off's goal reads 2,863.5 from 5,727 at LANES = 2, halved | bench in run r23's clone, sign-off goals |
+| Functional proof (our script) | final netlist equal to the scan stage | 10,892 registers and every output | our script |
+| RTL against the final netlist | sign-off's rtl check | pass, 7 of 7 items; 11,022 of 11,028 registers proved, 6 compared in 64 random runs of 20,000 cycles; 1,267 of 1,267 macro inputs proved | sign-off |
+| FFT of 2,048 points at 4 lanes | at most 2,950 cycles | 2,911 in the bench at LANES = 4 on the RTL of r24; sign-off's goal reads 2,863.5 from 5,727 at LANES = 2, halved | bench, sign-off goals |
+| Unload with `r_out_ready` held high | a beat every cycle | 512 words in 1,024 cycles, 64 in 128, bit-reversed 256 points in 128 (`FIGURE unload*`; release 1.2: 1,170, 146, 146) | sign-off bench |
 | Trellis step at 4 lanes | at most 4.05 cycles | 4.0 (8.0 at LANES = 2) | sign-off goals |
-| Cells | planned 78,368 at LANES = 2 (measured at freeze; the requirements estimate 53,000), at most 106,000 synthesized | 77,110 at synthesis, 79,285 final | sign-off |
-| Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass (lines 99.64%, branches 99.26%, mutants 100% and 100%); the bench also at LANES = 4 (`tb/run_bench.sh --lanes 4`) | sign-off |
+| Cells | planned 78,368 at LANES = 2 (measured at freeze; the requirements estimate 53,000), at most 106,000 synthesized | 77,245 at synthesis (sign-off's count), 79,383 final (flow) | sign-off, flow |
+| Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass (lines 99.64%, branches 99.27%, mutants 30 of 30 and 20 of 20); the bench also at LANES = 4 (`tb/run_bench.sh --lanes 4`) | sign-off |
 | Two blocks on the views | port budgets at SS, TT and FF | 440 pins each, pass | our script |
-| Hand-off views rebuilt | committed views equal to a clean build's | sign-off's rebuilt check passes (7 of 7 items) on `f5f5e1d`, whose views run r23 wrote | sign-off |
+| Hand-off views rebuilt | committed views equal to a clean build's | sign-off's rebuilt check passes (7 of 7 items) on `0932766`, whose views run r24 wrote | sign-off |
 
 ## What is closed and what is open
 
 Closed:
 
-- Sign-off of release 1.2 from committed files: `make signoff` on `f5f5e1d`
-  gives SIGNOFF PASS with `rebuilt` passing and every own check passing, on
-  the build that a fresh clone of `e8b7f94` made from an empty folder (run
-  r23). `signoff/pending` has no rows.
-- The goals of release 1.2 (`[[goal]]` in `signoff/bcp.toml`): power at TT
-  75.09 mW against at most 80.0 mW, and static drop 2.133% on VDD and 2.085%
-  on VSS against at most 2.7% (sign-off's `ir_drop_pct` is the worse rail).
-  Our hold-buffer count reads 2,123 against at most 2,500
-  (`scripts/hold_buffers.py`, an own check of `make signoff`).
+- The port repairs of release 1.3 (DR-52 to DR-54): the crossing at a short
+  core reset, the staged words at a host reset and the full-rate unload, each
+  with bench cases that fail on the RTL of release 1.2 and pass now at LANES
+  = 2 and 4. The bench also checks the wait states of an access refused
+  during a core reset and a core reset that cuts an FFT, which catch two
+  mutants that sign-off's draw on the new RTL first left alive. Sign-off's
+  mutants check then caught 30 of 30 and 20 of 20 in r24.
+- `make signoff` fails on an own check that misses without a pending row
+  (DR-55, `scripts/own_verdict.sh`, `tests/own_verdict/run.sh` in CI).
+- The interface note, the specification and the integration notes state the
+  reset, crossing and staging rules, the clock ratios, the register reset
+  values and the bmu and unload field limits.
+- Everything that sign-off judges on run r24's layout but one hold endpoint:
+  `make signoff` on `0932766` ended SIGNOFF OPEN, 29 checks passing, with
+  `rebuilt` passing, the goals (power 75.08 mW, drop 2.135%, die area and
+  the cycle counts) passing, and every own check passing. The slew misses of
+  r24's first sign-off are mended by the touch-up stage.
+- Release 1.2 (tag `v1.2`, run r23) stays signed off: `make signoff` on
+  `f5f5e1d` gave SIGNOFF PASS.
 - Macro clock gates (DR-48, DR-49): the four sample banks and the survivor
   memory's write and read ports are clocked through the project's clock gate
   on their registered enables, with `scan_en` as the test enable. Their
@@ -124,10 +136,9 @@ Closed:
 - The specification (`doc/specification.rst`, with the outline fixed at the
   RTL freeze and the macro clock gates of release 1.2), the interface
   (`doc/interface.rst`), the bit-slice placement note (`doc/bitslice.rst`),
-  the integration notes for the chip team (`doc/integration.rst`, on run
-  r23), the release notes (`doc/release_1.0.rst` to `doc/release_1.2.rst`)
-  and the review table (`doc/design_review.rst`, closure findings DR-18 to
-  DR-51), with each finding's test or run named.
+  the integration notes for the chip team (`doc/integration.rst`), the
+  release notes (`doc/release_1.0.rst` to `doc/release_1.3.rst`) and the
+  review table (`doc/design_review.rst`, findings DR-18 to DR-55), with each finding's test or run named.
 - The bit-exact reference model (`model/`), its FFT check and the bench cases
   it generates (`tests/cases/`).
 - The full-size RTL (`rtl/`), frozen at `118590b`, with the ping-pong
@@ -135,29 +146,32 @@ Closed:
   banks, a one-hot read select, the shuffle write and a one-cycle
   add-compare-select loop (DR-17); its write groups clocked by gates of their
   own and the lanes' partial-product compression split between M1 and M2
-  since `2ffc537` (DR-33, DR-35); the macro clock gates since `0d6f1d8`.
-- Utilization: 56.37% of the frozen core at synthesis against 56% +- 0.5.
+  since `2ffc537` (DR-33, DR-35); the macro clock gates since `0d6f1d8`;
+  the port repairs since `a8ae6e2` and `2e519da`.
+- Utilization: 56.44% of the frozen core at synthesis against 56% +- 0.5.
 - The self-checking testbench (`tb/`, ten runs at LANES = 2 and 4); coverage
   is part of CI. A watch in each macro model checks that the macro is enabled
   only for a scheduled access (Amravati-BCP specification, Memories).
-  Sign-off's mutants check catches every mutant it draws in r23 and in CI.
+  Sign-off's mutants check caught every mutant it drew in r24.
 - The flow from synthesis to the GDS (`flow/`) inside the frozen outline, with
   port buffers, clock balancing after the tree (macro clock gates placed and
   fed like the macros' own buffers) and chains reordered by leaf from the
   chain stage's own list, setup and hold repair after the tree and at global
   route, resistance-aware global route, an ECO on the extracted routed
   design that swaps, sizes and buffers and then routes the design again in
-  full to zero violations (DR-26 to DR-29, DR-37), a threshold-swap stage
+  full to zero violations (DR-26 to DR-29, DR-37), a touch-up stage that
+  splits long nets and repairs hold on the extracted route with only its new
+  cells placed and their nets routed, a threshold-swap stage
   after fill for clock skew and slew on the final wires (DR-40), the slot
   check after every stage that moves cells, and the hand-off views (`make
   handoff`, committed under `views/` with `rebuilt` entries).
-- Every own check on the layout of r23: the clock script (core_clk skew
-  46.4 ps at SS against 50 ps), the hold-buffer count, scan flush, functional
+- Every own check on the layout of r24: the clock script (core_clk skew
+  44.5 ps at SS against 50 ps), the hold-buffer count, scan flush, functional
   proof, reset simulation, slots, utilization, SLVT share, floorplan, two
   blocks on the views and the layout faults, each shown to fail on a planted
   bad input (`[[fault]]` entries, `make faults` in CI).
 - Setup, hold, slew, capacitance, port buffers, port skew and clock-pin slew
-  at every corner and mode (run r23).
+  at every corner and mode, but hold at FF (run r24).
 - The causes found in closure: slow setup repair from CRPR on the propagated
   tree (DR-25); the ECO route's stop on a pin without an access point, with a
   second attempt that began from the stopped one's wires (DR-37); the chain
@@ -168,9 +182,20 @@ Closed:
 
 Open:
 
-- Thin margins: FF hold passes by 2.5 ps, on a scan hop from
-  `u_bank0/wdata_q[65]` to `u_agu/rd_row[26]`; setup at SS by 18.6 ps
-  (r21: 3.1 and 23.2 ps).
+- **Hold at FF misses by 1.35 ps** on one endpoint of run r24,
+  `u_bank2/addr_q[5]` to bank 2's `addr_in[5]`, in both modes. It stands in
+  `signoff/pending`, so release 1.3 is not signed off. The touch-up stage read
+  the path at or above +8.0 ps after its hold repair, on estimates, and the
+  final extraction read -1.35 ps; the path has no hold buffer, and why the
+  repair left it so was not found before this landed. The next run would
+  give the touch-up's hold repair a check of each endpoint it leaves.
+- The layout of r24 was not built in one go: the stages up to the ECO come
+  from `make signoff` on `2e519da` from an empty folder, the touch-up and
+  later stages from `5e27c2a` in the same build.
+- An access that the core took before a core reset and had not answered gets
+  ERROR, and a window row write among them may already have reached its
+  memory (Amravati-BCP interface, Resets). The bench covers no such case.
+- Thin margin: setup at SS passes by 10.4 ps (r23: 18.6 ps).
 - Power left in the macros: the twiddle tables and the configuration memory
   are still clocked on every cycle, 13.46 mW of internal power that gates
   would cut to about 1.05 mW (`runs/reports/r23_power_by_macro.txt`). Their
@@ -184,14 +209,12 @@ Open:
   (`runs/reports/r21_flop_gating.txt`).
 - The testbench's enable watch on the survivor memory is clocked by the
   macro's gated write clock, so it judges a read enable only on a cycle that
-  also writes (DR-51). The bench is locked, so this weakness stays.
-- DRC: on r23's layout the sign-off run and two further draws (seeds 1 and
-  2) judged 161 distinct windows of the die's 374, none with a judged marker
-  (`runs/reports/r23_drc_seeds.txt`); r21's seven draws judged 219 on its
-  layout. The other windows of r23 were not judged, and no other deck run
-  judges them.
-- Repeatability: r23 was built once from an empty folder; the second `make
-  signoff` on `f5f5e1d` rebuilt no stage and reran only the checks. From
+  also writes (DR-51). The watch model is locked, so this weakness stays.
+- DRC: on r24's layout the sign-off run judged 75 windows of the die's 374,
+  none with a judged marker; no further seeds were drawn (on r23 three draws
+  judged 161). The other windows were not judged.
+- Repeatability: no layout of release 1.3 was built twice; the last `make
+  signoff` of r24 rebuilt no stage and reran only the checks. From
   global route on, two runs of one stage write database files that differ in
   a few hundred bytes while their DEF, guides and logs are equal (DR-47), and
   the layout repeats only at the flow's pinned 12 threads (r19).
@@ -252,7 +275,7 @@ Other targets:
 | `make -f flow/Makefile bumps` | the bump feed points for `[power]` in `signoff/bcp.toml` |
 | `make -f flow/Makefile units` | the placement picture by unit, after detailed placement (`units-final` for the final database) |
 | `make faults` | the faults group of sign-off alone: each own check fed a planted bad input |
-| `make -f flow/Makefile repeat NAME=x STAGE=6_2_route` | runs a routing stage (6_2_route, 6_3_eco, 6_4_fill or 6_5_swaps) again from the flow's own input in `build/repeat/x` and compares the two databases (`scripts/repeat_stage.sh`) |
+| `make -f flow/Makefile repeat NAME=x STAGE=6_2_route` | runs a routing stage (6_2_route, 6_3_eco, 6_3_touchup, 6_4_fill or 6_5_swaps) again from the flow's own input in `build/repeat/x` and compares the two databases (`scripts/repeat_stage.sh`) |
 | `bash scripts/stage_hashes.sh` | the digest of each stage's output and of the hand-off views, for comparing two builds (`DEF=1` adds each database's DEF digest) |
 | `$PYTHON_EXE scripts/drc_windows.py build/signoff/NAME ...` | the windows that sign-off's DRC judged in each named run, with their markers |
 | `python3 scripts/power_by_macro.py [build/signoff/NAME]` | each macro's power and enable duty on the workload, the saving that gating its clock would give, and the worst static drop by unit, from a sign-off run's reports |
@@ -279,7 +302,9 @@ a session of its own (`flow/extract.tcl`), the ECO on it (`flow/eco.tcl`:
 clock leaf drivers sized for the TT pin slew, threshold swaps and sizing on the failing paths,
 electrical and hold repair, port buffers, then legalization of the changed
 cells and a full detailed route from the global route's guides that must end
-clean), fill, extraction of the filled design and threshold swaps on it for
+clean), the touch-up on the ECO's extraction (`flow/touchup.tcl`: a buffer for the far
+loads of a net over the slew limit behind a driver of the largest size, hold
+repair, only the new cells placed and their nets routed), fill, extraction of the filled design and threshold swaps on it for
 clock skew and slew (`flow/route_swaps.tcl`), the final database with
 extraction and reports, and the GDS. The slot check runs after each stage that
 moves cells, the ECO included.
