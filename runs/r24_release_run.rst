@@ -82,6 +82,8 @@ What was run
   the touch-up stopped before any edit: the first on a command name, the
   second with EST-0104 in repair_design after ``remove_fillers``, which is
   why the stage runs ahead of fill.
+- ``.ci/run`` on a fresh clone of ``7c2790c`` with an empty ``HOME``:
+  ``ci: 9 passed, 0 failed`` in 18 min.
 - ``make refresh-views``, the views committed in ``0932766`` with the pending
   rows of the FF hold miss, and ``make signoff`` on ``0932766`` in the same
   clone, which rebuilt no stage.
@@ -203,6 +205,4 @@ Not run or not checked
 
 - No DRC seeds beyond the sign-off run's 75 windows, no ``--release`` run,
   and no second build of the layout.
-- ``.ci/run`` was not run on a fresh clone of the final commit before
-  landing.
 - The cause of the one hold endpoint that the touch-up left is not known.
