@@ -144,8 +144,16 @@ $(B)/6_3_eco.spef: $(B)/6_3_eco.odb $(call hash,flow/extract.tcl flow/load.tcl f
 $(B)/6_3_touchup.odb: $(B)/6_3_eco.odb $(B)/6_3_eco.spef $(B)/reports/slots_6_3_eco.txt $(call hash,flow/touchup.tcl flow/route_check.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
 	export CLOCK_TREE_BUILT=placement SPEF=$(BUILD)/6_3_eco.spef && $(call stage,touchup.tcl,$(BUILD)/6_3_eco.odb,$(BUILD)/6_3_touchup.odb,6_3_touchup)
 
-$(B)/6_4_fill.odb: $(B)/6_3_touchup.odb $(B)/reports/slots_6_3_touchup.txt $(call hash,flow/fill.tcl flow/load.tcl flow/config.mk $(SDC))
-	$(call stage,fill.tcl,$(BUILD)/6_3_touchup.odb,$(BUILD)/6_4_fill.odb,6_4_fill)
+# Hold on the extraction of the touch-up's route, with delay cells where the touch-up's estimates read wrong
+# (hold_eco.tcl).
+$(B)/6_3_touchup.spef: $(B)/6_3_touchup.odb $(call hash,flow/extract.tcl flow/load.tcl flow/config.mk $(SDC))
+	$(call stage,extract.tcl,$(BUILD)/6_3_touchup.odb,$(BUILD)/6_3_touchup.spef,6_3_touchup_extract)
+
+$(B)/6_3_hold.odb: $(B)/6_3_touchup.odb $(B)/6_3_touchup.spef $(B)/reports/slots_6_3_touchup.txt $(call hash,flow/hold_eco.tcl flow/route_check.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
+	export CLOCK_TREE_BUILT=placement SPEF=$(BUILD)/6_3_touchup.spef && $(call stage,hold_eco.tcl,$(BUILD)/6_3_touchup.odb,$(BUILD)/6_3_hold.odb,6_3_hold)
+
+$(B)/6_4_fill.odb: $(B)/6_3_hold.odb $(B)/reports/slots_6_3_hold.txt $(call hash,flow/fill.tcl flow/load.tcl flow/config.mk $(SDC))
+	$(call stage,fill.tcl,$(BUILD)/6_3_hold.odb,$(BUILD)/6_4_fill.odb,6_4_fill)
 
 # THRESHOLD SWAPS
 # Clock skew and slew on the extraction of the filled design, by swaps that move no cell and change no wire, so that

@@ -1,6 +1,6 @@
 # Repair names each hold buffer hold<n>.
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
-set stages {5_1_cts 5_2_cts_repair 6_1_global_route 6_2_route 6_3_eco 6_3_touchup 6_4_fill 6_5_swaps final}
+set stages {5_1_cts 5_2_cts_repair 6_1_global_route 6_2_route 6_3_eco 6_3_touchup 6_3_hold 6_4_fill 6_5_swaps final}
 set previous ""
 set first 1
 foreach stage $stages {

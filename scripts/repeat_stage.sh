@@ -46,7 +46,8 @@ case $stage in
   6_2_route) script=detail_route.tcl; input=$flow/6_1_global_route.odb; spef=""; tree="" ;;
   6_3_eco)   script=eco.tcl; input=$flow/6_2_route.odb; spef=$flow/6_2_route.spef; tree=placement ;;
   6_3_touchup) script=touchup.tcl; input=$flow/6_3_eco.odb; spef=$flow/6_3_eco.spef; tree=placement ;;
-  6_4_fill)  script=fill.tcl; input=$flow/6_3_touchup.odb; spef=""; tree="" ;;
+  6_3_hold)  script=hold_eco.tcl; input=$flow/6_3_touchup.odb; spef=$flow/6_3_touchup.spef; tree=placement ;;
+  6_4_fill)  script=fill.tcl; input=$flow/6_3_hold.odb; spef=""; tree="" ;;
   6_5_swaps) script=route_swaps.tcl; input=$flow/6_4_fill.odb; spef=$flow/6_4_fill.spef; tree=placement ;;
   *) echo "repeat_stage: unknown stage $stage"; exit 2 ;;
 esac

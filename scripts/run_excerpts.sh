@@ -20,7 +20,7 @@ need() {
 }
 need "$build/signoff/own/signoff_run.txt" "$build/flow/logs/times.txt" "$build/flow/reports/final_summary.txt" \
   "$build/flow/logs/5_2_cts_repair.log" "$build/flow/logs/6_1_global_route.log" "$build/flow/logs/6_2_route.log" "$build/flow/logs/6_3_eco.log" \
-  "$build/flow/logs/6_5_swaps.log" "$build/flow/logs/6_3_touchup.log"
+  "$build/flow/logs/6_5_swaps.log" "$build/flow/logs/6_3_touchup.log" "$build/flow/logs/6_3_hold.log"
 ls "$build"/signoff/own/*.status > /dev/null 2>&1 || { echo "run_excerpts: no own check ran in $build/signoff/own" >&2; status=1; }
 [ $status -eq 0 ] || exit 1
 
@@ -58,6 +58,8 @@ grep -q "^SIGNOFF " "$out/${run}_signoff.txt" || { echo "run_excerpts: no verdic
   grep -E "^(slew swap|clock swap|slew left)" "$build/flow/logs/6_5_swaps.log" | cut -c1-330
   echo "## last repairs"
   grep -E "^touch-up|RSZ-00(32|46)|DRT-0199" "$build/flow/logs/6_3_touchup.log" | cut -c1-330
+  echo "## hold on the extraction"
+  grep -E "^hold ECO|FLW-015[0-5]|DRT-0199" "$build/flow/logs/6_3_hold.log" | cut -c1-330
   echo "## final summary"
   cat "$build/flow/reports/final_summary.txt"
 } > "$out/${run}_flow.txt"

@@ -16,7 +16,7 @@ trap 'rm -rf "$scratch"' EXIT
 # of its digest for the same reason.
 for file in synth.v 1_floorplan.odb 2_pdn.odb 3_scan.odb 4_1_bitslice.odb 4_2_global.odb 4_3_chains.odb \
   4_4_detail.odb 4_5_repair.odb 5_1_cts.odb 5_2_cts_repair.odb 6_1_global_route.odb 6_2_route.odb 6_2_route.spef \
-  6_3_eco.odb 6_3_eco.spef 6_3_touchup.odb 6_4_fill.odb 6_4_fill.spef 6_5_swaps.odb final.odb final.spef final.v scan_chains.txt; do
+  6_3_eco.odb 6_3_eco.spef 6_3_touchup.odb 6_3_touchup.spef 6_3_hold.odb 6_4_fill.odb 6_4_fill.spef 6_5_swaps.odb final.odb final.spef final.v scan_chains.txt; do
   if [ -f "$build/$file" ]; then
     case $file in
       *.spef) echo "$(grep -v '^\*DATE ' "$build/$file" | sha256sum | cut -c1-16)  $file (without *DATE)" ;;
