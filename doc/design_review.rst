@@ -830,3 +830,15 @@ case in the bench or on the script before its fix.
        OPEN.
      - ``tests/own_verdict/run.sh`` in CI (seven bad inputs, each seen to
        fail the verdict); run r24
+   * - DR-56
+     - The touch-up's hold repair left bank 2's ``addr_in[5]`` at -1.35 ps
+       of hold at FF, which sign-off read, while it reported +8.0 ps. After
+       its repair the resizer read the net from ``addr_q[5]`` QN on its
+       placement estimate, 16.0 fF against 8.8 fF extracted, and took the
+       endpoint for +15.5 ps.
+     - Medium
+     - A stage after the touch-up (``flow/hold_eco.tcl``) times the routed
+       design on its own extraction, puts a delay cell in front of each
+       endpoint under 5 ps at any corner, routes only the new cells' nets
+       and checks hold on a new extraction.
+     - run r24, hold stage and the last ``make signoff``

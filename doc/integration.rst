@@ -11,22 +11,21 @@ north edge has no pins.
 Status
 ------
 
-Release 1.3 (Amravati-BCP release 1.3) is **not signed off**. Run r24 built
+Release 1.3 (Amravati-BCP release 1.3) is **signed off**. Run r24 built
 its layout, and ``make signoff`` on the commit that holds the views under
-``views/`` ended SIGNOFF OPEN: one endpoint misses hold at FF by 1.35 ps
-(``u_bank2/addr_q[5]`` to bank 2's ``addr_in[5]``), and every other check and
-every own check passed. Release 1.2 (run r23) is the last signed-off
-release.
+``views/`` ended SIGNOFF PASS, with every own check passing and no pending
+row. Setup at SS passes by 11.0 ps and hold at FF by 5.8 ps.
 
 Release 1.3 has the pins, outline, macro placement and grid of release 1.2.
 It changes the crossing's behaviour at a core reset, the staging at a host
 reset and the result stream's rate (Amravati-BCP interface, Resets and
 Streams). Its Liberty views and mean clock arrivals replace release 1.2's, so
 a chip timed on those must be timed again. The table below gives run r24's
-figures. Figures further on that name run r23 were not measured again, and
-the clock skew, power and drop of r24 are within 2 ps, 0.02 mW and
-0.004 points of r23's (run record "r24: crossing, row staging and result
-stream repairs, the release run of release 1.3").
+figures. Figures further on that name run r23 were not measured again. The
+power and drop of r24 are within 0.01 mW and 0.003 points of r23's, and its
+core_clk skew at SS is 39.9 ps against r23's 46.4 ps (run record "r24:
+crossing, row staging and result stream repairs, the release run of release
+1.3").
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +40,7 @@ stream repairs, the release run of release 1.3").
      - 213.408 x 164.160 um, 2.16 um inside each die edge
      - r23
    * - Cells
-     - 79,383 standard cells (77,245 at synthesis) and 10 SRAM macros
+     - 79,384 standard cells (77,245 at synthesis) and 10 SRAM macros
      - r24
    * - Utilization
      - 56.44% of the core at synthesis, 60.60% final

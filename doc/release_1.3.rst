@@ -6,15 +6,17 @@ macro as release 1.2, 217.728 x 168.480 um in ASAP7 with ``core_clk`` at
 1.0 GHz at SS and ``hclk`` at 400 MHz, built with LANES = 2, with the same
 pins, outline, macro placement and grid. It mends three faults that show at
 the ports and makes ``make signoff`` fail when an own check misses. The
-layout was built again, and the block is **not signed off**: one hold
-endpoint misses at FF by 1.35 ps.
+layout was built again, and the block is **signed off**: ``make signoff``
+ended SIGNOFF PASS with every own check passing.
 
 The figures come from run r24 (``runs/r24_release_run.rst``). Its first ``make signoff``, in a fresh clone of
 ``2e519da`` from an empty build folder with the flow's 12 threads, failed slew
 on one path-metric net and hold at FF on six bank 2 address pins. The touch-up
 stage of ``5e27c2a`` and the stages after it then ran in the same build, and
-``make signoff`` on ``0932766``, which holds the views that they wrote, rebuilt
-no stage.
+``make signoff`` on ``0932766`` left one hold endpoint at FF at -1.35 ps. The
+hold stage of ``00d1d17`` and the stages after it then ran in the same build,
+and ``make signoff`` on ``67f358a``, which holds the views that they wrote,
+rebuilt no stage and passed.
 
 Changes since release 1.2
 -------------------------
@@ -38,7 +40,11 @@ Changes since release 1.2
 - Flow. A touch-up stage after the ECO (``flow/touchup.tcl``) splits a net
   that the ECO's route left over the slew limit behind a driver of the
   largest size, repairs hold on the extracted route, places only its new
-  cells and routes only their nets.
+  cells and routes only their nets. A hold stage after it
+  (``flow/hold_eco.tcl``, DR-56) times the routed design on its own
+  extraction and puts a delay cell in front of each endpoint still under
+  5 ps of hold, since the touch-up's hold repair had read one endpoint on a
+  placement estimate and left it at -1.35 ps.
 - Documents. The interface note, the specification and the integration notes
   state the reset, crossing and staging rules, the clock ratios for which the
   block is specified, the register reset values and the limits of the bmu
@@ -58,12 +64,10 @@ cycles, as in release 1.2.
 Sign-off
 --------
 
-``make signoff`` on ``0932766`` ended **SIGNOFF OPEN bcp: 29 passed; open:
-slack; not applicable: frozen, antenna, levels, record**, with ``rebuilt``
-passing (7 of 7 items), the goals passing (5 of 5) and every own check
-passing (``runs/reports/r24_signoff.txt``, ``r24_own_checks.txt``). The open
-items are hold at FF in both modes, -1.35 ps on ``u_bank2/addr_q[5]`` to bank
-2's ``addr_in[5]``, which stand in ``signoff/pending``.
+``make signoff`` on ``67f358a`` ended **SIGNOFF PASS bcp: 30 passed; not
+applicable: frozen, antenna, levels, record**, with ``rebuilt`` passing (7 of
+7 items), the goals passing (5 of 5), every own check passing and no row in
+``signoff/pending`` (``runs/reports/r24_signoff.txt``, ``r24_own_checks.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -75,11 +79,11 @@ items are hold at FF in both modes, -1.35 ps on ``u_bank2/addr_q[5]`` to bank
    * - Setup at SS
      - 0
      - +18.6 ps
-     - +10.4 ps
+     - +11.0 ps
    * - Hold at FF
      - 0
      - +2.5 ps
-     - **-1.35 ps** (one endpoint)
+     - +5.8 ps
    * - Power at TT, workload
      - at most 80.0 mW (goal)
      - 75.09 mW
@@ -91,11 +95,11 @@ items are hold at FF in both modes, -1.35 ps on ``u_bank2/addr_q[5]`` to bank
    * - Hold buffers
      - at most 2,500 (our count)
      - 2,123
-     - 2,085
+     - 2,086
    * - core_clk skew at SS (our script)
      - 50 ps
      - 46.4 ps
-     - 44.5 ps
+     - 39.9 ps
    * - Worst slew
      - 320 ps
      - 297.9 ps
@@ -107,7 +111,7 @@ items are hold at FF in both modes, -1.35 ps on ``u_bank2/addr_q[5]`` to bank
    * - Cells at synthesis, final
      - at most 106,000 synthesized
      - 77,110, 79,285
-     - 77,245, 79,383
+     - 77,245, 79,384
    * - Unload of 512 words, ``r_out_ready`` high
      - a beat every cycle
      - 1,170 cycles

@@ -135,18 +135,22 @@ Runs
        drop 2.133% VDD and 2.085% VSS
 
    * - r24 the port repairs of release 1.3: ``make signoff`` in a fresh
-       clone with an empty build folder, 12 threads; the touch-up stage and
-       the stages after it in the same build; ``make signoff`` on the views
-     - ``2e519da`` to the ECO, ``5e27c2a`` after it; views ``0932766``
-     - GDS, views and whole sign-off (SIGNOFF OPEN, 29 checks, hold at FF open)
-     - +10.4 (SS, flow)
+       clone with an empty build folder, 12 threads; the touch-up stage, then
+       the hold stage, and the stages after each in the same build;
+       ``make signoff`` on the views
+     - ``2e519da`` to the ECO, ``5e27c2a`` for the touch-up, ``00d1d17``
+       from the hold stage on; views ``67f358a``
+     - GDS, views and whole sign-off (SIGNOFF PASS, 30 checks, rebuilt
+       passing on ``67f358a``; SIGNOFF OPEN on ``0932766`` before the hold
+       stage)
+     - +11.0 (SS, flow and sign-off)
      - 0
-     - -1.35 (FF, flow and sign-off, one endpoint, pending); 2,085 hold
+     - +5.8 (FF, flow and sign-off; -1.35 before the hold stage); 2,086 hold
        buffers
      - 0
-     - router 0 after the detailed route, the ECO's full route and the
-       touch-up's route
-     - 79,383 cells; power 75.08 mW, drop 2.135% VDD and 2.082% VSS
+     - router 0 after the detailed route, the ECO's full route, the
+       touch-up's route and the hold stage's route
+     - 79,384 cells; power 75.08 mW, drop 2.135% VDD and 2.082% VSS
 
    * - r22 power and drop read from r21's sign-off reports (no flow
        run)

@@ -1,8 +1,9 @@
 r24: crossing, row staging and result stream repairs, the release run of release 1.3
 =====================================================================================
 
-Run r24 lays out and signs off release 1.3 from a clean checkout with
-``make signoff`` alone. The release mends three faults that show at the
+Run r24 lays out and signs off release 1.3, in one build folder of a fresh
+clone, over three ``make signoff`` runs with two flow stages added between
+them. The release mends three faults that show at the
 ports and the exit status of ``make signoff``:
 
 - A core reset shorter than the crossing let the core take and run an access
@@ -86,12 +87,23 @@ What was run
   ``ci: 9 passed, 0 failed`` in 18 min.
 - ``make refresh-views``, the views committed in ``0932766`` with the pending
   rows of the FF hold miss, and ``make signoff`` on ``0932766`` in the same
-  clone, which rebuilt no stage.
+  clone, which rebuilt no stage (the second ``make signoff``, SIGNOFF OPEN).
+- The hold stage (``flow/hold_eco.tcl``, commit ``00d1d17``) was then added
+  between the touch-up and fill. ``make -f flow/Makefile 6_3_hold.odb`` and
+  ``make -f flow/Makefile handoff`` in the same clone ran the extraction of
+  the touch-up's route (39 s), the hold stage (2,147 s), fill, the threshold
+  swaps, the final stage, the views and the GDS. Every earlier stage was up
+  to date.
+- ``make refresh-views``, the views committed in ``67f358a`` with the pending
+  rows removed, and ``make signoff`` on ``67f358a`` in the same clone, from
+  23:50 to 00:12 UTC, which rebuilt no stage (the third ``make signoff``,
+  SIGNOFF PASS).
 
 The layout of this run was therefore not built in one go from an empty
 folder: the stages up to the ECO come from the first ``make signoff`` on
-``2e519da``, the rest from the flow of ``5e27c2a``, and the RTL, constraints
-and stages up to the ECO are the same in both.
+``2e519da``, the touch-up from the flow of ``5e27c2a`` and the hold stage
+and the stages after it from ``00d1d17``. The RTL, constraints and the
+scripts of every earlier stage are the same in all three.
 
 First make signoff
 ------------------
@@ -134,24 +146,62 @@ report read setup +10.4 ps at SS and hold -1.4 ps at FF, on one endpoint:
      50.00  226.31   library hold time
              -1.35   slack (VIOLATED)
 
-The path has no hold buffer. Why the touch-up's hold repair left this
-endpoint alone while reading it below its margin was not found before
-landing: its report gave only the worst slack after repair. The slew
-violations are gone.
+The path has no hold buffer. The slew violations are gone.
+
+Hold stage
+----------
+
+The cause of the miss was found by running the touch-up's steps again on
+its input in a scratch session and reporting the endpoint before and after
+its hold repair. Before the repair the endpoint read -2.26 ps at FF on the
+ECO's extraction, as it did in the repair's first line. After it the same
+path read +15.47 ps with no cell added: the net from ``addr_q[5]`` QN (to
+the inverter ahead of the SRAM pin and to a lane's scan input) had left the
+extraction and was read on the resizer's placement estimate, 16.02 fF
+against 8.84 fF, which slowed the flop's output by 14 ps. Reading the SPEF
+again in that session gave -2.26 ps once more. The repair thus took the
+endpoint for mended while the wires were unchanged.
+
+The hold stage reads a new extraction of the touch-up's routed design and
+puts the kit's delay cell HB4xp67 in front of each endpoint under 5 ps of
+hold at any corner, where setup allows, then places and routes only the new
+cells (``reports/r24_flow.txt``, "hold on the extraction"):
+
+.. code-block:: text
+
+   hold ECO on the extraction, ff: setup WNS 202.4 ps, hold WNS -1.4 ps
+   hold ECO: 1 endpoints under 5.0 ps of hold on the extraction
+   hold ECO: u_bank2/u_macro/addr_in[5] at -1.35 ps of hold and 750.1 ps of setup, delay cell u_bank2/hold6749
+   hold ECO: 2 nets routed again: u_bank2/addr_q\[5\], u_bank2/hold_net6732
+   [INFO DRT-0199]   Number of violations = 0.
+   hold ECO after the route, on the extraction, ss: setup WNS 15.9 ps, hold WNS 17.7 ps
+   hold ECO after the route, on the extraction, ff: setup WNS 202.2 ps, hold WNS 8.1 ps
+
+(The log prints the two slack figures with all their digits; they are cut
+to one decimal here.) The threshold swaps after fill then moved five clock
+buffers to SLVT, which took core_clk skew at SS from 51.4 to 41.9 ps on the
+flow's derated figure and FF hold from +8.1 to +5.8 ps. The flow's final
+report read setup +11.0 ps at SS and hold +5.8 ps at FF, which sign-off
+read too.
 
 Verdict
 -------
 
-``make signoff`` on ``0932766`` (``reports/r24_signoff.txt``): **SIGNOFF
-OPEN bcp: 29 passed; open: slack; not applicable: frozen, antenna, levels,
-record.** ``rebuilt`` passed 7 of 7 items, electrical 13 of 13, the goals 5
-of 5 (power 75.08 mW, drop 2.135%, die area, FFT and trellis cycles), and
-mutants caught 30 of 30 and 20 of 20. ``slack`` is open on hold at FF in
-both modes (-1.35 ps, one endpoint of 23,042), which stands in
-``signoff/pending``. Every own check passed (``reports/r24_own_checks.txt``),
-the layout faults among them. The first run's failing items are in
-``reports/r24_first_signoff.txt`` and the flow's figures in
+``make signoff`` on ``67f358a`` (``reports/r24_signoff.txt``): **SIGNOFF
+PASS bcp: 30 passed; not applicable: frozen, antenna, levels, record.**
+``rebuilt`` passed 7 of 7 items, slack 42 of 42, electrical 13 of 13, the
+goals 5 of 5 (power 75.08 mW, drop 2.135%, die area, FFT and trellis
+cycles), and mutants caught 30 of 30 and 20 of 20. Every own check passed
+(``reports/r24_own_checks.txt``), the layout faults among them, and
+``signoff/pending`` holds no row. The flow's figures are in
 ``reports/r24_flow.txt``.
+
+The second ``make signoff``, on ``0932766`` before the hold stage, ended
+SIGNOFF OPEN bcp: 29 passed; open: slack, with hold at FF at -1.35 ps on
+one endpoint in both modes and every own check passing
+(``reports/r24_second_signoff.txt``, ``r24_second_own_checks.txt``,
+``r24_second_flow.txt``). The first run's failing items are in
+``reports/r24_first_signoff.txt``.
 
 Before and after
 ----------------
@@ -164,10 +214,10 @@ Before and after
      - r24
    * - Setup at SS
      - +18.6 ps
-     - +10.4 ps (bank 0's ``rdata[89]`` to lane 0's ``m1_sum_high[2][13]``)
+     - +11.0 ps (bank 0's ``rdata[89]`` to lane 0's ``m1_sum_high[2][13]``)
    * - Hold at SS, TT, FF
      - +21.3, +10.5, +2.5 ps
-     - +15.1, +14.3, -1.35 ps
+     - +15.6, +11.7, +5.8 ps (FF and TT: a scan hop in twiddle table 3)
    * - Power at TT
      - 75.09 mW
      - 75.08 mW
@@ -176,16 +226,16 @@ Before and after
      - 2.135%, 2.082%
    * - Hold buffers (our count)
      - 2,123
-     - 2,085 (1,384 on SRAM inputs, 625 scan hops, 56 ports, 20 functional)
+     - 2,086 (1,385 on SRAM inputs, 625 scan hops, 56 ports, 20 functional)
    * - core_clk skew at SS and FF (our script)
      - 46.4, 41.7 ps
-     - 44.5, 41.0 ps
+     - 39.9, 38.0 ps
    * - Worst slew, load, clock-pin slew at TT
      - 297.9 ps, 22.64 fF, 27.4 ps
      - 305.7 ps, 21.58 fF, 29.0 ps
    * - Cells at synthesis and final
      - 77,110 and 79,285
-     - 77,245 and 79,383
+     - 77,245 and 79,384
    * - Utilization, synthesis and final
      - 56.37%, 60.54%
      - 56.44%, 60.60%
@@ -196,13 +246,21 @@ Before and after
      - 1,170 cycles
      - 1,024 cycles
 
-Setup at SS fell by 8 ps and power and drop stayed within 0.02 mW and
-0.004 points of r23, as expected. The setup path is not one that the changes
-touched. FF hold missed the expectation.
+Setup at SS fell by 7.6 ps and power and drop stayed within 0.01 mW and
+0.003 points of r23, as expected. The setup path is not one that the changes
+touched. FF hold missed the expectation until the hold stage, and then
+passed with 3.3 ps more than r23.
 
 Not run or not checked
 ----------------------
 
-- No DRC seeds beyond the sign-off run's 75 windows, no ``--release`` run,
-  and no second build of the layout.
-- The cause of the one hold endpoint that the touch-up left is not known.
+- No DRC seeds beyond the sign-off run's 75 windows and no ``--release``
+  run.
+- No second build of this layout has finished. A ``make signoff`` in a
+  second fresh clone, from an empty build folder, started at ``00d1d17``
+  beside the hold stage; the kernel stopped its detailed route for want of
+  memory when the third ``make signoff`` here ran beside it, and it was
+  started again at ``67f358a`` from its saved global route. Its result is
+  not part of this record.
+- The hold stage's legalize and route steps repeat those of the touch-up and
+  the ECO (the ``duplicates`` tool lists them); they were left as they are.

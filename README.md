@@ -10,10 +10,10 @@ ten SRAM macros. It is one flat block, `bcp`, in ASAP7 with `core_clk` at
 1.0 GHz at SS and `hclk` at 400 MHz, built with LANES = 2. The block is flat,
 so sign-off has one level.
 
-## Status: release 1.3, not signed off (one hold endpoint at FF)
+## Status: release 1.3, signed off
 
 Release 1.3 mends three faults at the ports and the exit status of
-`make signoff` (`doc/release_1.3.rst`, review rows DR-52 to DR-55):
+`make signoff` (`doc/release_1.3.rst`, review rows DR-52 to DR-56):
 
 - A core reset shorter than the crossing let the core run an access that the
   `hclk` side answered with ERROR. A request once raised is now answered by
@@ -31,21 +31,24 @@ Release 1.3 mends three faults at the ports and the exit status of
 Run r24 (`runs/r24_release_run.rst`) laid the design out again. Its first
 `make signoff`, in a fresh clone of `2e519da` from an empty build folder,
 failed slew on one path-metric net and hold at FF on six bank 2 address pins.
-A new flow stage after the ECO (`flow/touchup.tcl`, commit `5e27c2a`) split
-that net and repaired hold on the extracted route; it and the later stages
-were run in the same build. The slew misses are gone, but one endpoint,
-`u_bank2/addr_q[5]` to bank 2's `addr_in[5]`, misses hold at FF by 1.35 ps,
-and stands in `signoff/pending`. `make signoff` on `0932766`, which holds the
-views that run wrote, rebuilt no stage and ended **SIGNOFF OPEN bcp: 29 passed; open: slack** with every own check
-passing (`runs/reports/r24_signoff.txt`, `r24_own_checks.txt`). So
-release 1.3 is **not signed off**. No ECO script or patch was written for the
+A touch-up stage after the ECO (`flow/touchup.tcl`, commit `5e27c2a`) split
+that net and repaired hold; the second `make signoff` then left one endpoint,
+bank 2's `addr_in[5]`, at -1.35 ps of hold at FF, because the touch-up's
+hold repair had read it on a placement estimate. A hold stage after the
+touch-up (`flow/hold_eco.tcl`, commit `00d1d17`, DR-56) times the routed
+design on its own extraction and put one delay cell on that pin. These stages
+and the ones after them ran in the same build. `make signoff` on `67f358a`,
+which holds the views that run wrote, rebuilt no stage and ended
+**SIGNOFF PASS bcp: 30 passed** with every own check passing and no row in
+`signoff/pending` (`runs/reports/r24_signoff.txt`, `r24_own_checks.txt`).
+Release 1.3 is signed off. No ECO script or patch was written for the
 repairs of the RTL: the layout was built again from the RTL.
 
 **The figures of this README come from run r24** (commits `2e519da` for the
-stages up to the ECO, `5e27c2a` for the touch-up and the stages after it,
-and `make signoff` on `0932766`) unless a row names another run. Release 1.2
-(tag `v1.2`, run r23) is the last signed-off release. `runs/index.rst` holds
-the table of runs.
+stages up to the ECO, `5e27c2a` for the touch-up, `00d1d17` for the hold
+stage and the stages after it, and `make signoff` on `67f358a`) unless a row
+names another run. Release 1.2 (tag `v1.2`, run r23) was the previous
+signed-off release. `runs/index.rst` holds the table of runs.
 
 ![Routed design](doc/images/routed.png)
 
@@ -70,24 +73,24 @@ detailed placement).
 
 | Target | Specification | Result (run r24 unless named) | Source |
 |---|---|---|---|
-| core_clk setup at SS, OCV 5%, 30 ps uncertainty | 1.0 ns | met: WNS +10.4 ps, from bank 0's `rdata[89]` to lane 0's `m1_sum_high[2][13]` (r23: +18.6 ps) | sign-off |
+| core_clk setup at SS, OCV 5%, 30 ps uncertainty | 1.0 ns | met: WNS +11.0 ps, from bank 0's `rdata[89]` to lane 0's `m1_sum_high[2][13]` (r23: +18.6 ps) | sign-off |
 | hclk | 2.5 ns, 75 ps uncertainty | met | sign-off |
-| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | **missed at FF by 1.35 ps** on one endpoint, `u_bank2/addr_q[5]` to bank 2's `addr_in[5]`, in both modes (pending); met at SS and TT, +15.1 and +14.3 ps | sign-off |
-| Flow report against sign-off | within about 10 ps | setup +10.4 ps and FF hold -1.35 ps in both (final summary of the flow) | flow, sign-off |
-| Port budgets | 400 / 450 / 1,250 ps from the mean clock arrival | sdc, constrained pass; core_clk port registers within 17.5 ps of their mean (FF; 16.6 ps at SS) | sign-off |
+| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | met in both modes: +15.6, +11.7 and **+5.8 ps**; at TT and FF on a scan hop in twiddle table 3 (r23: +21.3, +10.5, +2.5 ps). Before the hold stage bank 2's `addr_in[5]` missed at FF by 1.35 ps | sign-off |
+| Flow report against sign-off | within about 10 ps | setup +11.0 ps and FF hold +5.8 ps in both (final summary of the flow) | flow, sign-off |
+| Port budgets | 400 / 450 / 1,250 ps from the mean clock arrival | sdc, constrained pass; core_clk port registers within 17.1 ps of their mean (FF; 16.3 ps at SS) | sign-off |
 | Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | met: worst slew 305.7 ps at SS and 283.9 ps at FF against 320 ps, worst load 21.58 fF against 23.04 fF, every port buffered. The first sign-off of r24 found 13 pins at up to 353 ps, mended by the touch-up stage | sign-off |
 | Clock-pin slew at TT | at most 60 ps | 29.0 ps | sign-off |
 | Outline | 1.3:1, 56% utilization at the freeze, fixed since | die 217.728 x 168.480 um (36,682.8 um2, goal 36,683 passes), core 213.408 x 164.160 um; 56.44% of it at synthesis, 60.60% final | sign-off, our script |
-| Clock insertion and skew (our script) | 350 ps, 50 ps at SS | met: core_clk 270.8 to 315.3 ps, skew **44.5 ps** at SS; 159.9 to 201.0 ps, 41.0 ps at FF; hclk 84.4 and 3.2 ps at SS. Sign-off's clock checks pass | our script, sign-off |
+| Clock insertion and skew (our script) | 350 ps, 50 ps at SS | met: core_clk 271.0 to 310.8 ps, skew **39.9 ps** at SS; 160.0 to 198.0 ps, 38.0 ps at FF; hclk 84.4 and 3.2 ps at SS. Sign-off's clock checks pass | our script, sign-off |
 | Bit-slice slots | within 1 um after detailed placement and every ECO | 3,694 registers in 10 groups, worst 0.675 um after every stage that moves cells | our script |
-| SLVT share | at most 35% of cells | 2.36% (1,872 of 79,383) | our script |
+| SLVT share | at most 35% of cells | 2.36% (1,875 of 79,384) | our script |
 | Signal layers | M2 to M7, M8 and M9 for power | M2 to M7 | sign-off |
 | Global-route overflow | 0 | 0 (26.53% of resources) | flow |
-| Router DRC | 0 | 0 after the detailed route, the ECO's full route and the touch-up's route | flow |
+| Router DRC | 0 | 0 after the detailed route, the ECO's full route, the touch-up's route and the hold stage's route | flow |
 | Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | pass; DRC judged 75 of 374 windows in the sign-off run, none with a judged marker; no further seeds were drawn on r24 | sign-off |
 | Static IR drop | 3% a rail; goal at most 2.7% | **2.135% VDD** (at twiddle table 0), **2.082% VSS** (at twiddle table 2) on the workload (r23: 2.133% and 2.085%) | sign-off, goal |
 | Power at TT | workload; goal at most 80.0 mW | **75.08 mW** (r23: 75.09 mW) | sign-off, goal |
-| Hold buffers (DR-11) | at most 2,500 (our count since release 1.2) | **2,085**, 2,081 of them HB4xp67: 1,384 reach SRAM inputs, 625 scan hops, 56 ports, 20 functional (r23: 2,123) | our script, flow |
+| Hold buffers (DR-11) | at most 2,500 (our count since release 1.2) | **2,086**, 2,082 of them HB4xp67: 1,385 reach SRAM inputs, 625 scan hops, 56 ports, 20 functional (r23: 2,123) | our script, flow |
 | Scan | 16 + 1 chains, every chain flushed | 17 of 17 intact, 10,876 flops | our script |
 | Floorplan and scan targets (our script) | frozen core, pin sides, keep-outs, macro orientation, chains on one clock, layers | 0 misses | our script |
 | Four-state reset simulation | no control output unknown | 23 of 23 known, RTL and final netlist | our script |
@@ -96,10 +99,10 @@ detailed placement).
 | FFT of 2,048 points at 4 lanes | at most 2,950 cycles | 2,911 in the bench at LANES = 4 on the RTL of r24; sign-off's goal reads 2,863.5 from 5,727 at LANES = 2, halved | bench, sign-off goals |
 | Unload with `r_out_ready` held high | a beat every cycle | 512 words in 1,024 cycles, 64 in 128, bit-reversed 256 points in 128 (`FIGURE unload*`; release 1.2: 1,170, 146, 146) | sign-off bench |
 | Trellis step at 4 lanes | at most 4.05 cycles | 4.0 (8.0 at LANES = 2) | sign-off goals |
-| Cells | planned 78,368 at LANES = 2 (measured at freeze; the requirements estimate 53,000), at most 106,000 synthesized | 77,245 at synthesis (sign-off's count), 79,383 final (flow) | sign-off, flow |
+| Cells | planned 78,368 at LANES = 2 (measured at freeze; the requirements estimate 53,000), at most 106,000 synthesized | 77,245 at synthesis (sign-off's count), 79,384 final (flow) | sign-off, flow |
 | Bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% | pass (lines 99.64%, branches 99.27%, mutants 30 of 30 and 20 of 20); the bench also at LANES = 4 (`tb/run_bench.sh --lanes 4`) | sign-off |
 | Two blocks on the views | port budgets at SS, TT and FF | 440 pins each, pass | our script |
-| Hand-off views rebuilt | committed views equal to a clean build's | sign-off's rebuilt check passes (7 of 7 items) on `0932766`, whose views run r24 wrote | sign-off |
+| Hand-off views rebuilt | committed views equal to a clean build's | sign-off's rebuilt check passes (7 of 7 items) on `67f358a`, whose views run r24 wrote | sign-off |
 
 ## What is closed and what is open
 
@@ -117,12 +120,13 @@ Closed:
 - The interface note, the specification and the integration notes state the
   reset, crossing and staging rules, the clock ratios, the register reset
   values and the bmu and unload field limits.
-- Everything that sign-off judges on run r24's layout but one hold endpoint:
-  `make signoff` on `0932766` ended SIGNOFF OPEN, 29 checks passing, with
-  `rebuilt` passing, the goals (power 75.08 mW, drop 2.135%, die area and
-  the cycle counts) passing, and every own check passing. The slew misses of
-  r24's first sign-off are mended by the touch-up stage.
-- Release 1.2 (tag `v1.2`, run r23) stays signed off: `make signoff` on
+- Release 1.3 is signed off on run r24's layout: `make signoff` on
+  `67f358a` ended SIGNOFF PASS, 30 checks passing, with `rebuilt` passing,
+  the goals (power 75.08 mW, drop 2.135%, die area and the cycle counts)
+  passing, every own check passing and no pending row. The slew misses of
+  r24's first sign-off are mended by the touch-up stage, and the FF hold miss
+  of its second by the hold stage (DR-56).
+- Release 1.2 (tag `v1.2`, run r23) was signed off too: `make signoff` on
   `f5f5e1d` gave SIGNOFF PASS.
 - Macro clock gates (DR-48, DR-49): the four sample banks and the survivor
   memory's write and read ports are clocked through the project's clock gate
@@ -138,7 +142,7 @@ Closed:
   (`doc/interface.rst`), the bit-slice placement note (`doc/bitslice.rst`),
   the integration notes for the chip team (`doc/integration.rst`), the
   release notes (`doc/release_1.0.rst` to `doc/release_1.3.rst`) and the
-  review table (`doc/design_review.rst`, findings DR-18 to DR-55), with each finding's test or run named.
+  review table (`doc/design_review.rst`, findings DR-18 to DR-56), with each finding's test or run named.
 - The bit-exact reference model (`model/`), its FFT check and the bench cases
   it generates (`tests/cases/`).
 - The full-size RTL (`rtl/`), frozen at `118590b`, with the ping-pong
@@ -161,17 +165,19 @@ Closed:
   design that swaps, sizes and buffers and then routes the design again in
   full to zero violations (DR-26 to DR-29, DR-37), a touch-up stage that
   splits long nets and repairs hold on the extracted route with only its new
-  cells placed and their nets routed, a threshold-swap stage
+  cells placed and their nets routed, a hold stage that puts delay cells
+  where the extraction of the touch-up's route reads less than 5 ps of hold
+  (DR-56), a threshold-swap stage
   after fill for clock skew and slew on the final wires (DR-40), the slot
   check after every stage that moves cells, and the hand-off views (`make
   handoff`, committed under `views/` with `rebuilt` entries).
 - Every own check on the layout of r24: the clock script (core_clk skew
-  44.5 ps at SS against 50 ps), the hold-buffer count, scan flush, functional
+  39.9 ps at SS against 50 ps), the hold-buffer count, scan flush, functional
   proof, reset simulation, slots, utilization, SLVT share, floorplan, two
   blocks on the views and the layout faults, each shown to fail on a planted
   bad input (`[[fault]]` entries, `make faults` in CI).
 - Setup, hold, slew, capacitance, port buffers, port skew and clock-pin slew
-  at every corner and mode, but hold at FF (run r24).
+  at every corner and mode (run r24).
 - The causes found in closure: slow setup repair from CRPR on the propagated
   tree (DR-25); the ECO route's stop on a pin without an access point, with a
   second attempt that began from the stopped one's wires (DR-37); the chain
@@ -182,20 +188,21 @@ Closed:
 
 Open:
 
-- **Hold at FF misses by 1.35 ps** on one endpoint of run r24,
-  `u_bank2/addr_q[5]` to bank 2's `addr_in[5]`, in both modes. It stands in
-  `signoff/pending`, so release 1.3 is not signed off. The touch-up stage read
-  the path at or above +8.0 ps after its hold repair, on estimates, and the
-  final extraction read -1.35 ps; the path has no hold buffer, and why the
-  repair left it so was not found before this landed. The next run would
-  give the touch-up's hold repair a check of each endpoint it leaves.
 - The layout of r24 was not built in one go: the stages up to the ECO come
-  from `make signoff` on `2e519da` from an empty folder, the touch-up and
-  later stages from `5e27c2a` in the same build.
+  from `make signoff` on `2e519da` from an empty folder, the touch-up from
+  `5e27c2a` and the hold stage and later stages from `00d1d17`, in the same
+  build. The scripts of every earlier stage are the same in all three. A
+  second build from an empty folder, to show that the committed files
+  rebuild this layout in one run, had not finished when this landed (see
+  Repeatability below).
+- The hold stage's legalize and route steps repeat those of the touch-up and
+  the ECO (the `duplicates` tool lists them); they were left as they are, so
+  as not to change the scripts of the stages that the layout came from.
 - An access that the core took before a core reset and had not answered gets
   ERROR, and a window row write among them may already have reached its
   memory (Amravati-BCP interface, Resets). The bench covers no such case.
-- Thin margin: setup at SS passes by 10.4 ps (r23: 18.6 ps).
+- Thin margins: setup at SS passes by 11.0 ps (r23: 18.6 ps) and hold at
+  FF by 5.8 ps.
 - Power left in the macros: the twiddle tables and the configuration memory
   are still clocked on every cycle, 13.46 mW of internal power that gates
   would cut to about 1.05 mW (`runs/reports/r23_power_by_macro.txt`). Their
@@ -214,7 +221,10 @@ Open:
   none with a judged marker; no further seeds were drawn (on r23 three draws
   judged 161). The other windows were not judged.
 - Repeatability: no layout of release 1.3 was built twice; the last `make
-  signoff` of r24 rebuilt no stage and reran only the checks. From
+  signoff` of r24 rebuilt no stage and reran only the checks. A second
+  build in a fresh clone was started beside the hold stage; its detailed
+  route was stopped by the kernel for want of memory when r24's sign-off ran
+  beside it, and it was started again from its saved global route. From
   global route on, two runs of one stage write database files that differ in
   a few hundred bytes while their DEF, guides and logs are equal (DR-47), and
   the layout repeats only at the flow's pinned 12 threads (r19).
@@ -275,7 +285,7 @@ Other targets:
 | `make -f flow/Makefile bumps` | the bump feed points for `[power]` in `signoff/bcp.toml` |
 | `make -f flow/Makefile units` | the placement picture by unit, after detailed placement (`units-final` for the final database) |
 | `make faults` | the faults group of sign-off alone: each own check fed a planted bad input |
-| `make -f flow/Makefile repeat NAME=x STAGE=6_2_route` | runs a routing stage (6_2_route, 6_3_eco, 6_3_touchup, 6_4_fill or 6_5_swaps) again from the flow's own input in `build/repeat/x` and compares the two databases (`scripts/repeat_stage.sh`) |
+| `make -f flow/Makefile repeat NAME=x STAGE=6_2_route` | runs a routing stage (6_2_route, 6_3_eco, 6_3_touchup, 6_3_hold, 6_4_fill or 6_5_swaps) again from the flow's own input in `build/repeat/x` and compares the two databases (`scripts/repeat_stage.sh`) |
 | `bash scripts/stage_hashes.sh` | the digest of each stage's output and of the hand-off views, for comparing two builds (`DEF=1` adds each database's DEF digest) |
 | `$PYTHON_EXE scripts/drc_windows.py build/signoff/NAME ...` | the windows that sign-off's DRC judged in each named run, with their markers |
 | `python3 scripts/power_by_macro.py [build/signoff/NAME]` | each macro's power and enable duty on the workload, the saving that gating its clock would give, and the worst static drop by unit, from a sign-off run's reports |
@@ -304,7 +314,11 @@ electrical and hold repair, port buffers, then legalization of the changed
 cells and a full detailed route from the global route's guides that must end
 clean), the touch-up on the ECO's extraction (`flow/touchup.tcl`: a buffer for the far
 loads of a net over the slew limit behind a driver of the largest size, hold
-repair, only the new cells placed and their nets routed), fill, extraction of the filled design and threshold swaps on it for
+repair, only the new cells placed and their nets routed), extraction of the
+touch-up's route and the hold stage on it (`flow/hold_eco.tcl`: a delay cell
+in front of each endpoint under 5 ps of hold at any corner, only the new
+cells placed and their nets routed, and hold checked on a new extraction),
+fill, extraction of the filled design and threshold swaps on it for
 clock skew and slew (`flow/route_swaps.tcl`), the final database with
 extraction and reports, and the GDS. The slot check runs after each stage that
 moves cells, the ECO included.
