@@ -254,8 +254,12 @@ passed with 3.3 ps more than r23.
 Not run or not checked
 ----------------------
 
-- No DRC seeds beyond the sign-off run's 75 windows and no ``--release``
-  run.
+- DRC: besides the sign-off run's 75 windows, ``signoff run
+  signoff/bcp.toml --only drc --seed N`` for N = 1 to 12, each with its own
+  ``--out``, on the final database, judged 252 distinct windows of 374 in
+  all, none with a judged marker (``reports/r24_drc_windows.txt``). The
+  other 122 windows were not judged.
+- No ``--release`` run.
 - No second build of this layout has finished. A ``make signoff`` in a
   second fresh clone, from an empty build folder, started at ``00d1d17``
   beside the hold stage; the kernel stopped its detailed route for want of
