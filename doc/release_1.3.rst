@@ -16,7 +16,9 @@ stage of ``5e27c2a`` and the stages after it then ran in the same build, and
 ``make signoff`` on ``0932766`` left one hold endpoint at FF at -1.35 ps. The
 hold stage of ``00d1d17`` and the stages after it then ran in the same build,
 and ``make signoff`` on ``67f358a``, which holds the views that they wrote,
-rebuilt no stage and passed.
+rebuilt no stage and passed. Run r25 (``runs/r25_second_build.rst``) built
+the layout again in a fresh clone from an empty folder: every stage's DEF and
+SPEF equal r24's, and its ``make signoff`` ended SIGNOFF PASS too.
 
 Changes since release 1.2
 -------------------------

@@ -152,6 +152,19 @@ Runs
        touch-up's route and the hold stage's route
      - 79,384 cells; power 75.08 mW, drop 2.135% VDD and 2.082% VSS
 
+   * - r25 a second build of release 1.3: ``make signoff`` in a fresh clone
+       with an empty build folder, 12 threads (restarted once, after the
+       kernel stopped its detailed route for want of memory)
+     - ``00d1d17`` to global route, ``67f358a`` from the detailed route on
+     - GDS, views and whole sign-off (SIGNOFF PASS, 30 checks); every stage's DEF and
+       SPEF equal to r24's
+     - +11.0 (SS, flow)
+     - 0
+     - +5.8 (FF, flow); 2,086 hold buffers
+     - 0
+     - router 0, as r24
+     - equal to r24's layout
+
    * - r22 power and drop read from r21's sign-off reports (no flow
        run)
      - ``8dd029c``'s build of r21
@@ -336,4 +349,4 @@ decided something: ``r01_first_synthesis.rst``,
 ``r16_full_route_eco.rst``, ``r17_macro_clock_drivers.rst``,
 ``r18_chains_clock_swaps.rst``, ``r19_repeatability.rst``,
 ``r20_candidate_build.rst``, ``r21_release_run.rst``, ``r22_power_analysis.rst``,
-``r23_release_run.rst``, ``r24_release_run.rst``.
+``r23_release_run.rst``, ``r24_release_run.rst``, ``r25_second_build.rst``.

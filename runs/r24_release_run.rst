@@ -260,11 +260,8 @@ Not run or not checked
   all, none with a judged marker (``reports/r24_drc_windows.txt``). The
   other 122 windows were not judged.
 - No ``--release`` run.
-- No second build of this layout has finished. A ``make signoff`` in a
-  second fresh clone, from an empty build folder, started at ``00d1d17``
-  beside the hold stage; the kernel stopped its detailed route for want of
-  memory when the third ``make signoff`` here ran beside it, and it was
-  started again at ``67f358a`` from its saved global route. Its result is
-  not part of this record.
+- This layout was not built in one go here. Run r25
+  (``r25_second_build.rst``) built it again from an empty folder, with every
+  stage's DEF and SPEF equal to this run's.
 - The hold stage's legalize and route steps repeat those of the touch-up and
   the ECO (the ``duplicates`` tool lists them); they were left as they are.

@@ -41,14 +41,16 @@ and the ones after them ran in the same build. `make signoff` on `67f358a`,
 which holds the views that run wrote, rebuilt no stage and ended
 **SIGNOFF PASS bcp: 30 passed** with every own check passing and no row in
 `signoff/pending` (`runs/reports/r24_signoff.txt`, `r24_own_checks.txt`).
-Release 1.3 is signed off. No ECO script or patch was written for the
+Release 1.3 is signed off. A second build in a fresh clone from an empty
+folder (run r25) rebuilt the same layout, every stage's DEF and SPEF equal,
+and also ended SIGNOFF PASS. No ECO script or patch was written for the
 repairs of the RTL: the layout was built again from the RTL.
 
 **The figures of this README come from run r24** (commits `2e519da` for the
 stages up to the ECO, `5e27c2a` for the touch-up, `00d1d17` for the hold
 stage and the stages after it, and `make signoff` on `67f358a`) unless a row
-names another run. Release 1.2 (tag `v1.2`, run r23) was the previous
-signed-off release. `runs/index.rst` holds the table of runs.
+names another run. Release 1.2 (run r23, signed off on `f5f5e1d`) was the
+previous signed-off release. `runs/index.rst` holds the table of runs.
 
 ![Routed design](doc/images/routed.png)
 
@@ -126,8 +128,16 @@ Closed:
   passing, every own check passing and no pending row. The slew misses of
   r24's first sign-off are mended by the touch-up stage, and the FF hold miss
   of its second by the hold stage (DR-56).
-- Release 1.2 (tag `v1.2`, run r23) was signed off too: `make signoff` on
-  `f5f5e1d` gave SIGNOFF PASS.
+- A second build from an empty folder (run r25, `runs/r25_second_build.rst`):
+  `make signoff` in a fresh clone rebuilt r24's layout with every stage's
+  DEF and SPEF and the final netlists and abstract equal to r24's
+  (`runs/reports/r25_stage_compare.txt`), and ended SIGNOFF PASS with every
+  own check passing (`runs/reports/r25_signoff.txt`). Its first `make
+  signoff`, at `00d1d17`, was stopped by the kernel for want of memory in the
+  detailed route while r24's sign-off ran beside it; the second, at
+  `67f358a`, went on from the saved global route.
+- Release 1.2 (run r23) was signed off too: `make signoff` on `f5f5e1d`
+  gave SIGNOFF PASS.
 - Macro clock gates (DR-48, DR-49): the four sample banks and the survivor
   memory's write and read ports are clocked through the project's clock gate
   on their registered enables, with `scan_en` as the test enable. Their
@@ -188,13 +198,10 @@ Closed:
 
 Open:
 
-- The layout of r24 was not built in one go: the stages up to the ECO come
-  from `make signoff` on `2e519da` from an empty folder, the touch-up from
-  `5e27c2a` and the hold stage and later stages from `00d1d17`, in the same
-  build. The scripts of every earlier stage are the same in all three. A
-  second build from an empty folder, to show that the committed files
-  rebuild this layout in one run, had not finished when this landed (see
-  Repeatability below).
+- The layout of r24 was built in one build folder but not in one go: the
+  stages up to the ECO come from `make signoff` on `2e519da`, the touch-up
+  from `5e27c2a` and the hold stage and later stages from `00d1d17`. Run r25
+  rebuilt it in a fresh clone from an empty folder (see Closed).
 - The hold stage's legalize and route steps repeat those of the touch-up and
   the ECO (the `duplicates` tool lists them); they were left as they are, so
   as not to change the scripts of the stages that the layout came from.
@@ -221,11 +228,7 @@ Open:
   check judged 252 distinct windows of the die's 374, none with a judged
   marker (`runs/reports/r24_drc_windows.txt`). The other 122 windows were
   not judged.
-- Repeatability: no layout of release 1.3 was built twice; the last `make
-  signoff` of r24 rebuilt no stage and reran only the checks. A second
-  build in a fresh clone was started beside the hold stage; its detailed
-  route was stopped by the kernel for want of memory when r24's sign-off ran
-  beside it, and it was started again from its saved global route. From
+- Repeatability: the database files of two builds differ. From
   global route on, two runs of one stage write database files that differ in
   a few hundred bytes while their DEF, guides and logs are equal (DR-47), and
   the layout repeats only at the flow's pinned 12 threads (r19).
