@@ -341,11 +341,15 @@ while the domain is still in reset. ``core_clk`` must also run while
 ``core_rst_n`` is low, since a host access whose request has reached the core
 side ends only when the core side answers it.
 
-While the core is in reset, and for a few cycles after its release, any host
-access other than ``ID`` and ``LANES`` gets ERROR. While ``hresetn`` is low,
-and until it has been released for two ``hclk`` edges, all transfers get ERROR.
-Memories keep their contents through either reset. The full behaviour is in the
-interface note (Amravati-BCP interface, Resets).
+While the core is in reset, and for a few cycles after its release, every
+host access but ``ID``, ``LANES`` and one that had already raised its request
+gets ERROR. An access whose address phase came before the third ``hclk`` edge
+after ``core_rst_n`` fell may have raised it, and the core side then answers
+it: with ERROR while its reset-state flag is set, and normally once the flag
+has cleared. While ``hresetn`` is low, and until it has been released for two
+``hclk`` edges, all transfers get ERROR. Memories keep their contents through
+either reset. The full behaviour is in the interface note (Amravati-BCP
+interface, Resets).
 
 ``test_mode`` and ``scan_en`` must be held low in functional operation. With
 ``test_mode`` high the outputs of both reset synchronizers follow the reset

@@ -352,10 +352,11 @@ next edge while the domain is still in reset, because ``s_in_ready`` and
      - Kernels stop, the chain is dropped, and all core registers return to
        their reset values. ``s_in_ready`` and ``r_out_valid`` fall at once.
        Memories keep their contents, and the staged window words are
-       discarded. While the core domain is in reset every AHB access except
-       ``ID`` and ``LANES`` gets ERROR. An access that the core side had
-       taken and not answered gets ERROR too, but a window row write that had
-       already been passed to its memory may have reached it. ``core_clk``
+       discarded. While the core domain is in reset every AHB access but
+       ``ID``, ``LANES`` and one that had already raised its request (see
+       below) gets ERROR. An access that the core side had taken and not
+       answered gets ERROR, but a window row write that had already been
+       passed to its memory may have reached it. ``core_clk``
        must run while ``core_rst_n`` is low, because an access whose request
        has reached the core side ends only when the core side answers it.
    * - ``hresetn`` low
@@ -374,9 +375,11 @@ A transfer whose address phase is at the first or second ``hclk`` edge after
 
 An access other than ``ID`` and ``LANES`` whose address phase comes at the
 third ``hclk`` edge after ``core_rst_n`` falls or later, while the pin is still
-low, gets one wait state and then the two-cycle ERROR response. An earlier one
-may already have raised its request, and then gets ERROR with more wait states,
-when the core side answers it.
+low, gets one wait state and then the two-cycle ERROR response. One whose
+address phase comes before that third edge may already have raised its
+request. The core side then answers it, after more wait states: with ERROR
+while its reset-state flag is set, and normally once the flag has cleared, so
+after a short reset such an access can be served and acted on.
 
 The core side refuses requests until the sixth ``core_clk`` edge after
 ``core_rst_n`` rises, and the ``hclk`` side sees the end of this within three

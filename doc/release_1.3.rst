@@ -28,7 +28,9 @@ Changes since release 1.2
   takes no request and answers each new one with an error, and the ``hclk``
   side gives the core-reset ERROR only to an access that has not raised its
   request. An access that gets ERROR because of a core reset is not acted
-  on. ``core_clk`` must run while ``core_rst_n`` is low.
+  on, except one that the core side had taken before the reset and not
+  answered: a window row write among those may already have reached its
+  memory. ``core_clk`` must run while ``core_rst_n`` is low.
 - Staged words at a host reset (DR-53). The first request after a host reset
   carries ``host_fresh``, and the configuration manager drops the staged
   window words when it takes it, so a host that restarts a row from word 0
