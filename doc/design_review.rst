@@ -796,7 +796,9 @@ case in the bench or on the script before its fix.
        interface, Resets).
      - bench ``test=core_reset`` (START and IRQ_ENABLE over the address
        phase and reset length, at six clock ratios), LANES = 2 and 4;
-       run r24
+       bench ``test=crossing_reset`` (2 of its 24 row writes cut by a core
+       reset get ERROR after reaching their memory, and the run fails if
+       none does); run r24
    * - DR-53
      - Word 0 of descriptor 5 staged, ``hresetn`` low for 1 to 8 periods,
        then word 0 written again: ERROR on it and on words 1 to 7, and

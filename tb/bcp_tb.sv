@@ -1901,8 +1901,13 @@ module bcp_tb;
       real         hold;
       string       what;
       int          cut_errors;
+      int          reached_errors;
 
+      // A write that the core side took before a core reset and had not answered gets ERROR, and its row may already
+      // be in its memory (Amravati-BCP interface, Resets). reached_errors counts such writes, so that the run shows
+      // that the sweep meets the case.
       cut_errors = 0;
+      reached_errors = 0;
       for (int word = 0; word < 8; word++) begin
         current[32*word +: 32] = $urandom;
         guard[32*word +: 32] = $urandom;
@@ -1956,6 +1961,7 @@ module bcp_tb;
         read_descriptor(0, found);
         if (found === written && kind == 0) begin
           current = written;
+          if (error && side == 0) reached_errors++;
         end else if (found !== current) begin
           report_error($sformatf("%s: descriptor 0 is neither the old nor the new row: %h", what, found));
           current = found;
@@ -1966,6 +1972,7 @@ module bcp_tb;
         ahb_read(twiddle_address(0, 1), row_found[63:32]);
         if (row_found === row_written && kind == 1) begin
           row_current = row_written;
+          if (error && side == 0) reached_errors++;
         end else if (row_found !== row_current) begin
           report_error($sformatf("%s: twiddle row 0 is neither the old nor the new row: %h", what, row_found));
           row_current = row_found;
@@ -1976,7 +1983,11 @@ module bcp_tb;
         read_twiddle_expect(1, row_guard, what);
       end
 
-      $display("crossing: %0d of 144 cut accesses ended with ERROR", cut_errors);
+      $display("crossing: %0d of 144 cut accesses ended with ERROR; %0d writes cut by a core reset got ERROR and had reached their memory",
+               cut_errors, reached_errors);
+      if (reached_errors == 0) begin
+        report_error("no write cut by a core reset got ERROR after reaching its memory, so the sweep missed that case");
+      end
 
       // A clean rewrite after all the cut ones
       for (int word = 0; word < 8; word++) written[32*word +: 32] = $urandom;

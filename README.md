@@ -207,7 +207,9 @@ Open:
   as not to change the scripts of the stages that the layout came from.
 - An access that the core took before a core reset and had not answered gets
   ERROR, and a window row write among them may already have reached its
-  memory (Amravati-BCP interface, Resets). The bench covers no such case.
+  memory (Amravati-BCP interface, Resets). The bench's `test=crossing_reset`
+  meets it in 2 of its 24 core-reset row writes and fails if it meets none
+  (`runs/reports/bench_crossing_reached.txt`).
 - Thin margins: setup at SS passes by 11.0 ps (r23: 18.6 ps) and hold at
   FF by 5.8 ps.
 - Power left in the macros: the twiddle tables and the configuration memory
