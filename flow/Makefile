@@ -132,7 +132,7 @@ $(B)/6_2_route.odb: $(B)/6_1_global_route.odb $(B)/reports/slots_6_1_global_rout
 $(B)/6_2_route.spef: $(B)/6_2_route.odb $(call hash,flow/extract.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,extract.tcl,$(BUILD)/6_2_route.odb,$(BUILD)/6_2_route.spef,6_2_extract)
 
-$(B)/6_3_eco.odb: $(B)/6_2_route.odb $(B)/6_2_route.spef $(call hash,flow/eco.tcl flow/route_check.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
+$(B)/6_3_eco.odb: $(B)/6_2_route.odb $(B)/6_2_route.spef $(call hash,flow/eco.tcl flow/routed_open.tcl flow/route_check.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
 	export CLOCK_TREE_BUILT=placement SPEF=$(BUILD)/6_2_route.spef && $(call stage,eco.tcl,$(BUILD)/6_2_route.odb,$(BUILD)/6_3_eco.odb,6_3_eco)
 
 # LAST REPAIRS
@@ -141,7 +141,7 @@ $(B)/6_3_eco.odb: $(B)/6_2_route.odb $(B)/6_2_route.spef $(call hash,flow/eco.tc
 $(B)/6_3_eco.spef: $(B)/6_3_eco.odb $(call hash,flow/extract.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,extract.tcl,$(BUILD)/6_3_eco.odb,$(BUILD)/6_3_eco.spef,6_3_extract)
 
-$(B)/6_3_touchup.odb: $(B)/6_3_eco.odb $(B)/6_3_eco.spef $(B)/reports/slots_6_3_eco.txt $(call hash,flow/touchup.tcl flow/route_check.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
+$(B)/6_3_touchup.odb: $(B)/6_3_eco.odb $(B)/6_3_eco.spef $(B)/reports/slots_6_3_eco.txt $(call hash,flow/touchup.tcl flow/routed_open.tcl flow/route_check.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
 	export CLOCK_TREE_BUILT=placement SPEF=$(BUILD)/6_3_eco.spef && $(call stage,touchup.tcl,$(BUILD)/6_3_eco.odb,$(BUILD)/6_3_touchup.odb,6_3_touchup)
 
 # Hold on the extraction of the touch-up's route, with delay cells where the touch-up's estimates read wrong
@@ -149,7 +149,7 @@ $(B)/6_3_touchup.odb: $(B)/6_3_eco.odb $(B)/6_3_eco.spef $(B)/reports/slots_6_3_
 $(B)/6_3_touchup.spef: $(B)/6_3_touchup.odb $(call hash,flow/extract.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,extract.tcl,$(BUILD)/6_3_touchup.odb,$(BUILD)/6_3_touchup.spef,6_3_touchup_extract)
 
-$(B)/6_3_hold.odb: $(B)/6_3_touchup.odb $(B)/6_3_touchup.spef $(B)/reports/slots_6_3_touchup.txt $(call hash,flow/hold_eco.tcl flow/route_check.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
+$(B)/6_3_hold.odb: $(B)/6_3_touchup.odb $(B)/6_3_touchup.spef $(B)/reports/slots_6_3_touchup.txt $(call hash,flow/hold_eco.tcl flow/routed_open.tcl flow/route_check.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
 	export CLOCK_TREE_BUILT=placement SPEF=$(BUILD)/6_3_touchup.spef && $(call stage,hold_eco.tcl,$(BUILD)/6_3_touchup.odb,$(BUILD)/6_3_hold.odb,6_3_hold)
 
 $(B)/6_4_fill.odb: $(B)/6_3_hold.odb $(B)/reports/slots_6_3_hold.txt $(call hash,flow/fill.tcl flow/load.tcl flow/config.mk $(SDC))
@@ -161,7 +161,7 @@ $(B)/6_4_fill.odb: $(B)/6_3_hold.odb $(B)/reports/slots_6_3_hold.txt $(call hash
 $(B)/6_4_fill.spef: $(B)/6_4_fill.odb $(call hash,flow/extract.tcl flow/load.tcl flow/config.mk $(SDC))
 	$(call stage,extract.tcl,$(BUILD)/6_4_fill.odb,$(BUILD)/6_4_fill.spef,6_4_extract)
 
-$(B)/6_5_swaps.odb: $(B)/6_4_fill.odb $(B)/6_4_fill.spef $(call hash,flow/route_swaps.tcl flow/clock_sinks.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
+$(B)/6_5_swaps.odb: $(B)/6_4_fill.odb $(B)/6_4_fill.spef $(call hash,flow/route_swaps.tcl flow/clock_sinks.tcl flow/routed_open.tcl flow/route_check.tcl flow/budgets.tcl flow/load.tcl flow/config.mk $(SDC))
 	export CLOCK_TREE_BUILT=placement SPEF=$(BUILD)/6_4_fill.spef && $(call stage,route_swaps.tcl,$(BUILD)/6_4_fill.odb,$(BUILD)/6_5_swaps.odb,6_5_swaps)
 
 # FINAL DATABASE, NETLIST, ABSTRACT AND GDS

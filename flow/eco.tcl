@@ -3,26 +3,8 @@
 # the changed cells are legalized with every other cell locked, the design is routed again in full from the global
 # route's guides, and the route must come out free of violations. TT is loaded beside SS and FF for the clock pins' slew limit.
 set corners {ss tt ff}
-source $::env(FLOW)/load.tcl
-source $::env(FLOW)/budgets.tcl
-
-set block [ord::get_db_block]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
-set_global_routing_layer_adjustment M2 $::env(LAYER_ADJUSTMENT_M2)
-
-# PARASITICS
-# The wires were extracted in a session of their own (extract.tcl): extraction rewrites the database's wires and
-# drops the router's patch wires, and the router, started after it, reported a million violations. load.tcl
-# estimated every net from placement; the extracted networks replace those estimates, and nets that the ECO
-# changes are estimated again from placement. The SDC is read again so that the port budgets count from the
-# extracted clock arrivals.
-foreach corner $corners {
-  read_spef -corner $corner $::env(SPEF)
-}
-report_parasitic_annotation
-read_sdc $::env(SDC)
-set_input_delay -clock core_clk [mean_clock_arrival core_clk ss] [get_ports scan_en]
+source $::env(FLOW)/routed_open.tcl
+set_routing_settings
 
 proc eco_report {label} {
   foreach corner $::corners {
@@ -349,18 +331,10 @@ utl::report "ECO: [clear_signal_wires] signal nets lose their wires; the detaile
 # DETAILED ROUTE
 # If the router stops on a pin without an access point (DRT-1231), every signal net loses its wires again and the
 # route is run once more from none; a second stop ends the stage.
-set route_args [list -output_drc $::env(BUILD)/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt >= 2 || ![llength $pins]} {
-    utl::error FLW 110 "the ECO's detailed route stopped: $message"
-  }
-  utl::warn FLW 112 "detailed route stopped on [expr {[llength $pins] / 2}] pins without access; [clear_signal_wires] nets lose their wires and the route starts over"
+proc clear_all_wires {pin_names} {
+  return "[clear_signal_wires] nets lose their wires and the route starts over"
 }
+set route_args [detailed_route_once_more $::env(BUILD)/reports/eco_drc.rpt ECO clear_all_wires]
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   if {![check_antennas -report_file $::env(BUILD)/reports/eco_antenna_$round.rpt]} break
   repair_antennas
@@ -369,7 +343,6 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
 check_antennas -report_file $::env(BUILD)/reports/eco_antenna.rpt
 
 # The route must be free of violations.
-source $::env(FLOW)/route_check.tcl
 check_route_clean $::env(BUILD)/reports/eco_drc.rpt
 
 # FIGURES

@@ -8,14 +8,8 @@
 # where the endpoint's setup slack allows it. Only the new cells are placed and only their nets are routed. The
 # design is then extracted again, and any endpoint left under zero is listed in the log.
 set corners {ss tt ff}
-source $::env(FLOW)/load.tcl
-source $::env(FLOW)/budgets.tcl
-source $::env(FLOW)/route_check.tcl
-
-set block [ord::get_db_block]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
-set_global_routing_layer_adjustment M2 $::env(LAYER_ADJUSTMENT_M2)
+source $::env(FLOW)/routed_open.tcl
+set_routing_settings
 
 # The margin covers the clock swaps after fill, which move clock arrivals by a few ps on the extraction that this
 # stage reads (fill adds no signal wire). The setup floor keeps a delay cell (about 15 ps at FF and 40 ps at SS)
@@ -26,18 +20,12 @@ set delay_cell HB4xp67_ASAP7_75t_L
 set cells_per_endpoint 4
 
 proc read_timing {} {
-  read_sdc $::env(SDC)
-  set_input_delay -clock core_clk [mean_clock_arrival core_clk ss] [get_ports scan_en]
+  read_routed_sdc
   reference_budgets
 }
 
 proc hold_report {label} {
-  foreach corner $::corners {
-    set scene [sta::find_scene $corner]
-    utl::report [format "hold ECO %s, %s: setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
-  utl::report "hold ECO $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+  slack_report "hold ECO" $label
 }
 
 # Endpoints under a slack, the worst over the corners, from the report's end format. A line of that table that
@@ -84,11 +72,7 @@ proc pin_slack {pin_name min_max} {
   return $worst
 }
 
-foreach corner $corners {
-  read_spef -corner $corner $::env(SPEF)
-}
-report_parasitic_annotation
-read_timing
+reference_budgets
 hold_report "on the extraction"
 
 set before [dict create]
@@ -142,65 +126,11 @@ if {[dict size $endpoints]} {
   }
   hold_report "after the delay cells, on estimates for their nets"
 
-  # LEGALIZATION
-  # New cells only: every other placed cell is locked around detailed placement.
-  set locked {}
-  set added {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend added $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  utl::report "hold ECO: [llength $added] new cells to legalize, [llength $locked] cells locked"
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # ROUTE
-  set touched [dict create]
-  foreach inst $added {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      dict set touched [$net getName] $net
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::report "hold ECO: [dict size $touched] nets routed again: [join [dict keys $touched] {, }]"
-  global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_hold_eco.rpt
-  set route_args [list -output_drc $::env(BUILD)/reports/hold_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt >= 2 || ![llength $pins]} {
-      utl::error FLW 153 "the hold ECO's detailed route stopped: $message"
-    }
-    foreach {match pin_name} $pins {
-      set iterm [$block findITerm $pin_name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    utl::warn FLW 154 "detailed route stopped on [expr {[llength $pins] / 2}] pins without access; their nets lose their wires and the route runs again"
-  }
-  check_antennas -report_file $::env(BUILD)/reports/hold_eco_antenna.rpt
-  check_route_clean $::env(BUILD)/reports/hold_eco_drc.rpt
+  # LEGALIZATION AND ROUTE
+  # New cells only: every other placed cell is locked around detailed placement, and only the new cells' nets are
+  # routed again.
+  set added [legalize_changed_cells $before "hold ECO"]
+  route_cell_nets $added "hold ECO" hold_eco
 }
 utl::report "hold ECO: $inserted delay cells; [llength $left] endpoints left under the margin on estimates"
 

@@ -15,18 +15,10 @@
 #   Clock-tree cells are left out here. A slew swap stays only if no corner's setup or hold WNS falls and no slew or
 #   capacitance violation is added.
 # What is left over is reported, not hidden.
-source $::env(FLOW)/load.tcl
-source $::env(FLOW)/budgets.tcl
+source $::env(FLOW)/routed_open.tcl
 source $::env(FLOW)/clock_sinks.tcl
 
-set block [ord::get_db_block]
 set swap_margin_percent 2
-foreach corner $corners {
-  read_spef -corner $corner $::env(SPEF)
-}
-report_parasitic_annotation
-read_sdc $::env(SDC)
-set_input_delay -clock core_clk [mean_clock_arrival core_clk ss] [get_ports scan_en]
 # Hold is judged with reference-pin budgets, as the ECO's hold repair and the final report judge it.
 reference_budgets
 

@@ -6,30 +6,12 @@
 # stops insert_buffer (EST-0104). In run r24 the ECO's route left 13 pins of one 33-pin path-metric net over
 # the slew limit (353 ps at FF behind a BUFx24) and six SRAM address pins of bank 2 at -2.3 ps of hold at FF.
 set corners {ss tt ff}
-source $::env(FLOW)/load.tcl
-source $::env(FLOW)/budgets.tcl
-source $::env(FLOW)/route_check.tcl
-
-set block [ord::get_db_block]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
-set_global_routing_layer_adjustment M2 $::env(LAYER_ADJUSTMENT_M2)
-
-foreach corner $corners {
-  read_spef -corner $corner $::env(SPEF)
-}
-report_parasitic_annotation
-read_sdc $::env(SDC)
-set_input_delay -clock core_clk [mean_clock_arrival core_clk ss] [get_ports scan_en]
+source $::env(FLOW)/routed_open.tcl
+set_routing_settings
 reference_budgets
 
 proc touchup_report {label} {
-  foreach corner $::corners {
-    set scene [sta::find_scene $corner]
-    utl::report [format "touch-up %s, %s: setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
-  utl::report "touch-up $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+  slack_report touch-up $label
 }
 touchup_report before
 
@@ -107,69 +89,11 @@ hold_cells
 repair_timing -hold -hold_margin 8 -max_buffer_percent 1
 touchup_report "after hold repair"
 
-# LEGALIZATION
-# New and resized cells only: every other placed cell is locked around detailed placement.
-set locked {}
-set added {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend added $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-utl::report "touch-up: [llength $added] new or resized cells to legalize, [llength $locked] cells locked"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ROUTE
-# The nets of the new and resized cells lose their wires and take new guides; the router then routes them among the others.
-set touched [dict create]
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::report "touch-up: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_touchup.rpt
-
-# A stop on a pin without an access point (DRT-1231) takes the wires of the nets named too, and the route runs once
-# more.
-set route_args [list -output_drc $::env(BUILD)/reports/touchup_drc.rpt -drc_report_iter_step 10 -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt >= 2 || ![llength $pins]} {
-    utl::error FLW 142 "the touch-up's detailed route stopped: $message"
-  }
-  foreach {match pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::warn FLW 143 "detailed route stopped on [expr {[llength $pins] / 2}] pins without access; their nets lose their wires and the route runs again"
-}
-check_antennas -report_file $::env(BUILD)/reports/touchup_antenna.rpt
-check_route_clean $::env(BUILD)/reports/touchup_drc.rpt
+# LEGALIZATION AND ROUTE
+# New and resized cells only: every other placed cell is locked around detailed placement. The nets of the new and
+# resized cells lose their wires and take new guides; the router then routes them among the others.
+set added [legalize_changed_cells $before touch-up]
+route_cell_nets $added touch-up touchup
 
 # New nets keep their placement estimates here; the final stage extracts the whole design again.
 touchup_report after
