@@ -142,7 +142,7 @@ Runs
        from the hold stage on; views ``67f358a``
      - GDS, views and whole sign-off (SIGNOFF PASS, 30 checks, rebuilt
        passing on ``67f358a``; SIGNOFF OPEN on ``0932766`` before the hold
-       stage)
+       stage); ``--release`` on ``6680bb2`` (SIGNOFF PASS, 31 checks)
      - +11.0 (SS, flow and sign-off)
      - 0
      - +5.8 (FF, flow and sign-off; -1.35 before the hold stage); 2,086 hold

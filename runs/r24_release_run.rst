@@ -196,6 +196,13 @@ cycles), and mutants caught 30 of 30 and 20 of 20. Every own check passed
 ``signoff/pending`` holds no row. The flow's figures are in
 ``reports/r24_flow.txt``.
 
+``signoff run signoff/bcp.toml --release -j 10`` then ran on this build at
+``6680bb2``, whose changes since ``67f358a`` are documents and the bench's
+count of writes cut by a core reset, with its own ``--out``
+(``reports/r24_release_verdict.txt``): **SIGNOFF PASS bcp: 31 passed; not
+applicable: frozen, antenna, levels.** The record check passed 23 of 23
+items, and the figures it printed equal those of ``make signoff``.
+
 The second ``make signoff``, on ``0932766`` before the hold stage, ended
 SIGNOFF OPEN bcp: 29 passed; open: slack, with hold at FF at -1.35 ps on
 one endpoint in both modes and every own check passing
@@ -259,7 +266,6 @@ Not run or not checked
   ``--out``, on the final database, judged 252 distinct windows of 374 in
   all, none with a judged marker (``reports/r24_drc_windows.txt``). The
   other 122 windows were not judged.
-- No ``--release`` run.
 - This layout was not built in one go here. Run r25
   (``r25_second_build.rst``) built it again from an empty folder, with every
   stage's DEF and SPEF equal to this run's.

@@ -117,6 +117,12 @@ Closed:
   during a core reset and a core reset that cuts an FFT, which catch two
   mutants that sign-off's draw on the new RTL first left alive. Sign-off's
   mutants check then caught 30 of 30 and 20 of 20 in r24.
+- An access that the core side took before a core reset and had not
+  answered gets ERROR, and a window row write among them may already have
+  reached its memory (Amravati-BCP interface, Resets). The bench's
+  `test=crossing_reset` meets this in 2 of its 24 row writes cut by a core
+  reset, and fails if it meets none; with the core side answering a refused
+  request with OKAY it fails (`runs/reports/bench_crossing_reached.txt`).
 - `make signoff` fails on an own check that misses without a pending row
   (DR-55, `scripts/own_verdict.sh`, `tests/own_verdict/run.sh` in CI).
 - The interface note, the specification and the integration notes state the
@@ -127,7 +133,9 @@ Closed:
   the goals (power 75.08 mW, drop 2.135%, die area and the cycle counts)
   passing, every own check passing and no pending row. The slew misses of
   r24's first sign-off are mended by the touch-up stage, and the FF hold miss
-  of its second by the hold stage (DR-56).
+  of its second by the hold stage (DR-56). `signoff run signoff/bcp.toml
+  --release` on the same build at `6680bb2` ended SIGNOFF PASS, 31 checks
+  passing, the record check 23 of 23 (`runs/reports/r24_release_verdict.txt`).
 - A second build from an empty folder (run r25, `runs/r25_second_build.rst`):
   `make signoff` in a fresh clone rebuilt r24's layout with every stage's
   DEF and SPEF and the final netlists and abstract equal to r24's
@@ -205,11 +213,6 @@ Open:
 - The hold stage's legalize and route steps repeat those of the touch-up and
   the ECO (the `duplicates` tool lists them); they were left as they are, so
   as not to change the scripts of the stages that the layout came from.
-- An access that the core took before a core reset and had not answered gets
-  ERROR, and a window row write among them may already have reached its
-  memory (Amravati-BCP interface, Resets). The bench's `test=crossing_reset`
-  meets it in 2 of its 24 core-reset row writes and fails if it meets none
-  (`runs/reports/bench_crossing_reached.txt`).
 - Thin margins: setup at SS passes by 11.0 ps (r23: 18.6 ps) and hold at
   FF by 5.8 ps.
 - Power left in the macros: the twiddle tables and the configuration memory
