@@ -165,6 +165,19 @@ Runs
      - router 0, as r24
      - equal to r24's layout
 
+   * - r26 the routed-database stages on shared procedures: r25's build
+       copied, ``make signoff`` in a fresh clone, 12 threads; the ECO and
+       every later stage run again
+     - ``177022f``
+     - GDS, views and whole sign-off (SIGNOFF PASS, 30 checks); every DEF
+       and SPEF from the ECO on and the views equal to r24's
+     - +11.0 (SS, flow)
+     - 0
+     - +5.8 (FF, flow); 2,086 hold buffers
+     - 0
+     - router 0, as r24
+     - equal to r24's layout
+
    * - r22 power and drop read from r21's sign-off reports (no flow
        run)
      - ``8dd029c``'s build of r21
@@ -349,4 +362,5 @@ decided something: ``r01_first_synthesis.rst``,
 ``r16_full_route_eco.rst``, ``r17_macro_clock_drivers.rst``,
 ``r18_chains_clock_swaps.rst``, ``r19_repeatability.rst``,
 ``r20_candidate_build.rst``, ``r21_release_run.rst``, ``r22_power_analysis.rst``,
-``r23_release_run.rst``, ``r24_release_run.rst``, ``r25_second_build.rst``.
+``r23_release_run.rst``, ``r24_release_run.rst``, ``r25_second_build.rst``,
+``r26_shared_steps.rst``.

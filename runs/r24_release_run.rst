@@ -269,5 +269,7 @@ Not run or not checked
 - This layout was not built in one go here. Run r25
   (``r25_second_build.rst``) built it again from an empty folder, with every
   stage's DEF and SPEF equal to this run's.
-- The hold stage's legalize and route steps repeat those of the touch-up and
-  the ECO (the ``duplicates`` tool lists them); they were left as they are.
+- The hold stage's legalize and route steps repeated those of the touch-up
+  and the ECO. Run r26 (``r26_shared_steps.rst``) moved them into shared
+  procedures and rebuilt the stages from the ECO on, with every DEF and SPEF
+  equal to this run's.

@@ -43,13 +43,17 @@ which holds the views that run wrote, rebuilt no stage and ended
 `signoff/pending` (`runs/reports/r24_signoff.txt`, `r24_own_checks.txt`).
 Release 1.3 is signed off. A second build in a fresh clone from an empty
 folder (run r25) rebuilt the same layout, every stage's DEF and SPEF equal,
-and also ended SIGNOFF PASS. No ECO script or patch was written for the
-repairs of the RTL: the layout was built again from the RTL.
+and also ended SIGNOFF PASS. With the routed-database stages on shared
+procedures (`177022f`), run r26 built the stages from the ECO on again, with
+the same DEF, SPEF and views, and ended SIGNOFF PASS. No ECO script or patch
+was written for the repairs of the RTL: the layout was built again from the
+RTL.
 
 **The figures of this README come from run r24** (commits `2e519da` for the
 stages up to the ECO, `5e27c2a` for the touch-up, `00d1d17` for the hold
 stage and the stages after it, and `make signoff` on `67f358a`) unless a row
-names another run. Release 1.2 (run r23, signed off on `f5f5e1d`) was the
+names another run. Run r25 reproduced them from an empty folder on
+`67f358a`, and run r26 on the flow of `177022f`, which is this checkout's. Release 1.2 (run r23, signed off on `f5f5e1d`) was the
 previous signed-off release. `runs/index.rst` holds the table of runs.
 
 ![Routed design](doc/images/routed.png)
@@ -144,6 +148,14 @@ Closed:
   signoff`, at `00d1d17`, was stopped by the kernel for want of memory in the
   detailed route while r24's sign-off ran beside it; the second, at
   `67f358a`, went on from the saved global route.
+- The ECO, the touch-up, the hold stage and the threshold swaps share their
+  opening, legalization and route steps (`flow/routed_open.tcl`,
+  `flow/route_check.tcl`, `177022f`); the `duplicates` tool lists no pair
+  among them. Run r26 (`runs/r26_shared_steps.rst`) ran those stages and
+  every later one again with the shared steps, on a copy of r25's build:
+  every DEF and SPEF from the ECO on, the final netlists and the views equal
+  r24's (`runs/reports/r26_stage_compare.txt`), and `make signoff` ended
+  SIGNOFF PASS with every own check passing (`runs/reports/r26_signoff.txt`).
 - Release 1.2 (run r23) was signed off too: `make signoff` on `f5f5e1d`
   gave SIGNOFF PASS.
 - Macro clock gates (DR-48, DR-49): the four sample banks and the survivor
@@ -210,9 +222,6 @@ Open:
   stages up to the ECO come from `make signoff` on `2e519da`, the touch-up
   from `5e27c2a` and the hold stage and later stages from `00d1d17`. Run r25
   rebuilt it in a fresh clone from an empty folder (see Closed).
-- The hold stage's legalize and route steps repeat those of the touch-up and
-  the ECO (the `duplicates` tool lists them); they were left as they are, so
-  as not to change the scripts of the stages that the layout came from.
 - Thin margins: setup at SS passes by 11.0 ps (r23: 18.6 ps) and hold at
   FF by 5.8 ps.
 - Power left in the macros: the twiddle tables and the configuration memory
