@@ -262,10 +262,11 @@ Not run or not checked
 ----------------------
 
 - DRC: besides the sign-off run's 75 windows, ``signoff run
-  signoff/bcp.toml --only drc --seed N`` for N = 1 to 12, each with its own
-  ``--out``, on the final database, judged 252 distinct windows of 374 in
-  all, none with a judged marker (``reports/r24_drc_windows.txt``). The
-  other 122 windows were not judged.
+  signoff/bcp.toml --only drc --seed N`` for N = 1 to 37, each with its own
+  ``--out``, on the final database, judged 298 distinct windows of 374 in
+  all, none with a judged marker (``reports/r24_drc_windows.txt``). Seeds 13
+  to 37 added 46 windows. The other 76 windows were not judged; 51 of them
+  lie half or more over a macro, where the draws seldom fall.
 - This layout was not built in one go here. Run r25
   (``r25_second_build.rst``) built it again from an empty folder, with every
   stage's DEF and SPEF equal to this run's.

@@ -93,7 +93,7 @@ detailed placement).
 | Signal layers | M2 to M7, M8 and M9 for power | M2 to M7 | sign-off |
 | Global-route overflow | 0 | 0 (26.53% of resources) | flow |
 | Router DRC | 0 | 0 after the detailed route, the ECO's full route, the touch-up's route and the hold stage's route | flow |
-| Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | pass; DRC judged 75 of 374 windows in the sign-off run and 252 distinct windows in it and 12 more seeded draws, none with a judged marker (`runs/reports/r24_drc_windows.txt`) | sign-off |
+| Sign-off routing, DRC, LVS | LEF rules, kit deck, connectivity | pass; DRC judged 75 of 374 windows in the sign-off run and 298 distinct windows in it and 37 more seeded draws, none with a judged marker (`runs/reports/r24_drc_windows.txt`) | sign-off |
 | Static IR drop | 3% a rail; goal at most 2.7% | **2.135% VDD** (at twiddle table 0), **2.082% VSS** (at twiddle table 2) on the workload (r23: 2.133% and 2.085%) | sign-off, goal |
 | Power at TT | workload; goal at most 80.0 mW | **75.08 mW** (r23: 75.09 mW) | sign-off, goal |
 | Hold buffers (DR-11) | at most 2,500 (our count since release 1.2) | **2,086**, 2,082 of them HB4xp67: 1,385 reach SRAM inputs, 625 scan hops, 56 ports, 20 functional (r23: 2,123) | our script, flow |
@@ -238,10 +238,12 @@ Open:
 - The testbench's enable watch on the survivor memory is clocked by the
   macro's gated write clock, so it judges a read enable only on a cycle that
   also writes (DR-51). The watch model is locked, so this weakness stays.
-- DRC: on r24's layout the sign-off run and 12 seeded draws of the drc
-  check judged 252 distinct windows of the die's 374, none with a judged
-  marker (`runs/reports/r24_drc_windows.txt`). The other 122 windows were
-  not judged.
+- DRC: on r24's layout the sign-off run and 37 seeded draws of the drc
+  check judged 298 distinct windows of the die's 374, none with a judged
+  marker (`runs/reports/r24_drc_windows.txt`). The other 76 windows were
+  not judged; the draws seldom pick a window over a macro, and 51 of the 76
+  lie half or more over one (the 10 um window grid of the report laid over
+  the macro outlines of the final DEF).
 - Repeatability: the database files of two builds differ. From
   global route on, two runs of one stage write database files that differ in
   a few hundred bytes while their DEF, guides and logs are equal (DR-47), and
